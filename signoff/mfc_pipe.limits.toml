@@ -1,0 +1,39 @@
+# Sevillanas-MFC pipe partition, mfc_pipe: the specification's limits
+kind = "block"
+kit = "asap7"
+
+# Ceiling at twice the planned 26,000 cells
+cells = 52000
+
+[limits]
+# 0.5% of the 3% static drop budget is the pipe's own, the rest the top's
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram_256x128 = 2.0
+
+[[timing.clock]]
+name = ["*"]
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.030]
+
+# Last beat at the pipe port to result at the pipe port, without contention
+[[goal]]
+figure = "bench_max_latency_cycles"
+max = 13
+
+# Cycles between accepted headers at full load; 96 to 160 byte windows give 3 to 5
+[[goal]]
+figure = "bench_header_cycles"
+max = 5.0
