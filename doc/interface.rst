@@ -1,0 +1,462 @@
+Interface
+=========
+
+This page lists what is seen at the ports and registers of ``mfc_pipe`` and
+``mfc_top``. The rules behind the values (parsing, keys, the flow cache and
+the merge) are in the specification. Every bus uses the usual valid/ready
+rule: a transfer happens on a rising edge of ``clk`` at which both valid and
+ready are high, and a source never drops valid or changes data before its
+transfer. All resets are synchronous and active low.
+
+Pipe ports
+----------
+
+The master is drawn in orientation R0 with its spine-facing edge east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 70
+
+   * - port
+     - dir
+     - bits
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1.0 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, synchronous to ``clk``
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, also the test enable of every clock gate
+   * - ``scan_in``
+     - in
+     - 8
+     - scan chain inputs, chains 0 to 7 of the pipe
+   * - ``scan_out``
+     - out
+     - 8
+     - scan chain outputs (tied low in the RTL, driven by the chains after stitching)
+   * - ``hdr_valid``
+     - in
+     - 1
+     - header beat valid
+   * - ``hdr_ready``
+     - out
+     - 1
+     - header beat accepted on this edge if ``hdr_valid`` is high; driven by a flop
+   * - ``hdr_sop``
+     - in
+     - 1
+     - first beat of a header
+   * - ``hdr_eop``
+     - in
+     - 1
+     - last beat of a header
+   * - ``hdr_bytes``
+     - in
+     - 6
+     - valid bytes in the last beat, 1 to 32; read only with ``hdr_eop``, where 0 and values above 32 count as 32
+   * - ``hdr_ts``
+     - in
+     - 64
+     - header timestamp in ns; read only with ``hdr_sop``
+   * - ``hdr_data``
+     - in
+     - 256
+     - beat data; byte ``k`` of the beat is ``hdr_data[8k+7:8k]`` and beat ``b`` holds header bytes ``32b`` to ``32b+31``
+   * - ``reg_req``
+     - in
+     - 1
+     - register request, one cycle
+   * - ``reg_we``
+     - in
+     - 1
+     - write when high, read when low; valid with ``reg_req``
+   * - ``reg_addr``
+     - in
+     - 8
+     - word index within the pipe page; valid with ``reg_req``
+   * - ``reg_wdata``
+     - in
+     - 32
+     - write data; valid with ``reg_req``
+   * - ``reg_ack``
+     - out
+     - 1
+     - one-cycle acknowledge, two cycles after ``reg_req``
+   * - ``reg_rdata``
+     - out
+     - 32
+     - read data, valid with ``reg_ack`` and zero otherwise
+   * - ``evt_valid``
+     - out
+     - 1
+     - event entry valid (a miss event or a progress marker)
+   * - ``evt_ready``
+     - in
+     - 1
+     - event entry taken
+   * - ``evt_data``
+     - out
+     - 128
+     - event entry, format below
+   * - ``res_valid``
+     - out
+     - 1
+     - result valid
+   * - ``res_ready``
+     - in
+     - 1
+     - result taken
+   * - ``res_data``
+     - out
+     - 96
+     - result, format below
+
+Every pipe input goes straight to a flop and every pipe output comes straight
+from one. ``reg_req`` is issued at most once until its ``reg_ack`` has been
+seen.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 6 64
+
+   * - port
+     - dir
+     - bits
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1.0 ns
+   * - ``clk_reg``
+     - in
+     - 1
+     - register clock, 2.0 ns, divided from ``clk`` outside the subsystem with rising edges on every other ``clk`` rising edge
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, synchronous to ``clk``
+   * - ``rst_reg_n``
+     - in
+     - 1
+     - register reset, synchronous to ``clk_reg``
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 40
+     - chains ``8p`` to ``8p+7`` run through pipe ``p``; chains 32 to 38 are the top's ``clk`` flops and chain 39 its ``clk_reg`` flops
+   * - ``hdrN_valid`` ... ``hdrN_data``
+     - 
+     - 330
+     - header bus of port ``N`` (0 to 3), each as the pipe's header group
+   * - ``res_valid``, ``res_ready``, ``res_data[95:0]``
+     - 
+     - 98
+     - merged results in timestamp order, with the pipe number in ``res_data[95:94]``
+   * - ``evt_valid``, ``evt_ready``, ``evt_data[127:0]``
+     - 
+     - 130
+     - merged miss events in timestamp order, with the pipe number in ``evt_data[127:126]``; progress markers never leave the top
+   * - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[15:0]``, ``axi_awprot[2:0]``
+     - 
+     - 
+     - AXI4-Lite write address on ``clk_reg``; ``axi_awprot`` is ignored
+   * - ``axi_wvalid``, ``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``
+     - 
+     - 
+     - write data; ``axi_wstrb`` is ignored and every write writes the whole word
+   * - ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``
+     - 
+     - 
+     - write response
+   * - ``axi_arvalid``, ``axi_arready``, ``axi_araddr[15:0]``, ``axi_arprot[2:0]``
+     - 
+     - 
+     - read address; ``axi_arprot`` is ignored
+   * - ``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]``, ``axi_rresp[1:0]``
+     - 
+     - 
+     - read data and response
+
+Result format
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 63:0
+     - ``ts``
+     - the header's ``hdr_ts``
+   * - 83:64
+     - ``flow_id``
+     - generation (83:75) and location (74:64); zero unless the header was looked up
+   * - 87:84
+     - ``class``
+     - classification code, table below
+   * - 88
+     - ``hit``
+     - the lookup found a live entry
+   * - 93:89
+     - reserved
+     - zero
+   * - 95:94
+     - ``pipe``
+     - zero at the pipe port, the pipe number at the top
+
+The location of a flow is ``{table, address[7:0], way[1:0]}``, where table 0
+is SRAMs 0 and 1, table 1 is SRAMs 2 and 3, and way ``2s + e`` is entry ``e``
+of the table's SRAM ``s`` (0 or 1).
+
+.. list-table:: Classes
+   :header-rows: 1
+
+   * - code
+     - name
+     - looked up
+     - meaning
+   * - 1
+     - ``IPV4``
+     - yes
+     - MPLS with an IPv4 payload, no pseudowire
+   * - 2
+     - ``IPV6``
+     - yes
+     - MPLS with an IPv6 payload, no pseudowire
+   * - 3
+     - ``PW_IPV4``
+     - yes
+     - pseudowire, control word, inner Ethernet carrying IPv4
+   * - 4
+     - ``PW_IPV6``
+     - yes
+     - pseudowire, control word, inner Ethernet carrying IPv6
+   * - 5
+     - ``PW_ETH``
+     - yes
+     - pseudowire, control word, inner Ethernet with any other ethertype
+   * - 8
+     - ``NOT_MPLS``
+     - no
+     - the outer ethertype after the VLAN tags is not MPLS
+   * - 9
+     - ``NO_BOTTOM``
+     - no
+     - no bottom of stack within 12 labels
+   * - 10
+     - ``TRUNCATED``
+     - no
+     - a field that the class needs lies beyond the header or the window
+   * - 11
+     - ``OTHER``
+     - no
+     - the payload's first nibble fits no decode
+   * - 12
+     - ``MALFORMED``
+     - no
+     - the header was ended by a new start
+   * - 13
+     - ``DISABLED``
+     - no
+     - the pipe was disabled when the header started
+
+Codes 0, 6, 7, 14 and 15 are never produced.
+
+Event format
+------------
+
+Every header produces exactly one entry on the pipe's event bus. A looked-up
+header that missed produces a miss event. Every other header produces a
+progress marker, which the top uses for ordering and then drops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 63:0
+     - ``ts``
+     - the header's ``hdr_ts``
+   * - 83:64
+     - ``flow_id``
+     - the new flow's ID (zero in a marker)
+   * - 103:84
+     - ``evicted_id``
+     - the evicted flow's ID, zero unless ``evicted`` is set
+   * - 104
+     - ``evicted``
+     - the victim entry held a live flow
+   * - 105
+     - ``marker``
+     - progress marker; every other field but ``ts`` and ``pipe`` is zero
+   * - 109:106
+     - ``class``
+     - the header's class (zero in a marker)
+   * - 125:110
+     - reserved
+     - zero
+   * - 127:126
+     - ``pipe``
+     - zero at the pipe port, the pipe number at the top
+
+Register map
+------------
+
+The AXI4-Lite slave decodes byte addresses. Bits 1 and 0 of an address are
+ignored. A page is 1 KiB.
+
+.. list-table:: Pages
+   :header-rows: 1
+
+   * - address
+     - page
+   * - 0x0000 to 0x03FF
+     - global page, on ``clk_reg``
+   * - 0x1000 + 0x1000 p to 0x13FF + 0x1000 p
+     - pipe ``p`` page (p = 0 to 3), in the pipe on ``clk``; ``reg_addr`` is address bits 9:2
+
+Any other address answers DECERR and changes nothing. Inside a page, a word
+that the tables below do not name reads as zero and ignores writes, with an
+OKAY response. Writes to read-only registers are ignored with OKAY.
+
+.. list-table:: Global page
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4D464331
+     - design identifier
+   * - 0x004
+     - ``VERSION``
+     - RO
+     - 0x00010000
+     - major (31:16) and minor (15:0) version
+   * - 0x008
+     - ``CONFIG``
+     - RO
+     - see contents
+     - window bytes W (7:0), pipes = 4 (11:8), slot cycles S (15:12)
+   * - 0x00C
+     - ``SCRATCH``
+     - RW
+     - 0
+     - free for software
+
+The global page is reset by ``rst_reg_n`` alone.
+
+.. list-table:: Pipe page
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x00
+     - ``CONTROL``
+     - RW
+     - 0x1
+     - enable (0)
+   * - 0x04
+     - ``PW_LOW``
+     - RW
+     - 0
+     - lowest pseudowire label (19:0)
+   * - 0x08
+     - ``PW_HIGH``
+     - RW
+     - 0
+     - highest pseudowire label (19:0), inclusive
+   * - 0x0C
+     - ``AGING``
+     - RW
+     - 0x000A0000
+     - timeout in ticks (11:0), 0 turns aging off; stamp shift (21:16), 0 to 52
+   * - 0x10
+     - ``HEADERS``
+     - RO
+     - 0
+     - headers that produced a result, modulo 2^32
+   * - 0x14
+     - ``HITS``
+     - RO
+     - 0
+     - lookups that hit
+   * - 0x18
+     - ``MISSES``
+     - RO
+     - 0
+     - lookups that missed
+   * - 0x1C
+     - ``EVICTIONS``
+     - RO
+     - 0
+     - misses whose victim was live
+   * - 0x20
+     - ``STATUS``
+     - RO
+     - 1 during the clear
+     - cache clear in progress (0)
+
+The pipe page is reset by ``rst_n`` alone. Unused bits read as zero. A write
+to ``AGING`` is taken only if its new timeout T and shift H leave
+``2 T + P(H) < 4096``, where ``P(H) = (8192 >> H) + 2`` is one sweeper pass
+in ticks, or if T is 0. Otherwise ``AGING`` keeps its old value (the
+response is still OKAY), so software reads it back to see what is in force. A
+taken write that changes either field empties the flow cache.
+
+A write changes ``CONTROL``, ``PW_LOW``, ``PW_HIGH`` and ``AGING`` for every
+header whose first beat is accepted after the write's ``reg_ack``. A header
+in flight at that moment may see either value.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - a header's write and the sweeper's on one SRAM word
+     - the header's write stands; the sweeper drops its own write of that word, since the header's write has already emptied the expired entries. Results and events never depend on when the sweeper ran.
+   * - a header's write and the sweeper's on one SRAM, other words
+     - the header writes first and the sweeper writes on the next edge that no header uses
+   * - a lookup reading a word that the sweeper is about to write
+     - the lookup sees the entries as expired or stale and treats them as empty, exactly as after the sweep
+   * - AXI read and write pending together while the slave is idle
+     - the write is performed first, then the read, which returns the written value
+   * - AXI write and read of the same pipe register from one master
+     - performed in the order the slave takes them; the slave has one access in progress at a time
+   * - pipe-page access while ``rst_n`` is low
+     - SLVERR; a read returns zero. A pipe-page access pending when ``rst_n`` falls also ends with SLVERR, and a write may or may not have been made before the reset cleared the page
+   * - any access while ``rst_reg_n`` is low
+     - not accepted: ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low. After ``rst_reg_n`` rises they stay low until the ``clk`` half of the bridge is idle
+   * - a register reset while a pipe access waits for ``reg_ack``
+     - the ``clk`` half finishes the pipe access, discards its acknowledge and becomes idle; no later AXI access sees it
+   * - two merge lanes with equal timestamps
+     - the lower pipe number leaves first, in both streams, also when the lower pipe's header is still in flight
+   * - header ``valid`` while ``rst_n`` is low or the cache clear runs
+     - ``hdrN_ready`` is low; nothing is taken
+   * - a start (``hdr_sop``) while a header is open
+     - the open header ends as ``MALFORMED`` and the new beat starts the next header

@@ -1,0 +1,427 @@
+Sevillanas-MFC specification
+============================
+
+Sevillanas-MFC classifies MPLS and pseudowire traffic for a 4x100GbE capture
+chip. Each of the four ports has its own pipe (``mfc_pipe``), which parses a
+header, builds a flow key, looks the key up in a flow cache held in four
+256x128 SRAMs and returns a flow ID. The top (``mfc_top``) carries the four
+header buses from the MAC down a central spine, merges the pipes' results and
+miss events in timestamp order toward host DMA, and holds the AXI4-Lite
+register slave. The kit is ASAP7 and the core clock is 1.0 GHz at SS.
+
+Ports, formats and registers are listed in the interface page. This page
+gives the rules behind them.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+     - notes
+   * - core clock
+     - ``clk``
+     - 1.0 ns
+   * - register clock
+     - ``clk_reg``
+     - 2.0 ns, divided from ``clk`` outside the subsystem; its rising edges fall on every other ``clk`` rising edge and it is timed as synchronous to ``clk``
+   * - modes
+     - ``func``, ``shift``
+     - shift runs every clock at 5.0 ns with ``scan_en`` = 1
+   * - core reset
+     - ``rst_n``
+     - active low, synchronous to ``clk``
+   * - register reset
+     - ``rst_reg_n``
+     - active low, synchronous to ``clk_reg``
+
+The pipe has only ``clk`` and ``rst_n``. Every flop has a synchronous reset or
+none, which suits ASAP7's scan flops (none has an asynchronous reset).
+
+A core reset alone clears the pipes, the spine and the merge, drops every
+header in flight and restarts the flow-cache clear. The register block and
+its AXI port keep working, and an access to a pipe page during a core reset
+ends with SLVERR. ``hdr*_ready`` stays low during a core reset and during the
+cache clear after it (256 cycles, one word of every SRAM a cycle).
+
+A register reset alone clears the AXI slave and the global registers. The
+pipes keep classifying with their own configuration, since the per-pipe
+enable and every other pipe setting live in the pipe's page on ``clk``. The
+AXI ready outputs stay low during a register reset.
+
+The register bridge has a ``clk_reg`` half and a ``clk`` half joined by
+toggle handshakes on timed synchronous paths. Each half realigns its
+handshake while the other side is in reset, so a reset on one side never
+creates or loses a pipe register access. The ``clk`` half stays busy until a
+pipe access that it started is acknowledged and then discards that
+acknowledge. After a register reset the AXI ready outputs stay low until the
+``clk`` half is idle, so a late acknowledge never completes a later access.
+When the core reset hits a pipe access in progress, the ``clk_reg`` half ends
+it with SLVERR.
+
+Header framing
+--------------
+
+The top and the pipe follow one framing rule. A header starts with a beat that
+has ``hdr_sop``. Beats before any start are dropped without a result. A start
+while a header is open ends the open header as ``MALFORMED``, and the new beat
+begins the next header. A beat with ``hdr_eop`` ends the header. Beats past
+the window of W bytes are accepted and dropped. Every header that starts gets
+exactly one result and exactly one entry on the event bus.
+
+The header's length L is 32 times the number of beats before its last beat,
+plus the last beat's ``hdr_bytes`` (0 and values above 32 count as 32), capped
+at W. Bytes at or beyond L read as zero during parsing. The timestamp is the
+``hdr_ts`` of the start beat. A header's last beat is its ``hdr_eop`` beat,
+or for a ``MALFORMED`` header the beat before the start that ended it.
+
+Window and slots
+----------------
+
+W is the window in bytes (96, 128 or 160; the design uses 128) and S = W/32
+is the slot length in cycles. Every header owns one slot in the flow cache,
+and the lookups of two headers start at least S cycles apart. The pipeline
+starts a header at its last beat, or S cycles after the previous start,
+whichever is later. A complete header waits in the window for up to S - 1
+cycles with ``hdr_ready`` low. ``hdr_ready`` comes from a flop, so the window
+has one skid beat behind it. A header that needs no lookup still takes its
+slot.
+
+The pipe accepts the first beat of a header only when the result FIFO and the
+event FIFO both have room for every header already started plus this one.
+
+Pipeline
+--------
+
+Counted in cycles after the edge that takes the last beat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - work
+   * - 0
+     - window
+     - beats land in the window registers, clock-gated per beat slot
+   * - 1
+     - outer
+     - Ethernet and up to two VLAN tags, MPLS ethertype check; the window is copied to the parse buffer so that the next header can fill the window
+   * - 2
+     - labels
+     - label walker over 12 slots: bottom of stack, entropy labels and GAL removed, every slot range-checked, service and flow labels chosen
+   * - 3
+     - inner
+     - decode at every candidate payload offset, as control word and inner Ethernet, as IPv4 and as IPv6
+   * - 4
+     - select
+     - pick one decode by the class and the payload offset; key register
+   * - 5
+     - hash
+     - CRC-32C and CRC-32 of the key; this register drives the SRAM addresses
+   * - 6
+     - read
+     - all four SRAMs read one word each (512 bits)
+   * - 7
+     - compare
+     - capture the 512 bits, compare eight signatures, find the hit or the victim
+   * - 8
+     - write
+     - write word registered; the result and its event enter the output FIFOs
+   * - 9 to 10
+     - port
+     - the result at ``res_data``
+
+That is 10 cycles from the last beat to the result, against the limit of 13.
+Waiting for a slot behind the previous header adds at most S - 1 = 3 cycles.
+
+Outer header
+------------
+
+The outer Ethernet header has its ethertype at bytes 12 and 13. An ethertype of
+0x8100 or 0x88A8 is a VLAN tag of 4 bytes, and the next ethertype follows it.
+At most two tags are skipped (v = 0 to 2). The ethertype after them must be
+0x8847 or 0x8848, or the header is ``NOT_MPLS``. All multi-byte fields are
+big-endian, as on the wire.
+
+Label walker
+------------
+
+Label slot i (0 to 11) is the 4-byte entry at byte 14 + 4v + 4i: label in bits
+31:12, traffic class in 11:9, bottom of stack (S) in bit 8, TTL in 7:0. The
+bottom is the first slot with S = 1. Without one in 12 slots the header is
+``NO_BOTTOM``. The payload starts at o = 14 + 4v + 4(b + 1), one of 14
+candidate offsets from 18 to 70.
+
+Slots 0 to b are then sorted out. Label 7 (the entropy label indicator) and the
+slot right after it (the entropy label) are removed, and so is label 13 (GAL).
+The rest are the kept labels. Let k1 be the last kept slot and k2 the one
+before it. A label is in the pseudowire range when it is at least 16 and lies
+within ``PW_LOW`` to ``PW_HIGH`` inclusive.
+
+* If k2 is in range, the header is a pseudowire, k2 holds the service label
+  and k1 the flow label (FAT).
+* Otherwise, if k1 is in range, the header is a pseudowire with k1 as the
+  service label and no flow label.
+* Otherwise the header is not a pseudowire, and the service label is k1's
+  (zero if no label is kept).
+
+So two customers whose stacks are 16/1001/1500 and 16/1002/1500, with a range
+of 1000 to 1999, keep 1001 and 1002 as their service labels. In 16/7/1500 over
+IPv4 the entropy label 1500 is removed before the range test, and the header
+is plain IP. The top label is slot 0's label, whatever it is. The frozen
+design parses past the flow label and leaves it out of the key.
+
+Inner parse
+-----------
+
+For a pseudowire the payload must start with a control word, whose first
+nibble is 0. The inner Ethernet header follows at o + 4 (destination MAC at
+o + 4, source MAC at o + 10, ethertype at o + 16). An inner ethertype of
+0x0800 is ``PW_IPV4`` and 0x86DD is ``PW_IPV6``, with the IP header at o + 18.
+Any other inner ethertype is ``PW_ETH``. A pseudowire payload whose first
+nibble is not 0 is ``OTHER``.
+
+For other MPLS traffic the payload's first nibble picks the decode: 4 is
+``IPV4`` and 6 is ``IPV6``, with the IP header at o. Any other nibble is
+``OTHER``.
+
+An IPv4 header gives the protocol (byte 9), source (12 to 15) and destination
+(16 to 19). An IPv6 header gives the next header (byte 6), source (8 to 23)
+and destination (24 to 39). Ports are read right after the fixed header (at
+20 for IPv4, 40 for IPv6; source port first) when the protocol is 6, 17 or
+132, and for IPv4 only when IHL is 5 and the header is no fragment (MF clear
+and fragment offset zero). Otherwise both ports are zero.
+
+Every class needs the bytes up to an end offset E. When E > L the header is
+``TRUNCATED`` instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - E
+   * - ``NOT_MPLS``
+     - 14 + 4v
+   * - ``NO_BOTTOM``
+     - 62 + 4v
+   * - ``OTHER``
+     - o + 1
+   * - ``IPV4``, ``IPV6``
+     - IP start + 20 (IPv4) or + 40 (IPv6), plus 4 with ports
+   * - ``PW_IPV4``, ``PW_IPV6``
+     - as for IP, with the IP header at o + 18
+   * - ``PW_ETH``
+     - o + 18
+
+A header shorter than 14 bytes is ``TRUNCATED``. When the pipe is disabled
+as the header starts, the header is ``DISABLED``; a header ended by a start is
+``MALFORMED``. Neither is parsed.
+
+Key and hashes
+--------------
+
+The key is 44 bytes, taken in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bytes
+     - field
+   * - 0
+     - key type (the class code, 1 to 5)
+   * - 1 to 3
+     - service label, right-aligned
+   * - 4 to 6
+     - top label, right-aligned
+   * - 7 to 22
+     - source: IPv6 address, IPv4 address in bytes 19 to 22, or inner source MAC in bytes 17 to 22; other bytes zero
+   * - 23 to 38
+     - destination, laid out as the source
+   * - 39
+     - protocol (zero for ``PW_ETH``)
+   * - 40 to 41
+     - source port
+   * - 42 to 43
+     - destination port
+
+Hash one is CRC-32C (reflected polynomial 0x82F63B78) and hash two is CRC-32
+(reflected polynomial 0xEDB88320), both with an initial value and final XOR of
+0xFFFFFFFF, over the key bytes from byte 0, as the usual software routines
+compute them. Over the ASCII bytes "123456789" they give 0xE3069283 and
+0xCBF43926. Bits 7:0 of hash one index table 0 and bits 7:0 of hash two index
+table 1. The signature is bits 31:8 of hash one above bits 31:24 of hash two;
+a signature of zero is stored as one.
+
+Flow cache
+----------
+
+Table 0 is SRAMs 0 and 1 and table 1 is SRAMs 2 and 3. A bucket is the word at
+the same address in both SRAMs of a table, so each lookup sees eight entries,
+taken in the order table 0 ways 0 to 3, then table 1 ways 0 to 3. A word holds
+entry 0 in bits 63:0 and entry 1 in bits 127:64. An entry holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:32
+     - signature; zero means empty
+   * - 31:23
+     - generation
+   * - 22:12
+     - epoch
+   * - 11:0
+     - age stamp
+
+A flow's ID is its generation above its location (interface page). The
+location is implied by the address, so the stored entry keeps the cache's
+epoch in those 11 bits instead.
+
+The stamp is 12 bits of the header timestamp, ``hdr_ts[H+11:H]`` for the stamp
+shift H, so one tick is 2^H ns and ages follow the traffic, not the cycle
+count. An entry's age is the current header's stamp minus the entry's stamp,
+modulo 4,096. An entry is live when its signature is not zero, its epoch is
+the cache's epoch, and (with aging on, timeout T not zero) its age is below T.
+A lookup treats every entry that is not live as empty.
+
+A lookup hits when a live entry's signature equals the key's; the first such
+entry in the order above wins. A hit rewrites that entry's stamp. A miss takes
+the first empty entry of the eight if there is one, else the live entry with
+the greatest age (the first of equals), and writes the new signature, the
+current epoch and stamp, and the victim's generation plus one (modulo 512). So
+no two live flows ever share an ID. The miss emits a miss event, which names
+the evicted flow only when the victim was live. A lookup writes exactly one
+word, the one holding its hit or its victim, and also empties (zeroes the
+signature of) the other entry of that word if that entry is not live.
+Emptying keeps the generation.
+
+Emptying the cache
+^^^^^^^^^^^^^^^^^^
+
+Age stamps wrap after 4,096 ticks, so these rules keep the arithmetic exact.
+
+* After ``rst_n`` the pipe writes every word of every SRAM to zero before it
+  raises ``hdr_ready``, and the epoch restarts at 0.
+* When a looked-up header's full tick count (``hdr_ts >> H``) is at least T
+  past that of the previous looked-up header, the cache is emptied before its
+  lookup. The difference is taken on the full 64 bits, modulo 2^64, so a
+  timestamp that goes backwards also empties the cache. This rule is off while
+  T is 0, and the first looked-up header after a reset has no previous one.
+* A write that changes ``AGING`` empties the cache for every header that
+  starts after its acknowledge.
+* The ``AGING`` register takes only a timeout that leaves
+  ``2 T + P(H) < 4096``, where ``P(H) = (8192 >> H) + 2`` bounds one sweeper
+  pass (8,192 cycles) in ticks.
+
+Emptying is done at once, by adding one to the 11-bit epoch at the lookup of
+the header that needs it, so that header waits for nothing. One lookup adds at
+most one, whatever the number of causes. Entries of an older epoch count as empty, and
+the sweeper clears them. An epoch value comes round again only after 2,048
+more emptyings, which take at least 2,048 slots, while the sweeper visits
+every word within 2,048 slots. So no stale entry survives to see its epoch
+again.
+
+Why twice the timeout: an entry first found expired by a header is younger
+than 2T, since the header before it was less than T earlier. From then on the
+sweeper or a lookup empties it within one pass, so every lookup sees it at an
+age below 2T + P(H), which is below the wrap.
+
+Sweeper
+^^^^^^^
+
+The sweeper walks the 1,024 words (SRAM 0 address 0 to 255, then SRAMs 1, 2
+and 3) in a loop. It reads a word on an edge on which no lookup reads, checks
+both entries straight from the SRAM output against the epoch, stamp and
+timeout of the last lookup, and writes the word back with the signatures of
+stale and expired entries zeroed, on the first later edge on which neither a
+lookup read nor a lookup write uses that SRAM. It skips the write when nothing
+changed. When a lookup writes the same word after the sweeper has read it, the
+sweeper drops its write. Each visit therefore takes at most 2S cycles, and a
+pass at most 8,192 cycles at S = 4.
+
+Results and events never depend on when the sweeper ran, so the reference
+model does not contain it.
+
+SRAM schedule
+^^^^^^^^^^^^^
+
+Each SRAM is single-ported. At a lookup's read edge r all four SRAMs read.
+At r + 3 one SRAM writes the lookup's word. The next lookup reads at r + S,
+after that write, so no bypass is needed for S of 4 or more. Every SRAM's
+clock is gated to the edges on which it is accessed.
+
+Disabled pipe
+-------------
+
+A disabled pipe keeps accepting headers at the normal rate and returns for
+each one a ``DISABLED`` result and a progress marker, without a lookup. This
+keeps the top's merge moving. The enable is sampled when a header's first
+beat is accepted.
+
+Results and events
+------------------
+
+Every header's result and event enter the output FIFOs together, in header
+order. A hit produces a result with ``hit`` set and a progress marker. A miss
+produces a result with the new flow ID and a miss event. A header that is not
+looked up produces a result with its class and zero flow ID, and a progress
+marker. The counters in the pipe page count results, hits, misses and misses
+that evicted a live flow.
+
+Top
+---
+
+Spine
+^^^^^
+
+The spine registers each header bus at the north edge and again where the bus
+runs more than about 250 um, so the north pipes get one input stage and the
+south pipes two. Results and events are registered where they leave each pipe:
+two output stages for the north pipes and one for the south pipes, so every
+pipe spends three spine stages. Each stage is a register slice with a skid
+entry, so every ready is driven by a flop.
+
+Merge
+^^^^^
+
+Results and events are merged separately, by the same rule. Each stream has a
+lane FIFO for each pipe. For each pipe and stream the top also keeps a FIFO of
+the timestamps of headers in flight, pushed when a header starts at the
+subsystem input and popped when that stream's entry for it reaches the lane.
+A lane's horizon is its head's timestamp, else its oldest in-flight
+timestamp, else unbounded.
+
+The head of lane i leaves when its timestamp is strictly earlier than the
+horizon of every lower-numbered lane and no later than the horizon of every
+higher-numbered lane. So entries leave in order of timestamp, then pipe
+number, and the result and event streams order any two headers alike. A quiet
+port never stalls the merge, and an entry waits only for an earlier header on
+another port. The merge drops progress markers after ordering, and writes the
+pipe number into every result and event.
+
+A port whose MAC stops in the middle of a header holds back later results of
+the other ports until it resumes. Timestamps must not decrease from one header
+to the next on a port, and a header is expected to start at the subsystem
+input before any header with a later timestamp has left. Within those rules
+the output is sorted by timestamp and pipe number.
+
+Latency budget
+^^^^^^^^^^^^^^
+
+From a header's last beat at the subsystem input to its result at the
+subsystem output the limit is 19 cycles: 13 in the pipe and up to 6 in the
+top. The top spends the three spine stages, two merge stages and the output
+register.
+
+Register block
+^^^^^^^^^^^^^^
+
+The AXI4-Lite slave runs on ``clk_reg`` with 32-bit data and a 16-bit address.
+It has one access in progress at a time. When a complete write (address and
+data) and a read are both pending while it is idle, it performs the write
+first. The global page is answered on ``clk_reg``. A pipe-page access crosses
+the bridge to the pipe's register bus on ``clk`` and back.
