@@ -204,7 +204,7 @@ Result format
      - the header's ``hdr_ts``
    * - 83:64
      - ``flow_id``
-     - generation (83:75) and location (74:64); zero unless the header was looked up
+     - generation (83:75) and location (74:64); zero unless the header was looked up. ID 0 is a valid flow (generation 0 at location 0 after 512 reuses), so software tells flows by ``class`` and ``hit``, never by a zero ID
    * - 87:84
      - ``class``
      - classification code, table below
@@ -330,7 +330,7 @@ ignored. A page is 1 KiB.
    * - 0x1000 + 0x1000 p to 0x13FF + 0x1000 p
      - pipe ``p`` page (p = 0 to 3), in the pipe on ``clk``; ``reg_addr`` is address bits 9:2
 
-Any other address answers DECERR and changes nothing. Inside a page, a word
+Any other address answers DECERR, changes nothing and reads as zero. Inside a page, a word
 that the tables below do not name reads as zero and ignores writes, with an
 OKAY response. Writes to read-only registers are ignored with OKAY.
 
@@ -392,7 +392,7 @@ The global page is reset by ``rst_reg_n`` alone.
      - ``AGING``
      - RW
      - 0x000A0000
-     - timeout in ticks (11:0), 0 turns aging off; stamp shift (21:16), 0 to 52
+     - timeout in ticks (11:0), 0 turns aging off; stamp shift (21:16), 0 to 52; a write with a shift above 52 is refused
    * - 0x10
      - ``HEADERS``
      - RO

@@ -156,7 +156,8 @@ bottom is the first slot with S = 1. Without one in 12 slots the header is
 candidate offsets from 18 to 70.
 
 Slots 0 to b are then sorted out. Label 7 (the entropy label indicator) and the
-slot right after it (the entropy label) are removed, and so is label 13 (GAL).
+slot right after it (the entropy label, whatever its value) are removed, and so
+is label 13 (GAL). An indicator in the bottom slot removes only itself.
 The rest are the kept labels. Let k1 be the last kept slot and k2 the one
 before it. A label is in the pseudowire range when it is at least 16 and lies
 within ``PW_LOW`` to ``PW_HIGH`` inclusive.
@@ -198,6 +199,9 @@ and fragment offset zero). Otherwise both ports are zero.
 Every class needs the bytes up to an end offset E. When E > L the header is
 ``TRUNCATED`` instead.
 
+The inner IPv4 decode of a pseudowire follows the inner ethertype alone. Its
+version nibble is not checked, and IHL is read from the byte as it stands.
+
 .. list-table::
    :header-rows: 1
 
@@ -217,8 +221,9 @@ Every class needs the bytes up to an end offset E. When E > L the header is
      - o + 18
 
 A header shorter than 14 bytes is ``TRUNCATED``. When the pipe is disabled
-as the header starts, the header is ``DISABLED``; a header ended by a start is
-``MALFORMED``. Neither is parsed.
+as the header starts, the header is ``DISABLED``, also when a start ends it
+early. Otherwise a header ended by a start is ``MALFORMED``. Neither is
+parsed.
 
 Key and hashes
 --------------
@@ -283,10 +288,20 @@ epoch in those 11 bits instead.
 
 The stamp is 12 bits of the header timestamp, ``hdr_ts[H+11:H]`` for the stamp
 shift H, so one tick is 2^H ns and ages follow the traffic, not the cycle
-count. An entry's age is the current header's stamp minus the entry's stamp,
-modulo 4,096. An entry is live when its signature is not zero, its epoch is
-the cache's epoch, and (with aging on, timeout T not zero) its age is below T.
-A lookup treats every entry that is not live as empty.
+count. An entry's age is the current header's tick count (``hdr_ts >> H``)
+minus the tick count at which the entry was last written. The SRAM keeps only
+the 12-bit stamp, and the rules below make the 12-bit difference, modulo
+4,096, equal to the age wherever it matters. An entry is live when its
+signature is not zero, its epoch is the cache's epoch, and (with aging on,
+timeout T not zero) its age is below T. A lookup treats every entry that is
+not live as empty. With aging off, ages are taken modulo 4,096 and serve only
+to choose the oldest victim.
+
+These rules hold only for a timestamp that follows real time. Between the
+first beats of two headers of a port, ``hdr_ts`` may grow by at most the
+number of ``clk`` cycles between them, as a nanosecond count from a 1 GHz
+clock does. A MAC timestamp satisfies this. A testbench that wants a long
+quiet gap must let the cycles pass.
 
 A lookup hits when a live entry's signature equals the key's; the first such
 entry in the order above wins. A hit rewrites that entry's stamp. A miss takes
@@ -319,14 +334,14 @@ Age stamps wrap after 4,096 ticks, so these rules keep the arithmetic exact.
 
 Emptying is done at once, by adding one to the 11-bit epoch at the lookup of
 the header that needs it, so that header waits for nothing. One lookup adds at
-most one, whatever the number of causes. Entries of an older epoch count as empty, and
-the sweeper clears them. An epoch value comes round again only after 2,048
-more emptyings, which take at least 2,048 slots, while the sweeper visits
-every word within 2,048 slots. So no stale entry survives to see its epoch
-again.
+most one, whatever the number of causes. Entries of an older epoch count as
+empty, and the sweeper clears them. An epoch value comes round again only
+after 2,048 more emptyings, which take at least 2,048 lookups and so
+8,192 cycles at S = 4. The sweeper visits every word well within that (see
+Sweeper), so no stale entry survives to see its epoch again.
 
-Why twice the timeout: an entry first found expired by a header is younger
-than 2T, since the header before it was less than T earlier. From then on the
+Why twice the timeout: an entry first found expired by a lookup is younger
+than 2T, since the lookup before it was less than T earlier. From then on the
 sweeper or a lookup empties it within one pass, so every lookup sees it at an
 age below 2T + P(H), which is below the wrap.
 

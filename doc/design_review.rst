@@ -1,0 +1,196 @@
+Design review
+=============
+
+The plan was read against the requirements before any design work, by
+reviewers who had no part in it and were given only the requirements and the
+plan. They worked concrete cases through it by hand and reported only faults
+that they could show. A second reading of the plan later added DR-14 to DR-18.
+Every finding below is fixed in the specification. The last column names the
+bench run, assertion or layout run that covers it, and says so where that run
+is still to come.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - serious
+     - With W = 128, a 4-beat header A of a new flow is followed at once by a
+       1-beat header B of the same flow. B's lookup would start two cycles
+       after A's and read the SRAMs before A's write, so both miss and the flow
+       gets two entries, two IDs and two events. B's copy into the parse buffer
+       would also overwrite A's while A is still being decoded.
+     - Lookups start at least S cycles apart. A complete header waits in the
+       window with ``hdr_ready`` low, behind one skid beat, until S cycles
+       after the previous start.
+     - @DR1
+   * - DR-2
+     - serious
+     - A flow hit every millisecond stays cached while other buckets churn.
+       A 20-bit flow counter would hand its ID to a new flow after 2^20
+       misses, and the host would see two live flows under one ID.
+     - The flow ID is the entry's location (11 bits) under a 9-bit
+       generation, which is the victim's generation plus one.
+     - @DR2
+   * - DR-3
+     - serious
+     - With a timeout of 1,000 ticks, flow F is hit at stamp 100, the port goes
+       quiet and F returns at 4,300, which is 204 in 12 bits. F would hit with
+       its old ID although it is 4,200 ticks old, and with traffic in between
+       the outcome would depend on whether the sweeper had reached F's word. A
+       hot flow writing SRAM 0 in every slot would also starve the sweeper
+       there.
+     - Lookup writes empty the stale entries of their word. The sweeper only
+       zeroes signatures, has a bounded pass and never loses a word to a
+       lookup. The timeout leaves room below the wrap, a timestamp gap of a
+       timeout or more or a change of ``AGING`` empties the cache, and the gap
+       is measured on the full timestamp (see DR-14).
+     - @DR3
+   * - DR-4
+     - serious
+     - (a) Port 0 has header A at cycle 0 and port 1 header B with a later
+       timestamp at cycle 16. A merge that waits for a head on every lane
+       releases A at about cycle 35, against 19. (b) With port 0 all misses
+       and ports 1 to 3 all hits, the other event lanes never get a head, so
+       port 0's events never leave, its FIFOs fill and the result merge stops.
+     - FIFOs of in-flight timestamps per pipe and stream give each lane a
+       horizon. The pipe puts a progress marker on the event bus for every
+       header without a miss, and the merge drops markers after ordering.
+     - @DR4
+   * - DR-5
+     - serious
+     - In the FAT ECO, the stack 16001, 1000 (in a range of 1000 to 1999),
+       flow label 633805 with bottom of stack, then control word, inner
+       Ethernet and IPv6. Taking the bottom label as the service label puts
+       it out of range, so the header is never looked up, and a wider key
+       does not help.
+     - The walker range-checks every slot. A pseudowire is found at the last
+       kept label or the one above it, in which case the last is the flow
+       label. The frozen design parses past it and the ECO adds it to the key.
+     - @DR5
+   * - DR-6
+     - serious
+     - A register reset of one ``clk_reg`` cycle hits while the ``clk`` half
+       waits for a pipe read A. The master issues read B at once, A's late
+       acknowledge completes B with A's data, and a write can be acknowledged
+       before it is made.
+     - The ``clk`` half stays busy until its access is acknowledged and
+       discards that acknowledge. The AXI ready outputs stay low after a
+       register reset until the ``clk`` half is idle.
+     - @DR6
+   * - DR-7
+     - serious
+     - A core reset drops a header after two beats, and after the cache clear
+       the MAC sends beats 3 and 4 without a start. If the top and the pipe
+       count that tail differently, one lane keeps an in-flight header that
+       never resolves and the merge stops.
+     - The top and the pipe share one framing rule. Beats before a start are
+       dropped, a start inside a header ends it as ``MALFORMED`` with a
+       result, beats past W are dropped, and every started header yields one
+       result and one event-bus entry.
+     - @DR7
+   * - DR-8
+     - serious
+     - Pipe ports are flop to flop, and with minimum delays of 0 an SDFHx1 at
+       FF has about 16 ps of hold slack before skew. View and balancing errors
+       of 23 to 27 ps leave flat hold at about -7 to -11 ps on some 630 nets
+       of each copy, while each level passes alone.
+     - The pipe budgets carry minimum input and output delays of -30 ps.
+       Views are written one corner a session from an SDC without a driving
+       cell, and flat hold at SS and FF with all four copies gates the top.
+     - @DR8
+   * - DR-9
+     - minor
+     - One XOR2 level at SS takes 45 to 59 ps with derate, more than the 40 ps
+       first kept for the ECO.
+     - 70 ps of setup slack is kept at SS into the key and hash registers,
+       with placement room and spare XOR and mux cells near the walker and key
+       builder.
+     - @DR9
+   * - DR-10
+     - minor
+     - Two pipes of 192 um plus a 12 um channel in a 430 um die leave gaps of
+       17 um, breaking the 12 um channel rule. Header pins spread along the
+       north edge would push about 510 wires a side through a 12 um gap.
+     - The die is about 270 x 416 um and the header pins lie inside the
+       spine's north span.
+     - @DR10
+   * - DR-11
+     - minor
+     - The pipe's own run was fed along whole M6 straps, while the top feeds
+       them only under its M7 straps, so the drop between straps was counted
+       nowhere. A 1% and 2% split also gave the pipe far more than it needs.
+     - The drop is split 0.5% pipe and 2.5% top. The pipe's run is fed where
+       the top's M7 straps cross it, placed symmetrically for R0 and MY, and
+       the SRAM clocks are gated to their access edges.
+     - @DR11
+   * - DR-12
+     - minor
+     - With per-pipe enables as global registers on ``rst_reg_n``, a register
+       reset alone stopped or started pipes.
+     - The enable lives in each pipe's page, on ``clk``.
+     - @DR12
+   * - DR-13
+     - note
+     - Three top chains of about 2,000 flops set the shift time, against pipe
+       chains of about 700.
+     - Eight top chains, about 1,000 flops at most each.
+     - @DR13
+   * - DR-14
+     - serious
+     - With one tick of 1 us a pass takes about 9 ticks, so a timeout of
+       3,000 was accepted. Flow A is written at stamp 0, another flow arrives
+       at 2,900, the port goes quiet and A returns at 4,900. The gap of 2,000
+       is below the timeout and A's age reads 804, so A would hit although it
+       has been idle for 4,900 ticks.
+     - A timeout is taken only if twice the timeout plus one sweeper pass is
+       below 4,096 ticks, and the gap between looked-up headers is measured
+       on the full timestamp.
+     - @DR14
+   * - DR-15
+     - serious
+     - With a timeout of 1,000 ticks, port 0 is quiet for 1,500 ticks and then
+       sends one header. Emptying 256 words of each SRAM before its lookup
+       puts its result about 266 cycles after its last beat, and its
+       timestamp holds lane 0's horizon, so the other ports stall too.
+     - The cache is emptied at once by adding one to an epoch kept in the
+       entries' location bits. Entries of an older epoch count as empty until
+       the sweeper clears them.
+     - @DR15
+   * - DR-16
+     - serious
+     - Software enables pipe 0 only and port 1 offers a header with timestamp
+       100. Whether a stopped pipe holds ``hdr_ready`` low or discards
+       headers, 100 is pushed into the in-flight FIFOs and never popped, so
+       lane 1's horizon stays at 100 and pipe 0's results are held for ever.
+     - A disabled pipe accepts every header and returns a ``DISABLED`` result
+       and a progress marker, without a lookup. The enable is sampled at a
+       header's first beat.
+     - @DR16
+   * - DR-17
+     - serious
+     - Two customers share tunnel label 16 and use pseudowires 1001 and 1002
+       in a range of 1000 to 1999, and the ingress router gives both the flow
+       label 1500. Testing the bottom label first makes 1500 the service
+       label, so both get one key and one flow ID. In 16/7/1500 over IPv4 the
+       entropy label 1500 is in range at the bottom, so plain IP is taken for
+       a pseudowire.
+     - The range tests apply after removing the entropy label indicator, the
+       entropy label and GAL. When the last two kept labels are both in
+       range, the upper is the service label and the lower the flow label.
+     - @DR17
+   * - DR-18
+     - serious
+     - Pipe 1's lane head has timestamp 100 while pipe 0's header with
+       timestamp 100 is still in flight. The horizon rule releases pipe 1
+       first, while the tie rule says pipe 0 goes first, so the order depends
+       on header length and stalls, and the two streams can differ.
+     - A head leaves only if its timestamp is strictly earlier than every
+       lower-numbered lane's horizon and no later than every higher-numbered
+       lane's, in-flight horizons included.
+     - @DR18
