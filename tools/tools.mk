@@ -1,0 +1,20 @@
+# The four tools of the flow and their options, included by the Makefile
+
+# every run is pinned to this many threads
+THREADS := 8
+
+# synthesis
+SYNTH = gatesyn
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+SYNTH_EFFORT ?= medium
+
+# place and route; its scripts are plain OpenROAD Tcl
+PNR = laypnr
+PNR_RUN = $(PNR) -threads $(THREADS) -no_init -no_splash -exit
+
+# simulation and equivalence
+SIM = poppy
+EQUIV = eqcheck
+
+# the versions that the tools report; every stamp holds them, so a new version reruns each stage
+TOOL_VERSIONS := $(shell $(SYNTH) --version 2>&1 | head -1; $(PNR) -version 2>&1 | head -1)
