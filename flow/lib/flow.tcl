@@ -1,0 +1,183 @@
+# Steps that every layout stage repeats: views, constraints, checks and saving
+
+proc setting { name } {
+  if { ![info exists ::env($name)] || [string trim $::env($name)] eq "" } {
+    error "the flow needs the variable $name"
+  }
+  return [string trim $::env($name)]
+}
+
+proc read_views { } {
+  read_lef [setting TECH_LEF]
+  foreach lef [concat [setting SC_LEFS] [setting MACRO_LEFS]] {
+    read_lef $lef
+  }
+  foreach lib [setting LIB_FILES] {
+    read_liberty $lib
+  }
+}
+
+# Reads the design saved by an earlier stage, with its views and constraints
+proc read_stage { name } {
+  read_views
+  read_db [setting RESULTS_DIR]/$name.odb
+  read_constraints
+}
+
+# A query in the constraints that matches nothing only warns, so any message while they
+# are read fails the stage.
+proc read_constraints { { file "" } } {
+  if { $file eq "" } {
+    set file [setting SDC_FILE]
+  }
+  utl::teeStringBegin
+  read_sdc $file
+  set messages [utl::teeStringEnd]
+  set faults [regexp -all -inline -line {^\[(?:WARNING|ERROR) [A-Z]+-[0-9]+\].*$} $messages]
+  if { [llength $faults] } {
+    error "constraints $file: [llength $faults] messages, the first: [lindex $faults 0]"
+  }
+  source [setting PLATFORM_DIR]/setRC.tcl
+  set_dont_use [setting DONT_USE_CELLS]
+}
+
+# Every input and output delayed, every register clocked, no loop, and every endpoint timed.
+# An endpoint that only a hardened block's output pin drives, where the block's timing view
+# has no arc, is listed but passes: a pipe's scan outputs stay tied in its view until its
+# chains are stitched.
+proc check_constraints { } {
+  utl::teeStringBegin
+  check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock -loops \
+    -generated_clocks -clock_gating
+  set gaps [string trim [utl::teeStringEnd]]
+  if { $gaps ne "" } {
+    error "check_setup finds gaps in the constraints"
+  }
+
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints
+  set report [utl::teeStringEnd]
+  set untimed {}
+  foreach line [split $report "\n"] {
+    if { [regexp {^\s+(\S+)$} $line -> name] } {
+      lappend untimed $name
+    } elseif { [string trim $line] ne "" && ![regexp {unconstrained endpoints} $line] } {
+      error "check_setup: unread line: $line"
+    }
+  }
+  set faults {}
+  set waiting {}
+  foreach name $untimed {
+    if { [block_driven $name] } {
+      lappend waiting $name
+    } else {
+      lappend faults $name
+    }
+  }
+  if { [llength $faults] } {
+    error "[llength $faults] unconstrained endpoints, such as [lrange $faults 0 4]"
+  }
+  if { [llength $waiting] } {
+    puts "check_constraints: [llength $waiting] endpoints driven only by block pins without an arc: [lrange $waiting 0 4]"
+  }
+}
+
+# Whether a port or pin is driven by an output of a hardened block
+proc block_driven { name } {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if { $bterm ne "NULL" } {
+    set net [$bterm getNet]
+  } else {
+    set iterm [$block findITerm $name]
+    if { $iterm eq "NULL" } {
+      return 0
+    }
+    set net [$iterm getNet]
+  }
+  if { $net eq "NULL" } {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc macros { } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Each macro is fixed, inside the core, on the manufacturing grid, and clear of the others
+# by its halo.
+proc check_macros { halos } {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set faults {}
+  set boxes {}
+  foreach inst [macros] {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    if { [$inst getPlacementStatus] ni {FIRM LOCKED COVER} } {
+      lappend faults "$name is not fixed"
+    }
+    if { $x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax] } {
+      lappend faults "$name lies outside the core"
+    }
+    if { $x0 % $grid || $y0 % $grid } {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    set halo [ord::microns_to_dbu [expr { [dict exists $halos [[$inst getMaster] getName]]
+      ? [dict get $halos [[$inst getMaster] getName]] : 0 }]]
+    foreach {other ox0 oy0 ox1 oy1} $boxes {
+      if { $x0 - $halo < $ox1 && $ox0 < $x1 + $halo && $y0 - $halo < $oy1 && $oy0 < $y1 + $halo } {
+        lappend faults "$name overlaps $other or its halo"
+      }
+    }
+    lappend boxes $name $x0 $y0 $x1 $y1
+  }
+  if { [llength $faults] } {
+    error "illegal macros: [join $faults {; }]"
+  }
+  puts "check_macros: [expr { [llength $boxes] / 5 }] macros fixed, inside the core and apart"
+}
+
+# Every supply pin of every instance is on a supply net, and each supply net is one
+# connected grid that reaches its pins.
+proc check_supplies { args } {
+  set unconnected {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if { [[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL" } {
+        lappend unconnected [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  if { [llength $unconnected] } {
+    error "[llength $unconnected] supply pins are unconnected, such as [lrange $unconnected 0 4]"
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] in {POWER GROUND} } {
+      check_power_grid -net [$net getName] {*}$args
+    }
+  }
+  puts "check_supplies: every supply pin is connected and each grid is whole"
+}
+
+# The database first under a temporary name, so a stage that fails leaves no result
+proc save_stage { name } {
+  set dir [setting RESULTS_DIR]
+  write_def $dir/$name.def
+  write_db $dir/$name.odb.tmp
+  file rename -force $dir/$name.odb.tmp $dir/$name.odb
+}

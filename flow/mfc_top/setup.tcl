@@ -1,0 +1,69 @@
+# mfc_top settings by stage; plain values only, so that the project's checks can read them too
+
+# floorplan: the die follows from the pipe's outline, two pipes a side of the spine
+set pipe_master mfc_pipe
+set spine_width 60.0
+set pipe_channel 12.0
+set edge_gap 8.0
+set core_space 1.08
+set row_height 0.27
+set site_width 0.054
+set pipe_places {
+  u_pipe0 {west north R0}
+  u_pipe1 {east north MY}
+  u_pipe2 {west south R0}
+  u_pipe3 {east south MY}
+}
+set macro_halos {mfc_pipe 1.0}
+set pipe_row_halo {1.0 0.54}
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# pins: the header buses enter on the north edge within the span over the spine, ordered so
+# that each bus turns into its pipe without crossing another; results, events and AXI leave
+# on the south edge; clock, reset and scan sit on the north edge beside the headers
+set header_span 60.0
+set header_groups {hdr0 hdr2 hdr3 hdr1}
+set header_fields {valid ready sop eop bytes ts data}
+set header_layers {M5 M7 M3}
+set north_ports_west {scan_in}
+set north_ports_middle {clk clk_reg rst_n rst_reg_n scan_en}
+set north_ports_east {scan_out}
+set north_layers {M5 M7}
+set north_pitch 0.24
+set south_ports {
+  res_valid res_ready res_data
+  evt_valid evt_ready evt_data
+  axi_awvalid axi_awready axi_awaddr axi_awprot axi_wvalid axi_wready axi_wdata axi_wstrb
+  axi_bvalid axi_bready axi_bresp axi_arvalid axi_arready axi_araddr axi_arprot
+  axi_rvalid axi_rready axi_rdata axi_rresp
+}
+set south_span 60.0
+set south_layers {M5 M7 M3}
+
+# power grid: M1 rails, M5 and M6 straps for the spine's cells, M7 straps over the whole die
+# that drop to the pipes' M6 pins, and M8 and M9 above; the M7 pitch is a target that the
+# floorplan fits to the pipes, and VDD and VSS alternate at half of it
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 pitch 10.8}
+set m8_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# routing: the top keeps to M1 to M7 for signals; M8 and M9 carry power
+set min_layer M1
+set max_layer M7
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# scan
+set scan_enable scan_en
+set scan_chains 8
+
+# global placement
+set place_density 0.62

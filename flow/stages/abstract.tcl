@@ -1,0 +1,27 @@
+# Abstract stage: the placed block's LEF or one corner's timing view, for the level above
+source flow/lib/flow.tcl
+set block_name [setting BLOCK]
+source flow/$block_name/setup.tcl
+set dir [setting RESULTS_DIR]
+set view [setting VIEW]
+set views [setting VIEWS_DIR]
+
+# A driving cell in the constraints would count into every arc of the view, so the view is
+# written from a copy without them.
+set constraints [open [setting SDC_FILE]]
+set text [read $constraints]
+close $constraints
+set view_constraints [open $views/$view.sdc w]
+puts $view_constraints [regsub -all -line {^\s*set_driving_cell\M.*$} $text ""]
+close $view_constraints
+
+read_views
+read_db $dir/placed.odb
+read_constraints $views/$view.sdc
+estimate_parasitics -placement
+
+if { $view eq "lef" } {
+  write_abstract_lef -bloat_occupied_layers $views/$block_name.lef
+} else {
+  write_timing_model -library_name ${block_name}_$view $views/${block_name}_$view.lib
+}
