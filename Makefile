@@ -33,9 +33,11 @@ MACRO_LEFS := $(PLATFORM_DIR)/lef/$(SRAM).lef
 MACRO_LIBS := $(LIB_DIR)/$(SRAM).lib
 
 # Synthesis bars the flops without a scan twin (every flop must become an SDFH) and the
-# platform's smallest sizes; layout may size flops among the SDFH cells.
-SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL*
-LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4* DFFL* DFFASR* DHL* DLL*
+# platform's smallest sizes; layout may size flops among the SDFH cells. The full adder is
+# barred too: used as a three-input XOR in the CRC trees it took 150 to 186 ps a level with
+# slews near 180 ps, and left the key-to-hash paths 9 ps of the 70 that the ECO needs.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL* FAx1*
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4* DFFL* DFFASR* DHL* DLL* FAx1*
 
 # Sources: the package first, then the rest
 COMMON_RTL := rtl/common/mfc_pkg.sv $(filter-out rtl/common/mfc_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
