@@ -34,6 +34,7 @@ package mfc_pkg;
   // result and event formats
   localparam int RESULT_BITS = 96;
   localparam int EVENT_BITS = 128;
+  localparam int OUTPUT_FIFO_DEPTH = 8;
 
   typedef struct packed {
     logic [1:0] pipe;
