@@ -118,9 +118,13 @@ The master is drawn in orientation R0 with its spine-facing edge east.
      - 96
      - result, format below
 
-Every pipe input goes straight to a flop and every pipe output comes straight
-from one. ``reg_req`` is issued at most once until its ``reg_ack`` has been
-seen.
+Every pipe output comes straight from a flop, and every pipe input goes
+straight to one, with two exceptions that the port budgets allow for.
+``res_ready`` and ``evt_ready`` also pass one gate into the load enables of the
+output registers, because a source whose valid and data come from flops
+cannot take a registered ready without repeating or losing an entry.
+``rst_n`` drives the synchronous resets of the pipe's flops. ``reg_req`` is
+issued at most once until its ``reg_ack`` has been seen.
 
 Top ports
 ---------

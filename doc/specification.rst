@@ -136,6 +136,10 @@ Counted in cycles after the edge that takes the last beat:
 
 That is 10 cycles from the last beat to the result, against the limit of 13.
 Waiting for a slot behind the previous header adds at most S - 1 = 3 cycles.
+A ``MALFORMED`` header is known to be complete only when the start that ends it
+arrives, so its result comes one cycle later. When headers arrive faster than
+one a slot for a while, a header can wait behind more than one, which is
+contention and outside the limit.
 
 Outer header
 ------------
