@@ -47,7 +47,12 @@ puts "synthesis: [llength $clock_gates] instantiated clock gates kept"
 
 # The constraints may source helpers from one more folder
 read_sdc -read_dir [setting SDC_HELPERS] [setting SDC]
-synthesize -effort [setting SYNTH_EFFORT]
+
+# The design at its inner stages, beside the netlist, guides the equivalence check; writing
+# them leaves the netlist as it is
+set stages [file join [file dirname [setting NETLIST]] stages]
+file delete -force $stages
+synthesize -effort [setting SYNTH_EFFORT] -stages $stages
 
 report_results > $reports/synth_results.txt
 report_cell_usage > $reports/synth_cells.txt

@@ -18,3 +18,6 @@ EQUIV = eqcheck
 
 # the versions that the tools report; every stamp holds them, so a new version reruns each stage
 TOOL_VERSIONS := $(shell $(SYNTH) --version 2>&1 | head -1; $(PNR) -version 2>&1 | head -1)
+
+# equivalence of the placed netlists with the RTL
+include tools/equiv.mk
