@@ -13,7 +13,7 @@ OPENROAD ?= openroad
 .PHONY: all ci synth floorplan scan place picture check abstract-mfc_pipe $(BLOCKS) FORCE
 
 all: $(BLOCKS)
-ci: place-mfc_pipe check-mfc_pipe
+ci: place-mfc_pipe check-mfc_pipe equiv-mfc_pipe
 
 # ASAP7 views: slow corner, three Vt flavours, the SRAM last
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -120,6 +120,10 @@ $(BUILD)/%/place.stamp: $(BUILD)/%/scan.odb FORCE
 $(BUILD)/%/placed.odb: $(BUILD)/%/place.stamp
 	$(call run_stage,$*,place)
 
+# the placed netlist in Verilog, which the equivalence check proves against the RTL
+$(BUILD)/%/placed.v: $(BUILD)/%/placed.odb flow/stages/netlist.tcl
+	$(call run_stage,$*,netlist,netlist,STAGE=placed)
+
 # Each stage writes its DEF before its database, so the database stands for both.
 # picture of the placed layout
 $(BUILD)/%/placed.png: $(BUILD)/%/placed.odb flow/stages/picture.tcl
@@ -150,6 +154,12 @@ $(BUILD)/%/check_floorplan.txt: $(BUILD)/%/placed.odb scripts/check_floorplan.py
 	  || { cat $@.tmp; rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
 	cat $@
+
+# the placed netlist proved equal to the RTL
+EQUIV_TARGETS := $(addprefix equiv-,$(BLOCKS))
+.PHONY: $(EQUIV_TARGETS)
+$(EQUIV_TARGETS): equiv-%: $(BUILD)/%/placed.v
+	$(call equiv_run,$*)
 
 # targets by stage and level
 STAGE_FILES := synth:synth.v floorplan:floorplan.odb scan:scan.odb place:placed.odb \
