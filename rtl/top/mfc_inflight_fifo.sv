@@ -1,9 +1,11 @@
 // Timestamps of one pipe's headers in flight, one FIFO for each merged stream.
-// Both FIFOs are pushed with the same start timestamp at the same edge, so they share one
-// storage array and differ only in their read pointers and counts. Each stream pops when its
-// entry for the oldest header reaches the merge lane. For each stream the FIFO also gives the
-// oldest timestamp as it will be after the coming edge, which an empty merge lane takes as its
-// horizon. The lane reads it only in cycles without an arrival, so that value ignores the pop.
+// Both FIFOs are pushed with the same start timestamp at the same edge, so they share one storage
+// array. A stream's count falls when its entry for the oldest header reaches the merge lane, and
+// the room for new starts follows the counts. Its read pointer moves only when the lane head takes
+// the entry, so the lane keeps no timestamp for the entry waiting behind its head; one slot beyond
+// the starts in flight holds it. For each stream the FIFO gives the timestamp that the lane head
+// loads on the coming edge: that of the entry it takes, else the oldest one in flight, which an
+// empty lane holds as its horizon.
 module mfc_inflight_fifo #(
   parameter int DEPTH = 6,
   parameter int STREAMS = 2
@@ -13,18 +15,21 @@ module mfc_inflight_fifo #(
   input  logic scan_en,
   input  logic push,
   input  logic [63:0] push_ts,
-  input  logic [STREAMS-1:0] pop,
+  input  logic [STREAMS-1:0] arrive,
+  input  logic [STREAMS-1:0] take,
+  input  logic [STREAMS-1:0] held,
   output logic [STREAMS-1:0] oldest_valid,
-  output logic [STREAMS-1:0][63:0] oldest_ts_next,
+  output logic [STREAMS-1:0][63:0] head_ts_next,
   output logic room_next
 );
 
-  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int SLOTS = DEPTH + 1;
+  localparam int POINTER_BITS = $clog2(SLOTS);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
-  localparam logic [POINTER_BITS-1:0] LAST_INDEX = POINTER_BITS'(DEPTH - 1);
+  localparam logic [POINTER_BITS-1:0] LAST_INDEX = POINTER_BITS'(SLOTS - 1);
   localparam logic [COUNT_BITS-1:0] FULL_COUNT = COUNT_BITS'(DEPTH);
 
-  logic [DEPTH-1:0][63:0] stamp;
+  logic [SLOTS-1:0][63:0] stamp;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [STREAMS-1:0][POINTER_BITS-1:0] read_pointer;
   logic [STREAMS-1:0][COUNT_BITS-1:0] count;
@@ -32,7 +37,7 @@ module mfc_inflight_fifo #(
   logic [STREAMS-1:0] stream_room;
 
   // storage, written once for both streams
-  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+  for (genvar entry = 0; entry < SLOTS; entry++) begin : g_entry
     logic entry_clock;
     logic [63:0] entry_stamp;
 
@@ -58,9 +63,9 @@ module mfc_inflight_fifo #(
     end
   end
 
-  // read side of each stream
+  // count and read pointer of each stream
   for (genvar stream = 0; stream < STREAMS; stream++) begin : g_stream
-    assign count_next[stream] = count[stream] + COUNT_BITS'(push) - COUNT_BITS'(pop[stream]);
+    assign count_next[stream] = count[stream] + COUNT_BITS'(push) - COUNT_BITS'(arrive[stream]);
     assign stream_room[stream] = count_next[stream] != FULL_COUNT;
 
     always_ff @(posedge clk) begin
@@ -69,7 +74,7 @@ module mfc_inflight_fifo #(
         count[stream] <= '0;
         oldest_valid[stream] <= 1'b0;
       end else begin
-        if (pop[stream]) begin
+        if (take[stream]) begin
           read_pointer[stream] <= (read_pointer[stream] == LAST_INDEX) ? '0 : read_pointer[stream] + 1'b1;
         end
         count[stream] <= count_next[stream];
@@ -77,9 +82,10 @@ module mfc_inflight_fifo #(
       end
     end
 
-    // oldest timestamp after the edge
-    // In an empty FIFO the push of this edge becomes the oldest and is taken straight from the port.
-    assign oldest_ts_next[stream] = (count[stream] == '0) ? push_ts : stamp[read_pointer[stream]];
+    // timestamp for the lane head
+    // With nothing stored for the lane, the push of this edge becomes the oldest and is taken
+    // straight from the port.
+    assign head_ts_next[stream] = (count[stream] == '0 && !held[stream]) ? push_ts : stamp[read_pointer[stream]];
   end
 
   // room for one more start after this edge in every stream

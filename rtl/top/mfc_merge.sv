@@ -1,32 +1,35 @@
 // Timestamp-ordered merge of one stream (results or events) from the four pipes.
-// Each pipe has a lane FIFO. A lane's horizon is its head's timestamp, else the oldest timestamp
-// still in flight toward it (kept in the head's timestamp field while the lane is empty), else
-// unbounded. The head of lane i leaves when it is strictly earlier than the horizon of every lower
-// lane and no later than that of every higher lane, so at most one head leaves on an edge. A
-// leaving head goes to the stage register with its pipe number and then to the output slice,
-// except a progress marker, which is dropped once it has left.
+// Each pipe has a lane of two entries, whose head takes its timestamp from the in-flight FIFO. A
+// lane's horizon is its head's timestamp, else the oldest timestamp still in flight toward it
+// (kept in the head's timestamp field while the lane is empty), else unbounded. The head of lane i
+// leaves when it is strictly earlier than the horizon of every lower lane and no later than that
+// of every higher lane, so at most one head leaves on an edge. A leaving head goes to the stage
+// register with its pipe number and then to the output slice, except a progress marker, which is
+// dropped once it has left.
 module mfc_merge #(
-  parameter int DATA_BITS = 89,
+  parameter int FIELD_BITS = 25,
   parameter int OUT_BITS = 96,
   parameter bit HAS_MARKER = 1'b0,
-  parameter int MARKER_BIT = 0,
-  parameter int LANE_DEPTH = 2
+  parameter int MARKER_BIT = 0
 ) (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
   input  logic [3:0] in_valid,
   output logic [3:0] in_ready,
-  input  logic [3:0][DATA_BITS-1:0] in_data,
+  input  logic [3:0][FIELD_BITS-1:0] in_data,
   output logic [3:0] arrive,
+  output logic [3:0] take,
+  output logic [3:0] held,
   input  logic [3:0] flight_valid,
-  input  logic [3:0][63:0] flight_ts_next,
+  input  logic [3:0][63:0] head_ts_next,
   output logic out_valid,
   input  logic out_ready,
   output logic [OUT_BITS-1:0] out_data
 );
 
   localparam int LANES = 4;
+  localparam int DATA_BITS = FIELD_BITS + 64;
   localparam int PAD_BITS = OUT_BITS - DATA_BITS - 2;
 
   logic [LANES-1:0] head_valid;
@@ -50,8 +53,7 @@ module mfc_merge #(
   // lanes and their horizons
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     mfc_merge_lane #(
-      .WIDTH(DATA_BITS),
-      .DEPTH(LANE_DEPTH)
+      .WIDTH(FIELD_BITS)
     ) u_lane (
       .clk(clk),
       .rst_n(rst_n),
@@ -59,7 +61,9 @@ module mfc_merge #(
       .in_valid(in_valid[lane]),
       .in_ready(in_ready[lane]),
       .in_data(in_data[lane]),
-      .idle_ts(flight_ts_next[lane]),
+      .head_ts_next(head_ts_next[lane]),
+      .take(take[lane]),
+      .spare_valid(held[lane]),
       .head_valid(head_valid[lane]),
       .head_data(head_data[lane]),
       .pop(pop[lane])

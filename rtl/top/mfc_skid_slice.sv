@@ -1,4 +1,7 @@
-// Valid/ready register slice with a skid entry and a registered ready
+// Valid/ready register slice with a skid entry and a registered ready.
+// The slice holds two entries, the one on the output and the skid entry behind it. Each beat is
+// written once, into the entry that the write pointer names, and the output selects the older
+// entry, so the wide entries need no input multiplexer, only one output multiplexer.
 module mfc_skid_slice #(
   parameter int WIDTH = 8
 ) (
@@ -14,66 +17,73 @@ module mfc_skid_slice #(
   output logic [WIDTH-1:0] out_data
 );
 
-  logic skid_valid;
-  logic [WIDTH-1:0] skid_data;
+  // The read pointer has one copy for every 32 bits, so each output multiplexer is selected by a
+  // flop with a small load and the bus leaves the slice early in the cycle.
+  localparam int SELECT_BITS = 32;
+  localparam int SELECT_COPIES = (WIDTH + SELECT_BITS - 1) / SELECT_BITS;
+
+  logic full;
   logic in_take;
-  logic main_free;
-  logic skid_valid_next;
-  logic main_load;
-  logic skid_load;
-  logic main_clock;
-  logic skid_clock;
+  logic out_free;
+  logic full_next;
+  logic write_pointer;
+  logic [SELECT_COPIES-1:0] read_pointer;
+  logic [1:0][WIDTH-1:0] entry_data;
 
   // handshakes
   assign in_take = in_valid & in_ready;
-  assign main_free = ~out_valid | out_ready;
-  assign skid_valid_next = ~main_free & (skid_valid | in_take);
+  assign out_free = ~out_valid | out_ready;
+  assign full_next = ~out_free & (full | in_take);
 
-  // valid and ready flags
+  // valid and ready flags, pointers
   // The ready flop rises only when accept_enable was high on the edge before, so the caller
   // can hold the input off one cycle ahead.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      full <= 1'b0;
       in_ready <= 1'b0;
+      write_pointer <= 1'b0;
+      read_pointer <= '0;
     end else begin
-      if (main_free) begin
-        out_valid <= skid_valid | in_take;
+      if (out_free) begin
+        out_valid <= full | in_take;
       end
-      skid_valid <= skid_valid_next;
-      in_ready <= ~skid_valid_next & accept_enable;
+      full <= full_next;
+      in_ready <= ~full_next & accept_enable;
+      if (in_take) begin
+        write_pointer <= ~write_pointer;
+      end
+      if (out_valid & out_ready) begin
+        read_pointer <= ~read_pointer;
+      end
     end
   end
 
-  // data clock enables
-  // The enables leave in_ready out, so a wide register never waits for the ready flop; a beat
-  // that is not taken lands in an entry whose valid flag stays low.
-  assign main_load = main_free & (skid_valid | in_valid);
-  assign skid_load = ~main_free & ~skid_valid & in_valid;
+  // entries
+  // The enables leave in_ready out, so a wide entry never waits for the ready flop; a beat that
+  // is not taken lands in the free entry and is overwritten by the next one.
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    logic entry_clock;
+    logic [WIDTH-1:0] entry_value;
 
-  clock_gate u_main_gate (
-    .clk(clk),
-    .enable(main_load),
-    .test_enable(scan_en),
-    .gated_clk(main_clock)
-  );
+    clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(in_valid & ~full & (write_pointer == 1'(entry))),
+      .test_enable(scan_en),
+      .gated_clk(entry_clock)
+    );
 
-  clock_gate u_skid_gate (
-    .clk(clk),
-    .enable(skid_load),
-    .test_enable(scan_en),
-    .gated_clk(skid_clock)
-  );
+    always_ff @(posedge entry_clock) begin
+      entry_value <= in_data;
+    end
 
-  // main register
-  always_ff @(posedge main_clock) begin
-    out_data <= skid_valid ? skid_data : in_data;
+    assign entry_data[entry] = entry_value;
   end
 
-  // skid entry
-  always_ff @(posedge skid_clock) begin
-    skid_data <= in_data;
+  // older entry out
+  for (genvar index = 0; index < WIDTH; index++) begin : g_bit
+    assign out_data[index] = entry_data[read_pointer[index / SELECT_BITS]][index];
   end
 
 endmodule

@@ -1,9 +1,9 @@
 // Sevillanas-MFC subsystem: header spine, pipes, timestamp-ordered merges and register block.
 // Each header bus runs through its input spine slices into its pipe, and each pipe's results and
-// events run through output slices into the two merges. The top records the timestamp of every
-// header start for each pipe and stream, which gives the merges the horizon of a lane whose
-// next entry is still in flight. The AXI4-Lite slave runs on clk_reg and reaches the pipe pages
-// through the register bridge.
+// events run through output slices into the two merges without their timestamps. The top records
+// the timestamp of every header start for each pipe and stream; a merge lane head takes it again
+// with the entry, and it gives the horizon of a lane whose next entry is still in flight.
+// The AXI4-Lite slave runs on clk_reg and reaches the pipe pages through the register bridge.
 module mfc_top
   import mfc_pkg::*;
 (
@@ -79,9 +79,8 @@ module mfc_top
   localparam int SPINE_STAGES = 3;
 
   // Six starts in flight keep a port at one header a slot through the 16 or so cycles from its
-  // start to the merge lane; two entries a lane keep the merge at one entry a cycle.
+  // start to the merge lane.
   localparam int INFLIGHT_DEPTH = 6;
-  localparam int LANE_DEPTH = 2;
 
   // header bus fields on the spine
   localparam int HEADER_BITS = 328;
@@ -92,10 +91,15 @@ module mfc_top
   localparam int HEADER_TS_HIGH = 319;
   localparam int HEADER_TS_LOW = 256;
 
-  // result bits 88:0 and event bits 109:0 carry every field; the reserved bits and the pipe
-  // number above them are zero at the pipe port and are not carried.
-  localparam int RESULT_CARRIED_BITS = 89;
-  localparam int EVENT_CARRIED_BITS = 110;
+  // Result bits 88:64 and event bits 109:64 are the fields that the output spine carries. The
+  // timestamp in bits 63:0 is taken again from the in-flight FIFO when the entry reaches the head
+  // of its lane, and the reserved bits and the pipe number above the fields are zero at the pipe
+  // port.
+  localparam int FIELD_LOW = 64;
+  localparam int RESULT_FIELD_HIGH = 88;
+  localparam int EVENT_FIELD_HIGH = 109;
+  localparam int RESULT_FIELD_BITS = RESULT_FIELD_HIGH - FIELD_LOW + 1;
+  localparam int EVENT_FIELD_BITS = EVENT_FIELD_HIGH - FIELD_LOW + 1;
   localparam int EVENT_MARKER_BIT = 105;
 
   logic [PIPES-1:0] port_valid;
@@ -120,16 +124,20 @@ module mfc_top
 
   logic [PIPES-1:0] result_lane_valid;
   logic [PIPES-1:0] result_lane_ready;
-  logic [PIPES-1:0][RESULT_CARRIED_BITS-1:0] result_lane_data;
+  logic [PIPES-1:0][RESULT_FIELD_BITS-1:0] result_lane_data;
   logic [PIPES-1:0] result_arrive;
+  logic [PIPES-1:0] result_take;
+  logic [PIPES-1:0] result_held;
   logic [PIPES-1:0] result_flight_valid;
-  logic [PIPES-1:0][63:0] result_flight_ts_next;
+  logic [PIPES-1:0][63:0] result_head_ts_next;
   logic [PIPES-1:0] event_lane_valid;
   logic [PIPES-1:0] event_lane_ready;
-  logic [PIPES-1:0][EVENT_CARRIED_BITS-1:0] event_lane_data;
+  logic [PIPES-1:0][EVENT_FIELD_BITS-1:0] event_lane_data;
   logic [PIPES-1:0] event_arrive;
+  logic [PIPES-1:0] event_take;
+  logic [PIPES-1:0] event_held;
   logic [PIPES-1:0] event_flight_valid;
-  logic [PIPES-1:0][63:0] event_flight_ts_next;
+  logic [PIPES-1:0][63:0] event_head_ts_next;
 
   logic register_reset;
   logic request_toggle;
@@ -187,9 +195,11 @@ module mfc_top
       .scan_en(scan_en),
       .push(header_start),
       .push_ts(port_header[pipe][HEADER_TS_HIGH:HEADER_TS_LOW]),
-      .pop({event_arrive[pipe], result_arrive[pipe]}),
+      .arrive({event_arrive[pipe], result_arrive[pipe]}),
+      .take({event_take[pipe], result_take[pipe]}),
+      .held({event_held[pipe], result_held[pipe]}),
       .oldest_valid({event_flight_valid[pipe], result_flight_valid[pipe]}),
-      .oldest_ts_next({event_flight_ts_next[pipe], result_flight_ts_next[pipe]}),
+      .head_ts_next({event_head_ts_next[pipe], result_head_ts_next[pipe]}),
       .room_next(room_next)
     );
 
@@ -210,7 +220,7 @@ module mfc_top
     );
 
     mfc_spine_chain #(
-      .WIDTH(RESULT_CARRIED_BITS),
+      .WIDTH(RESULT_FIELD_BITS),
       .STAGES(OUTPUT_STAGES)
     ) u_result_spine (
       .clk(clk),
@@ -219,14 +229,14 @@ module mfc_top
       .accept_enable(1'b1),
       .in_valid(pipe_res_valid[pipe]),
       .in_ready(pipe_res_ready[pipe]),
-      .in_data(pipe_res_data[pipe][RESULT_CARRIED_BITS-1:0]),
+      .in_data(pipe_res_data[pipe][RESULT_FIELD_HIGH:FIELD_LOW]),
       .out_valid(result_lane_valid[pipe]),
       .out_ready(result_lane_ready[pipe]),
       .out_data(result_lane_data[pipe])
     );
 
     mfc_spine_chain #(
-      .WIDTH(EVENT_CARRIED_BITS),
+      .WIDTH(EVENT_FIELD_BITS),
       .STAGES(OUTPUT_STAGES)
     ) u_event_spine (
       .clk(clk),
@@ -235,7 +245,7 @@ module mfc_top
       .accept_enable(1'b1),
       .in_valid(pipe_evt_valid[pipe]),
       .in_ready(pipe_evt_ready[pipe]),
-      .in_data(pipe_evt_data[pipe][EVENT_CARRIED_BITS-1:0]),
+      .in_data(pipe_evt_data[pipe][EVENT_FIELD_HIGH:FIELD_LOW]),
       .out_valid(event_lane_valid[pipe]),
       .out_ready(event_lane_ready[pipe]),
       .out_data(event_lane_data[pipe])
@@ -353,11 +363,10 @@ module mfc_top
 
   // merges
   mfc_merge #(
-    .DATA_BITS(RESULT_CARRIED_BITS),
+    .FIELD_BITS(RESULT_FIELD_BITS),
     .OUT_BITS(RESULT_BITS),
     .HAS_MARKER(1'b0),
-    .MARKER_BIT(0),
-    .LANE_DEPTH(LANE_DEPTH)
+    .MARKER_BIT(0)
   ) u_result_merge (
     .clk(clk),
     .rst_n(rst_n),
@@ -366,19 +375,20 @@ module mfc_top
     .in_ready(result_lane_ready),
     .in_data(result_lane_data),
     .arrive(result_arrive),
+    .take(result_take),
+    .held(result_held),
     .flight_valid(result_flight_valid),
-    .flight_ts_next(result_flight_ts_next),
+    .head_ts_next(result_head_ts_next),
     .out_valid(res_valid),
     .out_ready(res_ready),
     .out_data(res_data)
   );
 
   mfc_merge #(
-    .DATA_BITS(EVENT_CARRIED_BITS),
+    .FIELD_BITS(EVENT_FIELD_BITS),
     .OUT_BITS(EVENT_BITS),
     .HAS_MARKER(1'b1),
-    .MARKER_BIT(EVENT_MARKER_BIT),
-    .LANE_DEPTH(LANE_DEPTH)
+    .MARKER_BIT(EVENT_MARKER_BIT)
   ) u_event_merge (
     .clk(clk),
     .rst_n(rst_n),
@@ -387,8 +397,10 @@ module mfc_top
     .in_ready(event_lane_ready),
     .in_data(event_lane_data),
     .arrive(event_arrive),
+    .take(event_take),
+    .held(event_held),
     .flight_valid(event_flight_valid),
-    .flight_ts_next(event_flight_ts_next),
+    .head_ts_next(event_head_ts_next),
     .out_valid(evt_valid),
     .out_ready(evt_ready),
     .out_data(evt_data)
