@@ -38,7 +38,11 @@ Clocks, modes and resets
      - active low, synchronous to ``clk_reg``
 
 The pipe has only ``clk`` and ``rst_n``. Every flop has a synchronous reset or
-none, which suits ASAP7's scan flops (none has an asynchronous reset).
+none, which suits ASAP7's scan flops (none has an asynchronous reset). The top
+registers ``rst_n`` once before it uses it, for its own logic and for each
+pipe, so the whole core enters and leaves reset one cycle after the port
+does. ``hdr*_ready`` therefore falls in the cycle after ``rst_n`` falls, and a
+beat taken on that edge is dropped with the other headers in flight.
 
 A core reset alone clears the pipes, the spine and the merge, drops every
 header in flight and restarts the flow-cache clear. The register block and

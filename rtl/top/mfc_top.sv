@@ -102,6 +102,21 @@ module mfc_top
   localparam int EVENT_FIELD_BITS = EVENT_FIELD_HIGH - FIELD_LOW + 1;
   localparam int EVENT_MARKER_BIT = 105;
 
+  // core reset
+  // The reset port is registered before it is used, once for the top's own logic and once
+  // for each pipe, all on the same edge. The pipes' port budgets count on a flop on the
+  // top's side of every pipe port, and the top and the pipes leave reset together.
+  logic core_reset_n;
+  logic [PIPES-1:0] pipe_reset_n;
+
+  always_ff @(posedge clk) begin
+    core_reset_n <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    pipe_reset_n <= {PIPES{rst_n}};
+  end
+
   logic [PIPES-1:0] port_valid;
   logic [PIPES-1:0] port_ready;
   logic [PIPES-1:0][HEADER_BITS-1:0] port_header;
@@ -178,7 +193,7 @@ module mfc_top
     // The pipe first raises hdr_ready when its cache clear is over, and only then does the
     // header port open, so the port takes nothing during a core reset and the clear after it.
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!core_reset_n) begin
         clear_done <= 1'b0;
       end else if (pipe_hdr_ready[pipe]) begin
         clear_done <= 1'b1;
@@ -191,7 +206,7 @@ module mfc_top
       .DEPTH(INFLIGHT_DEPTH)
     ) u_inflight (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(core_reset_n),
       .scan_en(scan_en),
       .push(header_start),
       .push_ts(port_header[pipe][HEADER_TS_HIGH:HEADER_TS_LOW]),
@@ -208,7 +223,7 @@ module mfc_top
       .STAGES(INPUT_STAGES)
     ) u_header_spine (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(core_reset_n),
       .scan_en(scan_en),
       .accept_enable(clear_done & room_next),
       .in_valid(port_valid[pipe]),
@@ -224,7 +239,7 @@ module mfc_top
       .STAGES(OUTPUT_STAGES)
     ) u_result_spine (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(core_reset_n),
       .scan_en(scan_en),
       .accept_enable(1'b1),
       .in_valid(pipe_res_valid[pipe]),
@@ -240,7 +255,7 @@ module mfc_top
       .STAGES(OUTPUT_STAGES)
     ) u_event_spine (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(core_reset_n),
       .scan_en(scan_en),
       .accept_enable(1'b1),
       .in_valid(pipe_evt_valid[pipe]),
@@ -255,7 +270,7 @@ module mfc_top
   // pipes
   mfc_pipe u_pipe0 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(pipe_reset_n[0]),
     .scan_en(scan_en),
     .scan_in(scan_in[7:0]),
     .scan_out(scan_out[7:0]),
@@ -282,7 +297,7 @@ module mfc_top
 
   mfc_pipe u_pipe1 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(pipe_reset_n[1]),
     .scan_en(scan_en),
     .scan_in(scan_in[15:8]),
     .scan_out(scan_out[15:8]),
@@ -309,7 +324,7 @@ module mfc_top
 
   mfc_pipe u_pipe2 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(pipe_reset_n[2]),
     .scan_en(scan_en),
     .scan_in(scan_in[23:16]),
     .scan_out(scan_out[23:16]),
@@ -336,7 +351,7 @@ module mfc_top
 
   mfc_pipe u_pipe3 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(pipe_reset_n[3]),
     .scan_en(scan_en),
     .scan_in(scan_in[31:24]),
     .scan_out(scan_out[31:24]),
@@ -369,7 +384,7 @@ module mfc_top
     .MARKER_BIT(0)
   ) u_result_merge (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_reset_n),
     .scan_en(scan_en),
     .in_valid(result_lane_valid),
     .in_ready(result_lane_ready),
@@ -391,7 +406,7 @@ module mfc_top
     .MARKER_BIT(EVENT_MARKER_BIT)
   ) u_event_merge (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_reset_n),
     .scan_en(scan_en),
     .in_valid(event_lane_valid),
     .in_ready(event_lane_ready),
@@ -440,7 +455,7 @@ module mfc_top
 
   mfc_reg_bridge u_reg_bridge (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_reset_n),
     .register_reset(register_reset),
     .request_toggle(request_toggle),
     .request_pipe(request_pipe),
