@@ -1,0 +1,1567 @@
+// Self-checking testbench of the subsystem top against the reference model
+
+import mfc_bench_pkg::*;
+
+// the top's outputs as the bench samples them
+interface mfc_top_bench_bus (input logic clk, input logic clk_reg);
+  logic [39:0] scan_out;
+  logic [3:0] hdr_ready;
+  logic res_valid;
+  logic [95:0] res_data;
+  logic evt_valid;
+  logic [127:0] evt_data;
+  logic axi_awready;
+  logic axi_wready;
+  logic axi_bvalid;
+  logic [1:0] axi_bresp;
+  logic axi_arready;
+  logic axi_rvalid;
+  logic [31:0] axi_rdata;
+  logic [1:0] axi_rresp;
+  longint edge_count = 0;
+  bit running = 1'b1;
+endinterface
+
+// The bench works at the falling clk edge before each rising edge, like the
+// pipe bench, and runs the AXI master only before rising edges of clk_reg,
+// which come on odd-numbered clk edges.
+class mfc_top_bench;
+
+  localparam longint WATCHDOG_EDGES = 60000;
+  localparam int DRAIN_EDGES = 8000;
+  localparam int CLEAR_EDGES = 256;
+  localparam int STALL_WINDOW = 40;
+  localparam int MERGE_MARGIN = 8;
+  localparam int LATENCY_LIMIT = 19;
+  localparam int ERROR_LIMIT = 30;
+
+  // AXI responses
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam logic [1:0] DECERR = 2'b11;
+
+  virtual mfc_top_bench_bus bus;
+  event ticked;
+
+  // inputs of the design, which the module copies after each tick
+  logic rst_n = 1'b0;
+  logic rst_reg_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic [39:0] scan_in = 40'd0;
+  logic [3:0] hdr_valid = 4'd0;
+  logic [3:0] hdr_sop = 4'd0;
+  logic [3:0] hdr_eop = 4'd0;
+  logic [3:0][5:0] hdr_bytes = '0;
+  logic [3:0][63:0] hdr_ts = '0;
+  logic [3:0][255:0] hdr_data = '0;
+  logic res_ready = 1'b0;
+  logic evt_ready = 1'b0;
+  logic axi_awvalid = 1'b0;
+  logic [15:0] axi_awaddr = 16'd0;
+  logic [2:0] axi_awprot = 3'd0;
+  logic axi_wvalid = 1'b0;
+  logic [31:0] axi_wdata = 32'd0;
+  logic [3:0] axi_wstrb = 4'd0;
+  logic axi_bready = 1'b0;
+  logic axi_arvalid = 1'b0;
+  logic [15:0] axi_araddr = 16'd0;
+  logic [2:0] axi_arprot = 3'd0;
+  logic axi_rready = 1'b0;
+
+  string test_name;
+  int error_count = 0;
+  mfc_model_pkg::mfc_top_model model;
+  framer frame [4];
+  flow_tracker tracker [4];
+
+  // header drivers
+  beat_t beat_queue [4][$];
+  bit beat_presented [4];
+  bit beat_taken [4];
+  logic [63:0] ts_base = 64'h0000_0456_7890_0000;
+  logic [63:0] global_ts;
+  logic [63:0] latest_start_ts = 64'd0;
+
+  // expectations
+  header_record pending [4][$];
+  header_record event_pending [4][$];
+  header_record track_queue [4][$];
+
+  int res_ready_percent = 100;
+  int evt_ready_percent = 100;
+  bit reset_level = 1'b0;
+  bit reset_seen = 1'b0;
+  int reset_edges = 0;
+  longint release_edge = -1;
+
+  bit res_hold = 1'b0;
+  bit evt_hold = 1'b0;
+  logic [95:0] res_hold_data;
+  logic [127:0] evt_hold_data;
+  bit res_valid_previous = 1'b0;
+  longint event_valid_since = 0;
+  longint last_stall_edge = -1000;
+  longint last_input_stall [4];
+
+  longint headers_started = 0;
+  bit measure_rate = 1'b0;
+  longint start_edges [4][$];
+  int latency_max = -1;
+  int latency_count = 0;
+  int class_count [16];
+  int tie_count = 0;
+  logic [63:0] last_result_ts = 64'd0;
+  int last_result_pipe = -1;
+  bit enabled_now [4];
+  bit expect_kinds = 1'b1;
+  logic [19:0] pw_low_now [4];
+  logic [19:0] pw_high_now [4];
+
+  // random flows kept for repeats, one pool a port
+  header_spec pool_spec [4][$];
+  kind_t pool_kind [4][$];
+  int pool_tag [4][$];
+  int next_tag = 1;
+
+  // AXI master, one group (a write, a read or both) at a time
+  bit reg_reset_level = 1'b0;
+  bit reg_reset_seen = 1'b0;
+  bit axi_busy = 1'b0;
+  bit group_write;
+  bit group_read;
+  logic [15:0] group_write_address;
+  logic [31:0] group_write_data;
+  logic [15:0] group_read_address;
+  int aw_delay;
+  int w_delay;
+  int ar_delay;
+  int b_delay;
+  int r_delay;
+  bit aw_done;
+  bit w_done;
+  bit ar_done;
+  bit b_done;
+  bit r_done;
+  bit aw_now;
+  bit w_now;
+  bit ar_now;
+  bit write_issued;
+  logic [1:0] expect_bresp;
+  logic [1:0] expect_rresp;
+  logic [31:0] expect_rdata;
+  bit check_rdata;
+  logic [1:0] got_bresp;
+  logic [1:0] got_rresp;
+  logic [31:0] got_rdata;
+  bit b_hold = 1'b0;
+  bit r_hold = 1'b0;
+  logic [1:0] b_hold_resp;
+  logic [1:0] r_hold_resp;
+  logic [31:0] r_hold_data;
+  bit counters_quiet = 1'b0;
+  longint read_start_edge;
+  int pipe_read_cycles_min = 1000;
+  int pipe_read_cycles_max = 0;
+
+  function new(virtual mfc_top_bench_bus bus_handle);
+    bus = bus_handle;
+    model = new();
+    for (int p = 0; p < 4; p++) begin
+      frame[p] = new(p);
+      tracker[p] = new();
+      beat_presented[p] = 1'b0;
+      beat_taken[p] = 1'b0;
+      last_input_stall[p] = -1000;
+      enabled_now[p] = 1'b1;
+      pw_low_now[p] = 20'd1000;
+      pw_high_now[p] = 20'd1999;
+    end
+  endfunction
+
+  function void fail(string message);
+    error_count++;
+    if (error_count <= ERROR_LIMIT) begin
+      $display("ERROR edge %0d (%s): %s", bus.edge_count + 1, test_name, message);
+    end
+  endfunction
+
+  function void flush_expectations();
+    for (int p = 0; p < 4; p++) begin
+      frame[p].reset();
+      pending[p] = {};
+      event_pending[p] = {};
+      track_queue[p] = {};
+      tracker[p].reset();
+      tracker[p].clear_counts();
+      enabled_now[p] = 1'b1;
+      for (int i = 0; i < beat_queue[p].size(); i++) begin
+        beat_queue[p][i].expect_class = 0;
+        beat_queue[p][i].expect_hit = -1;
+      end
+    end
+  endfunction
+
+  // a header completed at its port
+  function void on_complete(header_record record);
+    logic [95:0] result;
+    logic [127:0] event_entry;
+    int p;
+    p = record.port;
+    model.pipe[p].process(record.bytes, record.ts, record.malformed, result, event_entry);
+    result[95:94] = 2'(p);
+    event_entry[127:126] = 2'(p);
+    record.result = result;
+    record.event_entry = event_entry;
+    record.marker = event_entry[105];
+    record.input_stall = last_input_stall[p] >= record.first_edge - 2 * SLOT - 4;
+    if (record.malformed || record.disabled) begin
+      if (int'(result[87:84]) != (record.disabled ? CLASS_DISABLED : CLASS_MALFORMED)) begin
+        fail($sformatf("model gives class %0d to a header %s", result[87:84],
+                       record.disabled ? "that started while disabled" : "ended by a start"));
+      end
+    end else if (record.expect_class != 0 && int'(result[87:84]) != record.expect_class) begin
+      fail($sformatf("bench expects class %0d for flow %0d, model gives %0d", record.expect_class,
+                     record.tag, result[87:84]));
+    end
+    if (record.expect_hit >= 0 && int'(result[88]) != record.expect_hit) begin
+      fail($sformatf("bench expects hit=%0d for flow %0d, model gives %0d", record.expect_hit,
+                     record.tag, result[88]));
+    end
+    if (record.marker) begin
+      record.event_seen = 1'b1;
+      record.event_out = event_entry;
+      for (int i = 0; i < event_pending[p].size(); i++) begin
+        if (event_pending[p][i] == record) begin
+          event_pending[p].delete(i);
+          break;
+        end
+      end
+    end
+    track_queue[p].push_back(record);
+  endfunction
+
+  function void on_first_valid(header_record record, longint edge_index);
+    int latency;
+    record.first_valid = edge_index;
+    latency = int'(edge_index - record.last_edge);
+    if (!record.malformed && !record.slot_wait && !record.input_stall
+        && last_stall_edge < record.last_edge - STALL_WINDOW && !res_valid_previous) begin
+      record.qualified = 1'b1;
+      latency_count++;
+      if (latency > latency_max) begin
+        latency_max = latency;
+      end
+      if (latency > LATENCY_LIMIT) begin
+        fail($sformatf("uncontended header on port %0d took %0d cycles to its result", record.port, latency));
+      end
+    end
+  endfunction
+
+  // Merge order: an entry may not leave while a header that started long
+  // enough before it, with an earlier timestamp or an equal one on a lower
+  // pipe, still waits for its own entry in that stream.
+  function void check_order(int p, logic [63:0] ts, longint edge_index, bit events);
+    header_record other;
+    for (int q = 0; q < 4; q++) begin
+      if (q == p) begin
+        continue;
+      end
+      other = null;
+      if (events && event_pending[q].size() > 0) begin
+        other = event_pending[q][0];
+      end
+      if (!events && pending[q].size() > 0) begin
+        other = pending[q][0];
+      end
+      if (other != null && model.merge_before(other.ts, q, ts, p)
+          && other.first_edge <= edge_index - MERGE_MARGIN) begin
+        fail($sformatf("%s of pipe %0d (ts %0d) left before pipe %0d's header %0d (ts %0d, started edge %0d)",
+                       events ? "event" : "result", p, ts, q, other.number, other.ts, other.first_edge));
+      end
+    end
+  endfunction
+
+  // AXI address decode: 0 global, 1 to 4 pipe page plus one, -1 DECERR
+  function int decode(logic [15:0] address);
+    if (address[15:10] == 6'd0) begin
+      return 0;
+    end
+    if (address[15:12] >= 4'd1 && address[15:12] <= 4'd4 && address[11:10] == 2'd0) begin
+      return int'(address[15:12]);
+    end
+    return -1;
+  endfunction
+
+  function void expect_write(longint edge_index);
+    int page;
+    int index;
+    page = decode(group_write_address);
+    index = int'(group_write_address[9:2]);
+    expect_bresp = OKAY;
+    if (page < 0) begin
+      expect_bresp = DECERR;
+    end else if (page == 0) begin
+      model.write_global({22'd0, group_write_address[9:2], 2'b00}, group_write_data);
+    end else if (!rst_n) begin
+      expect_bresp = SLVERR;
+    end else begin
+      model.pipe[page - 1].write_register(index, group_write_data);
+      if (index == INDEX_CONTROL) begin
+        enabled_now[page - 1] = group_write_data[0];
+      end
+    end
+  endfunction
+
+  function void expect_read(longint edge_index);
+    int page;
+    int index;
+    page = decode(group_read_address);
+    index = int'(group_read_address[9:2]);
+    expect_rresp = OKAY;
+    check_rdata = 1'b1;
+    expect_rdata = 32'd0;
+    read_start_edge = edge_index;
+    if (page < 0) begin
+      expect_rresp = DECERR;
+    end else if (page == 0) begin
+      expect_rdata = model.read_global({22'd0, group_read_address[9:2], 2'b00});
+    end else if (!rst_n) begin
+      expect_rresp = SLVERR;
+    end else if (index == INDEX_STATUS) begin
+      if (release_edge >= 0 && edge_index + 12 < release_edge + CLEAR_EDGES) begin
+        expect_rdata = 32'd1;
+      end else if (release_edge >= 0 && edge_index < release_edge + CLEAR_EDGES + 40) begin
+        check_rdata = 1'b0;
+      end
+    end else begin
+      expect_rdata = model.pipe[page - 1].read_register(index);
+      if (index >= INDEX_HEADERS && index <= INDEX_EVICTIONS && !counters_quiet) begin
+        check_rdata = 1'b0;
+      end
+    end
+  endfunction
+
+  // AXI master, before each clk_reg rising edge
+  function void axi_drive();
+    rst_reg_n = reg_reset_level;
+    if (aw_now) aw_done = 1'b1;
+    if (w_now) w_done = 1'b1;
+    if (ar_now) ar_done = 1'b1;
+    aw_now = 1'b0;
+    w_now = 1'b0;
+    ar_now = 1'b0;
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_awaddr = 16'($urandom);
+    axi_wdata = random_word();
+    axi_araddr = 16'($urandom);
+    axi_awprot = 3'($urandom);
+    axi_arprot = 3'($urandom);
+    axi_wstrb = 4'($urandom);
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+    if (!axi_busy) begin
+      return;
+    end
+    if (group_write && !aw_done) begin
+      if (aw_delay > 0) begin
+        aw_delay--;
+      end else begin
+        axi_awvalid = 1'b1;
+        axi_awaddr = group_write_address;
+      end
+    end
+    if (group_write && !w_done) begin
+      if (w_delay > 0) begin
+        w_delay--;
+      end else begin
+        axi_wvalid = 1'b1;
+        axi_wdata = group_write_data;
+      end
+    end
+    if (group_read && !ar_done) begin
+      if (ar_delay > 0) begin
+        ar_delay--;
+      end else begin
+        axi_arvalid = 1'b1;
+        axi_araddr = group_read_address;
+      end
+    end
+    if (group_write && !b_done) begin
+      if (b_delay > 0) begin
+        b_delay--;
+      end else begin
+        axi_bready = 1'b1;
+      end
+    end
+    if (group_read && !r_done) begin
+      if (r_delay > 0) begin
+        r_delay--;
+      end else begin
+        axi_rready = 1'b1;
+      end
+    end
+  endfunction
+
+  function void axi_monitor(longint e);
+    if (!rst_reg_n) begin
+      if (!reg_reset_seen) begin
+        model.register_reset();
+        axi_busy = 1'b0;
+        aw_now = 1'b0;
+        w_now = 1'b0;
+        ar_now = 1'b0;
+      end else begin
+        if (bus.axi_awready || bus.axi_wready || bus.axi_arready) begin
+          fail("AXI ready high during register reset");
+        end
+        if (bus.axi_bvalid || bus.axi_rvalid) begin
+          fail("AXI response during register reset");
+        end
+      end
+      reg_reset_seen = 1'b1;
+      b_hold = 1'b0;
+      r_hold = 1'b0;
+      return;
+    end
+    reg_reset_seen = 1'b0;
+
+    // responses hold until taken
+    if (b_hold && (!bus.axi_bvalid || bus.axi_bresp !== b_hold_resp)) begin
+      fail("write response dropped or changed before its transfer");
+    end
+    if (r_hold && (!bus.axi_rvalid || bus.axi_rresp !== r_hold_resp || bus.axi_rdata !== r_hold_data)) begin
+      fail("read response dropped or changed before its transfer");
+    end
+    b_hold = bus.axi_bvalid && !axi_bready;
+    b_hold_resp = bus.axi_bresp;
+    r_hold = bus.axi_rvalid && !axi_rready;
+    r_hold_resp = bus.axi_rresp;
+    r_hold_data = bus.axi_rdata;
+
+    if (bus.axi_bvalid) begin
+      if (!(axi_busy && group_write && write_issued && !b_done)) begin
+        fail($sformatf("write response %0d with no write outstanding", bus.axi_bresp));
+      end else if (axi_bready) begin
+        got_bresp = bus.axi_bresp;
+        b_done = 1'b1;
+        if (got_bresp !== expect_bresp) begin
+          fail($sformatf("write of %h to %h answers %0d, expected %0d", group_write_data, group_write_address,
+                         got_bresp, expect_bresp));
+        end
+      end
+    end
+    if (bus.axi_rvalid) begin
+      if (!(axi_busy && group_read && ar_done && !r_done)) begin
+        fail($sformatf("read response %h with no read outstanding", bus.axi_rdata));
+      end else if (axi_rready) begin
+        got_rresp = bus.axi_rresp;
+        got_rdata = bus.axi_rdata;
+        r_done = 1'b1;
+        if (decode(group_read_address) > 0 && got_rresp == OKAY) begin
+          if (e - read_start_edge < pipe_read_cycles_min) pipe_read_cycles_min = int'(e - read_start_edge);
+          if (e - read_start_edge > pipe_read_cycles_max) pipe_read_cycles_max = int'(e - read_start_edge);
+        end
+        if (got_rresp !== expect_rresp) begin
+          fail($sformatf("read of %h answers %0d, expected %0d", group_read_address, got_rresp, expect_rresp));
+        end else if (check_rdata && got_rdata !== expect_rdata) begin
+          fail($sformatf("read of %h returns %h, expected %h", group_read_address, got_rdata, expect_rdata));
+        end
+      end
+    end
+
+    // requests
+    if (axi_busy) begin
+      aw_now = axi_awvalid && bus.axi_awready;
+      w_now = axi_wvalid && bus.axi_wready;
+      ar_now = axi_arvalid && bus.axi_arready;
+      if (group_write && !write_issued && (aw_done || aw_now) && (w_done || w_now)) begin
+        write_issued = 1'b1;
+        expect_write(e);
+      end
+      if (ar_now) begin
+        expect_read(e);
+      end
+      if ((!group_write || b_done) && (!group_read || r_done)) begin
+        axi_busy = 1'b0;
+      end
+    end
+  endfunction
+
+  // a core reset hits an access to a pipe page that is still pending
+  function void axi_core_reset();
+    if (axi_busy && group_write && decode(group_write_address) > 0 && !b_done) begin
+      expect_bresp = SLVERR;
+    end
+    if (axi_busy && group_read && decode(group_read_address) > 0 && !r_done) begin
+      expect_rresp = SLVERR;
+      expect_rdata = 32'd0;
+      check_rdata = 1'b1;
+    end
+  endfunction
+
+  // one cycle, evaluated at the falling edge before rising edge e
+  function void tick();
+    longint e;
+    bit register_edge;
+    bit waiting;
+    header_record record;
+    int p;
+    e = bus.edge_count + 1;
+    register_edge = e % 2 == 1;
+    if (e > WATCHDOG_EDGES) begin
+      fail("watchdog");
+      finish_run();
+    end
+
+    // retire beats taken at the last edge
+    waiting = 1'b0;
+    for (int q = 0; q < 4; q++) begin
+      if (beat_taken[q]) begin
+        void'(beat_queue[q].pop_front());
+        beat_presented[q] = 1'b0;
+        beat_taken[q] = 1'b0;
+      end
+      if (beat_presented[q] && beat_queue[q][0].sop) begin
+        waiting = 1'b1;
+      end
+    end
+
+    // A start beat keeps the timestamp it was shown with, so the clock for
+    // new starts stops while any start waits: a header that starts later
+    // never carries an earlier timestamp, and ties happen.
+    if (!waiting) begin
+      global_ts = ts_base + 64'(e);
+    end
+
+    // drive
+    rst_n = reset_level;
+    for (int q = 0; q < 4; q++) begin
+      if (!beat_presented[q] && beat_queue[q].size() > 0) begin
+        if (beat_queue[q][0].gap > 0) begin
+          beat_queue[q][0].gap = beat_queue[q][0].gap - 1;
+        end else begin
+          beat_presented[q] = 1'b1;
+          if (beat_queue[q][0].sop) begin
+            beat_queue[q][0].ts = global_ts;
+          end
+        end
+      end
+      hdr_valid[q] = beat_presented[q];
+      if (beat_presented[q]) begin
+        hdr_sop[q] = beat_queue[q][0].sop;
+        hdr_eop[q] = beat_queue[q][0].eop;
+        hdr_bytes[q] = beat_queue[q][0].count;
+        hdr_ts[q] = beat_queue[q][0].ts;
+        hdr_data[q] = beat_queue[q][0].data;
+      end else begin
+        hdr_sop[q] = 1'($urandom);
+        hdr_eop[q] = 1'($urandom);
+        hdr_bytes[q] = 6'($urandom);
+        hdr_ts[q] = {random_word(), random_word()};
+        hdr_data[q] = {8{random_word()}};
+      end
+    end
+    res_ready = chance(res_ready_percent);
+    evt_ready = chance(evt_ready_percent);
+    if (register_edge) begin
+      axi_drive();
+    end
+
+    // core reset
+    if (!rst_n) begin
+      reset_edges = reset_seen ? reset_edges + 1 : 1;
+      if (!reset_seen) begin
+        model.core_reset();
+        flush_expectations();
+        axi_core_reset();
+      end else if (reset_edges > 2) begin
+        // The top registers rst_n before the core uses it, so the ports may still
+        // show valid and ready at the second edge of a reset.
+        for (int q = 0; q < 4; q++) begin
+          if (bus.hdr_ready[q]) fail($sformatf("hdr%0d_ready high at edge %0d of a core reset", q, reset_edges));
+        end
+        if (bus.res_valid) fail($sformatf("res_valid high at edge %0d of a core reset", reset_edges));
+        if (bus.evt_valid) fail($sformatf("evt_valid high at edge %0d of a core reset", reset_edges));
+      end
+      reset_seen = 1'b1;
+      res_hold = 1'b0;
+      evt_hold = 1'b0;
+      res_valid_previous = 1'b0;
+      if (register_edge) begin
+        axi_monitor(e);
+      end
+      return;
+    end
+    if (reset_seen) begin
+      release_edge = e;
+      reset_seen = 1'b0;
+    end
+
+    // header monitors
+    for (int q = 0; q < 4; q++) begin
+      if (release_edge >= 0 && e - release_edge < CLEAR_EDGES && bus.hdr_ready[q]) begin
+        fail($sformatf("hdr%0d_ready high %0d edges after reset, before the cache clear ends", q, e - release_edge));
+      end
+      if (hdr_valid[q] && !bus.hdr_ready[q]) begin
+        last_input_stall[q] = e;
+      end
+      if (hdr_valid[q] && bus.hdr_ready[q]) begin
+        beat_taken[q] = 1'b1;
+        record = frame[q].take(beat_queue[q][0], e);
+        if (record != null) begin
+          record.disabled = !enabled_now[q];
+          headers_started++;
+          if (record.ts < latest_start_ts) begin
+            fail("bench: a later start has an earlier timestamp");
+          end
+          latest_start_ts = record.ts;
+          pending[q].push_back(record);
+          event_pending[q].push_back(record);
+          if (measure_rate) begin
+            start_edges[q].push_back(e);
+          end
+        end
+        while (frame[q].finished.size() > 0) begin
+          on_complete(frame[q].finished.pop_front());
+        end
+      end
+    end
+
+    // merged results
+    if (res_hold && (!bus.res_valid || bus.res_data !== res_hold_data)) begin
+      fail("result dropped or changed before its transfer");
+    end
+    if (bus.res_valid) begin
+      p = int'(bus.res_data[95:94]);
+      if (pending[p].size() == 0 || !pending[p][0].complete) begin
+        fail($sformatf("result %h from pipe %0d without a finished header", bus.res_data, p));
+      end else begin
+        record = pending[p][0];
+        if (record.first_valid < 0) begin
+          on_first_valid(record, e);
+        end
+        if (res_ready) begin
+          if (bus.res_data !== record.result) begin
+            fail($sformatf("result %h, expected %h (pipe %0d header %0d, flow %0d)", bus.res_data, record.result,
+                           p, record.number, record.tag));
+          end
+          check_order(p, record.ts, record.first_valid, 1'b0);
+          class_count[bus.res_data[87:84]]++;
+          if (record.ts == last_result_ts && p != last_result_pipe) begin
+            tie_count++;
+          end
+          last_result_ts = record.ts;
+          last_result_pipe = p;
+          record.result_out = bus.res_data;
+          record.result_seen = 1'b1;
+          void'(pending[p].pop_front());
+        end
+      end
+    end
+    if ((bus.res_valid && !res_ready) || (bus.evt_valid && !evt_ready)) begin
+      last_stall_edge = e;
+    end
+    res_hold = bus.res_valid && !res_ready;
+    res_hold_data = bus.res_data;
+    res_valid_previous = bus.res_valid;
+
+    // merged events
+    if (evt_hold && (!bus.evt_valid || bus.evt_data !== evt_hold_data)) begin
+      fail("event dropped or changed before its transfer");
+    end
+    if (bus.evt_valid && !evt_hold) begin
+      event_valid_since = e;
+    end
+    if (bus.evt_valid && evt_ready) begin
+      p = int'(bus.evt_data[127:126]);
+      if (bus.evt_data[105]) begin
+        fail($sformatf("progress marker %h left the top", bus.evt_data));
+      end else if (event_pending[p].size() == 0 || !event_pending[p][0].complete) begin
+        fail($sformatf("event %h from pipe %0d without a finished header", bus.evt_data, p));
+      end else begin
+        record = event_pending[p][0];
+        if (bus.evt_data !== record.event_entry) begin
+          fail($sformatf("event %h, expected %h (pipe %0d header %0d, flow %0d)", bus.evt_data,
+                         record.event_entry, p, record.number, record.tag));
+        end
+        check_order(p, record.ts, event_valid_since, 1'b1);
+        record.event_out = bus.evt_data;
+        record.event_seen = 1'b1;
+        void'(event_pending[p].pop_front());
+      end
+    end
+    evt_hold = bus.evt_valid && !evt_ready;
+    evt_hold_data = bus.evt_data;
+
+    for (int q = 0; q < 4; q++) begin
+      while (track_queue[q].size() > 0 && track_queue[q][0].result_seen && track_queue[q][0].event_seen) begin
+        tracker[q].check(track_queue[q].pop_front());
+        while (tracker[q].errors.size() > 0) begin
+          fail($sformatf("pipe %0d: %s", q, tracker[q].errors.pop_front()));
+        end
+      end
+    end
+    if (register_edge) begin
+      axi_monitor(e);
+    end
+    if (error_count >= ERROR_LIMIT) begin
+      finish_run();
+    end
+  endfunction
+
+  task automatic step();
+    @(ticked);
+  endtask
+
+  task automatic wait_edges(int count);
+    repeat (count) step();
+  endtask
+
+  // so that the next tick comes before a clk_reg rising edge
+  task automatic align_register_edge();
+    while (bus.edge_count % 2 == 0) begin
+      step();
+    end
+  endtask
+
+  function bit port_drained(int p);
+    return beat_queue[p].size() == 0 && frame[p].open_record == null && pending[p].size() == 0
+           && event_pending[p].size() == 0;
+  endfunction
+
+  function bit drained();
+    for (int p = 0; p < 4; p++) begin
+      if (!port_drained(p)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic wait_drained(int limit = DRAIN_EDGES);
+    int waited;
+    waited = 0;
+    while (!drained()) begin
+      step();
+      waited++;
+      if (waited > limit) begin
+        for (int p = 0; p < 4; p++) begin
+          fail($sformatf("port %0d did not drain: %0d beats, %0d results, %0d events outstanding", p,
+                         beat_queue[p].size(), pending[p].size(), event_pending[p].size()));
+        end
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_ready(int limit = 1000);
+    int waited;
+    waited = 0;
+    while (!(bus.hdr_ready[0] && bus.hdr_ready[1] && bus.hdr_ready[2] && bus.hdr_ready[3])) begin
+      step();
+      waited++;
+      if (waited > limit) begin
+        fail("hdr_ready never rose after reset");
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_axi(int limit = 2000);
+    int waited;
+    waited = 0;
+    while (axi_busy) begin
+      step();
+      waited++;
+      if (waited > limit) begin
+        fail("AXI access never completed");
+        finish_run();
+      end
+    end
+  endtask
+
+  // starts an AXI group on the coming clk_reg edge
+  function void axi_start(bit write, logic [15:0] write_address, logic [31:0] write_data, bit read,
+                          logic [15:0] read_address, int delays = 0);
+    group_write = write;
+    group_read = read;
+    group_write_address = write_address;
+    group_write_data = write_data;
+    group_read_address = read_address;
+    aw_delay = delays > 0 ? random_range(0, delays) : 0;
+    w_delay = delays > 0 ? random_range(0, delays) : 0;
+    ar_delay = delays > 0 ? random_range(0, delays) : 0;
+    b_delay = delays > 0 ? random_range(0, delays + 4) : 0;
+    r_delay = delays > 0 ? random_range(0, delays + 4) : 0;
+    aw_done = 1'b0;
+    w_done = 1'b0;
+    ar_done = 1'b0;
+    b_done = 1'b0;
+    r_done = 1'b0;
+    aw_now = 1'b0;
+    w_now = 1'b0;
+    ar_now = 1'b0;
+    write_issued = 1'b0;
+    axi_busy = 1'b1;
+  endfunction
+
+  task automatic axi_write(logic [15:0] address, logic [31:0] value, int delays = 0);
+    wait_axi();
+    axi_start(1'b1, address, value, 1'b0, 16'd0, delays);
+    wait_axi();
+  endtask
+
+  task automatic axi_read(logic [15:0] address, int delays = 0);
+    wait_axi();
+    axi_start(1'b0, 16'd0, 32'd0, 1'b1, address, delays);
+    wait_axi();
+  endtask
+
+  function logic [15:0] pipe_address(int p, int index);
+    return 16'h1000 + 16'(p) * 16'h1000 + 16'(index) * 16'd4;
+  endfunction
+
+  task automatic pipe_write(int p, int index, logic [31:0] value);
+    axi_write(pipe_address(p, index), value, 2);
+  endtask
+
+  task automatic configure(int p, logic [19:0] low, logic [19:0] high, logic [31:0] aging);
+    pipe_write(p, INDEX_PW_LOW, {12'd0, low});
+    pipe_write(p, INDEX_PW_HIGH, {12'd0, high});
+    pw_low_now[p] = low;
+    pw_high_now[p] = high;
+    if (aging != model.pipe[p].read_register(INDEX_AGING)) begin
+      pipe_write(p, INDEX_AGING, aging);
+      tracker[p].forget();
+    end
+  endtask
+
+  task automatic configure_all();
+    for (int p = 0; p < 4; p++) begin
+      configure(p, 20'd1000 + 20'(p) * 20'd3000, 20'd1999 + 20'(p) * 20'd3000, 32'h000A_0000);
+      tracker[p].enabled = 1'b1;
+    end
+  endtask
+
+  task automatic check_counters();
+    wait_drained();
+    counters_quiet = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      for (int index = INDEX_HEADERS; index <= INDEX_EVICTIONS; index++) begin
+        axi_read(pipe_address(p, index));
+      end
+      if (model.pipe[p].read_register(INDEX_HEADERS) != 32'(tracker[p].results)
+          || model.pipe[p].read_register(INDEX_HITS) != 32'(tracker[p].hits)
+          || model.pipe[p].read_register(INDEX_MISSES) != 32'(tracker[p].misses)
+          || model.pipe[p].read_register(INDEX_EVICTIONS) != 32'(tracker[p].evictions)) begin
+        fail($sformatf("pipe %0d: model counters differ from the outputs seen", p));
+      end
+    end
+    counters_quiet = 1'b0;
+  endtask
+
+  task automatic bring_up();
+    reset_level = 1'b0;
+    reg_reset_level = 1'b0;
+    wait_edges(8);
+    align_register_edge();
+    reset_level = 1'b1;
+    reg_reset_level = 1'b1;
+    step();
+    wait_ready();
+  endtask
+
+  // sending headers
+  function int class_for(int p, header_spec spec, int natural_class, int length);
+    int window_length;
+    window_length = length > WINDOW ? WINDOW : length;
+    if (!enabled_now[p]) begin
+      return CLASS_DISABLED;
+    end
+    if (natural_class == 0 || !expect_kinds) begin
+      return 0;
+    end
+    if (window_length < 14 || spec.field_end > window_length) begin
+      return CLASS_TRUNCATED;
+    end
+    return natural_class;
+  endfunction
+
+  function void send(int p, header_spec spec, int tag, int natural_class, int gap = 0, int max_length = 0,
+                     int expect_hit = -1, bit odd = 1'b0);
+    logic [7:0] bytes [$];
+    spec.build(bytes);
+    if (max_length > 0 && (spec.field_end <= max_length || spec.field_end > WINDOW)) begin
+      while (bytes.size() > max_length) begin
+        void'(bytes.pop_back());
+      end
+    end
+    make_beats(beat_queue[p], bytes, 64'd0, 1'b1, tag, class_for(p, spec, natural_class, bytes.size()),
+               enabled_now[p] ? expect_hit : -1, gap, odd);
+  endfunction
+
+  function int new_flow(int p, kind_t kind);
+    pool_spec[p].push_back(random_flow(kind, pw_low_now[p], pw_high_now[p]));
+    pool_kind[p].push_back(kind);
+    pool_tag[p].push_back(next_tag++);
+    return pool_spec[p].size() - 1;
+  endfunction
+
+  function void send_flow(int p, int index, int gap = 0, int max_length = 0, int expect_hit = -1);
+    send(p, pool_spec[p][index], pool_tag[p][index], kind_class(pool_kind[p][index]), gap, max_length, expect_hit,
+         chance(30));
+  endfunction
+
+  function void send_random(int p, int new_percent, int gap = 0, int max_length = 0, int other_percent = 10);
+    if (pool_spec[p].size() == 0 || chance(new_percent)) begin
+      send_flow(p, new_flow(p, random_kind(other_percent)), gap, max_length);
+    end else begin
+      send_flow(p, random_range(0, pool_spec[p].size() - 1), gap, max_length);
+    end
+  endfunction
+
+  // isolated headers on one port at a time
+  task automatic latency_probe();
+    wait_drained();
+    res_ready_percent = 100;
+    evt_ready_percent = 100;
+    for (int i = 0; i < 8; i++) begin
+      send_random(i % 4, 50, 40, 32 * (1 + i % 4), 20);
+      wait_drained();
+    end
+  endtask
+
+  function void finish_run();
+    if (!bus.running) begin
+      return;
+    end
+    bus.running = 1'b0;
+    if (latency_count == 0) begin
+      fail("no uncontended header to measure latency on");
+    end
+    $display("FIGURE latency_cycles %0d", latency_max);
+    $display("run %s: %0d edges, %0d headers, %0d uncontended, %0d errors", test_name, bus.edge_count, headers_started, latency_count,
+             error_count);
+    $display("results by class: %0d IPV4, %0d IPV6, %0d PW_IPV4, %0d PW_IPV6, %0d PW_ETH, %0d NOT_MPLS, %0d NO_BOTTOM, %0d TRUNCATED, %0d OTHER, %0d MALFORMED, %0d DISABLED",
+             class_count[1], class_count[2], class_count[3], class_count[4], class_count[5], class_count[8],
+             class_count[9], class_count[10], class_count[11], class_count[12], class_count[13]);
+    for (int p = 0; p < 4; p++) begin
+      $display("pipe %0d: %0d hits, %0d misses, %0d evictions", p, tracker[p].hits, tracker[p].misses,
+               tracker[p].evictions);
+    end
+    $display("%0d results followed one of equal timestamp from another pipe", tie_count);
+    $display("pipe-page reads took %0d to %0d clk cycles from address to data", pipe_read_cycles_min,
+             pipe_read_cycles_max);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  // Runs
+
+  // all four ports at full rate; the power workload
+  task automatic run_workload();
+    real mean;
+    real worst;
+    configure_all();
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 150; i++) begin
+        void'(new_flow(p, random_kind(0)));
+      end
+    end
+    measure_rate = 1'b1;
+    for (int i = 0; i < 1200; i++) begin
+      for (int p = 0; p < 4; p++) begin
+        send_random(p, 25, 0, WINDOW, 8);
+      end
+    end
+    wait_drained(20000);
+    measure_rate = 1'b0;
+    worst = 0.0;
+    for (int p = 0; p < 4; p++) begin
+      mean = real'(start_edges[p][start_edges[p].size() - 1] - start_edges[p][0]) / real'(start_edges[p].size() - 1);
+      $display("port %0d: %0.3f cycles between headers", p, mean);
+      if (mean > worst) begin
+        worst = mean;
+      end
+    end
+    $display("FIGURE header_cycles %0.3f", worst);
+    if (worst > real'(SLOT) + 0.05) begin
+      fail($sformatf("a pipe takes a header every %0.3f cycles with all four loaded", worst));
+    end
+    latency_probe();
+    check_counters();
+  endtask
+
+  // ties across ports, backpressure on both outputs, every order checked
+  task automatic run_merge_order();
+    configure_all();
+    for (int round = 0; round < 6; round++) begin
+      case (round)
+        0: begin res_ready_percent = 100; evt_ready_percent = 100; end
+        1: begin res_ready_percent = 40; evt_ready_percent = 70; end
+        2: begin res_ready_percent = 80; evt_ready_percent = 20; end
+        3: begin res_ready_percent = 15; evt_ready_percent = 15; end
+        default: begin res_ready_percent = random_range(30, 100); evt_ready_percent = random_range(30, 100); end
+      endcase
+      for (int i = 0; i < 120; i++) begin
+        if (round % 2 == 0) begin
+          // aligned starts with equal timestamps on every port
+          for (int p = 0; p < 4; p++) begin
+            send_random(p, 30, 0, WINDOW, 10);
+          end
+          wait_drained(20000);
+          if (i % 8 == 0) begin
+            wait_edges(random_range(0, 3));
+          end
+        end else begin
+          for (int p = 0; p < 4; p++) begin
+            send_random(p, 30, chance(50) ? 0 : random_range(1, 10), 0, 10);
+          end
+        end
+      end
+      wait_drained(20000);
+    end
+    res_ready_percent = 100;
+    evt_ready_percent = 100;
+    latency_probe();
+    check_counters();
+  endtask
+
+  // Staggered ports: a header on port 0 must not wait for a later header
+  // that starts on port 1 sixteen cycles after it.
+  task automatic run_staggered();
+    configure_all();
+    for (int i = 0; i < 20; i++) begin
+      send_random(0, 50, 0, 32 * (1 + i % 4));
+      wait_edges(16);
+      send_random(1, 50, 0, WINDOW);
+      wait_drained();
+    end
+    for (int i = 0; i < 200; i++) begin
+      for (int p = 0; p < 4; p++) begin
+        send_random(p, 40, (p == i % 4 ? 0 : 4 * p + random_range(0, 3)) + random_range(10, 40), 0, 15);
+      end
+      if (i % 10 == 0) begin
+        wait_drained();
+      end
+    end
+    wait_drained();
+    for (int i = 0; i < 40; i++) begin
+      send_random(i % 4, 50, 0, WINDOW, 10);
+      send_random((i + 1) % 4, 50, random_range(1, 12), WINDOW, 10);
+      wait_drained();
+    end
+    latency_probe();
+    check_counters();
+  endtask
+
+  // One port all misses while the others all hit at 148.8 Mpps: the event
+  // lanes of the hit ports carry only markers and must still let the
+  // misses through.
+  task automatic run_one_port_misses();
+    int gap;
+    configure_all();
+    for (int p = 1; p < 4; p++) begin
+      for (int i = 0; i < 6; i++) begin
+        send_flow(p, new_flow(p, random_kind(0)), 0, 64);
+      end
+    end
+    wait_drained();
+    for (int i = 0; i < 700; i++) begin
+      gap = (i % 25) < 18 ? 5 : 4;
+      send_flow(0, new_flow(0, random_kind(0)), gap, 64, 0);
+      for (int p = 1; p < 4; p++) begin
+        send_flow(p, random_range(0, 5), gap, 64, 1);
+      end
+    end
+    wait_drained(20000);
+    if (tracker[0].misses < 700) begin
+      fail("port 0 did not miss on every header");
+    end
+    latency_probe();
+    check_counters();
+  endtask
+
+  // core reset alone, in mid-traffic and mid-header; headless tails; AXI
+  task automatic run_core_reset();
+    logic [15:0] address;
+    for (int round = 0; round < 3; round++) begin
+      configure_all();
+      pipe_write(3, INDEX_CONTROL, 32'd0);
+      res_ready_percent = round == 0 ? 100 : 35;
+      for (int i = 0; i < 120; i++) begin
+        for (int p = 0; p < 4; p++) begin
+          send_random(p, 30, chance(70) ? 0 : 2, 0, 10);
+        end
+      end
+      wait_edges(200 + 50 * round);
+      for (int i = 0; i < 2000 && !(beat_presented[0] && !beat_queue[0][0].sop); i++) begin
+        step();
+      end
+
+      // a pipe read pending when the reset starts
+      align_register_edge();
+      axi_start(1'b0, 16'd0, 32'd0, 1'b1, pipe_address(round, INDEX_PW_LOW));
+      step();
+      step();
+      reset_level = 1'b0;
+      wait_axi();
+
+      // during the reset: pipe pages answer SLVERR, the global page works
+      if (round != 2) begin
+        axi_read(pipe_address(1, INDEX_CONTROL), 1);
+        axi_write(pipe_address(2, INDEX_PW_LOW), 32'h1234, 1);
+        axi_write(16'h000C, 32'hC0DE_0000 + 32'(round), 1);
+        axi_read(16'h000C);
+        axi_read(16'h0000);
+        axi_read(16'h2400);
+        wait_edges(10);
+      end
+
+      // the access on the first cycle after the reset ends
+      align_register_edge();
+      reset_level = 1'b1;
+      axi_start(1'b0, 16'd0, 32'd0, 1'b1, pipe_address(3, INDEX_CONTROL));
+      wait_axi();
+      axi_read(pipe_address(0, INDEX_STATUS));
+      axi_read(pipe_address(2, INDEX_PW_LOW));
+      for (int p = 0; p < 4; p++) begin
+        axi_read(pipe_address(p, INDEX_AGING));
+      end
+      res_ready_percent = 100;
+      wait_drained(4000);
+
+      // traffic on all ports after the clear
+      configure_all();
+      for (int i = 0; i < 60; i++) begin
+        for (int p = 0; p < 4; p++) begin
+          send_random(p, 40, chance(70) ? 0 : 2, 0, 10);
+        end
+      end
+      wait_drained(8000);
+    end
+    latency_probe();
+    check_counters();
+  endtask
+
+  // Register reset alone in mid-traffic: the pipes keep classifying with
+  // their own configuration, and the global page starts again.
+  task automatic run_register_reset();
+    configure_all();
+    pipe_write(2, INDEX_CONTROL, 32'd0);
+    pipe_write(1, INDEX_AGING, 32'h0004_0064);
+    tracker[1].enabled = 1'b0;
+    axi_write(16'h000C, 32'hFEED_F00D);
+    axi_read(16'h000C);
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 150; i++) begin
+        for (int p = 0; p < 4; p++) begin
+          send_random(p, 30, chance(70) ? 0 : 2, 0, 10);
+        end
+      end
+      wait_edges(300);
+      align_register_edge();
+      if (round == 1) begin
+        // a global write in flight when the reset starts
+        axi_start(1'b1, 16'h000C, 32'h5555_AAAA, 1'b0, 16'd0);
+        step();
+        step();
+      end
+      reg_reset_level = 1'b0;
+      wait_edges(round == 2 ? 2 : 10);
+      align_register_edge();
+      reg_reset_level = 1'b1;
+      axi_start(1'b0, 16'd0, 32'd0, 1'b1, pipe_address(2, INDEX_CONTROL));
+      wait_axi();
+      axi_read(16'h000C);
+      for (int p = 0; p < 4; p++) begin
+        axi_read(pipe_address(p, INDEX_PW_LOW));
+        axi_read(pipe_address(p, INDEX_AGING));
+      end
+      axi_write(16'h000C, 32'h0000_0100 + 32'(round));
+      axi_read(16'h000C);
+      wait_drained(20000);
+    end
+    pipe_write(2, INDEX_CONTROL, 32'd1);
+    latency_probe();
+    check_counters();
+  endtask
+
+  // Register reset while a pipe read waits for its acknowledge, then an
+  // access on the first cycle after it: the late acknowledge of the first
+  // read must not complete the second.
+  task automatic run_register_reset_read();
+    logic [31:0] marks [4];
+    configure_all();
+    for (int p = 0; p < 4; p++) begin
+      pipe_write(p, INDEX_PW_LOW, 32'h1111 * (p + 1));
+      pipe_write(p, INDEX_PW_HIGH, 32'h2222 * (p + 1) + 32'h10000);
+      pw_low_now[p] = 20'(32'h1111 * (p + 1));
+      pw_high_now[p] = 20'(32'h2222 * (p + 1) + 32'h10000);
+    end
+    for (int variant = 0; variant < 16; variant++) begin
+      if (variant % 4 == 0) begin
+        for (int p = 0; p < 4; p++) begin
+          for (int i = 0; i < 30; i++) begin
+            send_random(p, 30, chance(70) ? 0 : 3, 0, 10);
+          end
+        end
+      end
+      align_register_edge();
+      if (variant < 12) begin
+        axi_start(1'b0, 16'd0, 32'd0, 1'b1, pipe_address(variant % 4, INDEX_PW_LOW));
+      end else begin
+        axi_start(1'b1, pipe_address(variant % 4, 20), 32'hDEAD_0000 + 32'(variant), 1'b0, 16'd0);
+      end
+      wait_edges(2 + 2 * (variant % 6));
+      align_register_edge();
+      reg_reset_level = 1'b0;
+      wait_edges(variant % 3 == 0 ? 2 : 6);
+      align_register_edge();
+      reg_reset_level = 1'b1;
+      axi_start(1'b0, 16'd0, 32'd0, 1'b1, pipe_address((variant + 1) % 4, INDEX_PW_HIGH));
+      wait_axi();
+      axi_read(pipe_address(variant % 4, INDEX_PW_LOW));
+      axi_read(16'h0000);
+      wait_edges(random_range(0, 20));
+    end
+    wait_drained();
+    latency_probe();
+    check_counters();
+  endtask
+
+  // global page, decode errors, read and write together, channel skew
+  task automatic run_axi();
+    logic [15:0] addresses [$];
+    configure_all();
+    for (int i = 0; i < 4; i++) begin
+      axi_read(16'(4 * i));
+      axi_read(16'(4 * i + 3));
+    end
+    axi_write(16'h0000, 32'hFFFF_FFFF);
+    axi_write(16'h0004, 32'h0);
+    axi_write(16'h0008, 32'h0);
+    axi_read(16'h0000);
+    axi_read(16'h0004);
+    axi_read(16'h0008);
+    axi_write(16'h000E, 32'hA5A5_0F0F);
+    axi_read(16'h000C);
+    for (int offset = 16'h010; offset < 16'h400; offset += 16'h0F4) begin
+      axi_write(16'(offset), random_word(), 3);
+      axi_read(16'(offset), 3);
+    end
+    addresses = {16'h0400, 16'h07FC, 16'h0FFC, 16'h1400, 16'h1FFC, 16'h2800, 16'h4C00, 16'h5000,
+                 16'h6000, 16'h8004, 16'hFFFC, 16'hF000};
+    foreach (addresses[i]) begin
+      axi_write(addresses[i], random_word(), 2);
+      axi_read(addresses[i], 2);
+    end
+    axi_read(16'h000C);
+    for (int p = 0; p < 4; p++) begin
+      axi_read(pipe_address(p, INDEX_CONTROL));
+      axi_read(pipe_address(p, INDEX_AGING));
+      axi_read(pipe_address(p, INDEX_STATUS));
+      axi_write(pipe_address(p, 9), random_word());
+      axi_read(pipe_address(p, 9));
+      axi_write(pipe_address(p, 255), random_word());
+      axi_read(pipe_address(p, 255) | 16'h3);
+      axi_write(pipe_address(p, INDEX_HITS), random_word());
+      axi_write(pipe_address(p, INDEX_PW_HIGH) | 16'h1, 32'hFFF0_0000 + 32'd1999 + 32'(p) * 32'd3000, 3);
+      axi_read(pipe_address(p, INDEX_PW_HIGH), 3);
+    end
+
+    // a write and a read pending together: the write goes first
+    for (int i = 0; i < 24; i++) begin
+      wait_axi();
+      align_register_edge();
+      if (i % 3 == 0) begin
+        axi_start(1'b1, 16'h000C, random_word(), 1'b1, 16'h000C, i % 2 == 0 ? 0 : 2);
+      end else begin
+        axi_start(1'b1, pipe_address(i % 4, INDEX_PW_LOW), {12'hABC, 20'(random_range(16, 999))}, 1'b1,
+                  pipe_address(i % 4, INDEX_PW_LOW), i % 2 == 0 ? 0 : 2);
+      end
+      wait_axi();
+    end
+    configure_all();
+
+    // AXI traffic while headers flow on every port
+    for (int i = 0; i < 80; i++) begin
+      for (int p = 0; p < 4; p++) begin
+        send_random(p, 30, chance(70) ? 0 : 3, 0, 10);
+      end
+    end
+    for (int i = 0; i < 60; i++) begin
+      case (i % 4)
+        0: axi_read(pipe_address(random_range(0, 3), random_range(0, 3)), 3);
+        1: axi_read(pipe_address(random_range(0, 3), random_range(4, 8)), 3);
+        2: axi_write(16'h000C, random_word(), 3);
+        default: axi_read(16'(random_range(0, 3) * 4), 3);
+      endcase
+    end
+    wait_drained();
+    latency_probe();
+    check_counters();
+  endtask
+
+  // a disabled pipe keeps the merge moving for the others
+  task automatic run_disabled();
+    configure_all();
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 20; i++) begin
+        send_flow(p, new_flow(p, random_kind(0)), 0, WINDOW, 0);
+      end
+    end
+    wait_drained();
+    pipe_write(1, INDEX_CONTROL, 32'd0);
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 150; i++) begin
+        for (int p = 0; p < 4; p++) begin
+          send_random(p, 30, 0, 32 * (1 + i % 4), 10);
+        end
+      end
+      wait_drained(20000);
+      pipe_write(round % 2 == 0 ? 2 : 1, INDEX_CONTROL, 32'd0);
+      pipe_write(round % 2 == 0 ? 1 : 2, INDEX_CONTROL, 32'd1);
+    end
+    pipe_write(1, INDEX_CONTROL, 32'd1);
+    pipe_write(2, INDEX_CONTROL, 32'd1);
+    for (int i = 0; i < 20; i++) begin
+      send_flow(1, i, 0, WINDOW, 1);
+    end
+    wait_drained();
+    latency_probe();
+    check_counters();
+  endtask
+
+  // everything at random
+  task automatic run_random();
+    int p;
+    int choice;
+    configure_all();
+    expect_kinds = 1'b0;
+    for (int burst = 0; burst < 10; burst++) begin
+      res_ready_percent = chance(50) ? 100 : random_range(30, 100);
+      evt_ready_percent = chance(50) ? 100 : random_range(30, 100);
+      for (int i = 0; i < 100; i++) begin
+        for (int q = 0; q < 4; q++) begin
+          if (chance(3)) begin
+            make_beats(beat_queue[q], {8'h01, 8'h02}, 64'd0, 1'b1, 0, 0, -1, 0, 1'b0);
+            beat_queue[q][beat_queue[q].size() - 1].eop = 1'b0;
+          end
+          send_random(q, 30, chance(60) ? 0 : random_range(1, 6), 0, 15);
+        end
+      end
+      for (int i = 0; i < 10; i++) begin
+        axi_read(pipe_address(random_range(0, 3), random_range(0, 3)), 2);
+      end
+      wait_drained(20000);
+      p = random_range(0, 3);
+      tracker[p].enabled = 1'b0;
+      choice = random_range(0, 3);
+      case (choice)
+        0: pipe_write(p, INDEX_AGING, {10'd0, 6'(random_range(4, 12)), 4'd0, 12'(random_range(0, 1500))});
+        1: pipe_write(p, INDEX_CONTROL, {31'd0, 1'(chance(70))});
+        default: begin
+          pw_low_now[p] = 20'(random_range(16, 3000));
+          pw_high_now[p] = pw_low_now[p] + 20'(random_range(0, 3000));
+          pipe_write(p, INDEX_PW_LOW, {12'd0, pw_low_now[p]});
+          pipe_write(p, INDEX_PW_HIGH, {12'd0, pw_high_now[p]});
+        end
+      endcase
+    end
+    for (int q = 0; q < 4; q++) begin
+      pipe_write(q, INDEX_CONTROL, 32'd1);
+    end
+    latency_probe();
+    check_counters();
+  endtask
+
+  task automatic main();
+    int seed;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    scan_en = 1'b0;
+    scan_in = 40'd0;
+    bring_up();
+    case (test_name)
+      "workload": run_workload();
+      "merge_order": run_merge_order();
+      "staggered": run_staggered();
+      "one_port_misses": run_one_port_misses();
+      "core_reset": run_core_reset();
+      "register_reset": run_register_reset();
+      "register_reset_read": run_register_reset_read();
+      "axi": run_axi();
+      "disabled": run_disabled();
+      "random": run_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_drained();
+    wait_axi();
+    finish_run();
+  endtask
+
+endclass
+
+module mfc_top_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  logic clk = 1'b0;
+  logic clk_reg = 1'b0;
+  mfc_top_bench_bus bus (clk, clk_reg);
+  mfc_top_bench bench;
+
+  // top inputs, copied from the bench after each of its ticks
+  // The bench does not write these through its virtual interface, because
+  // the simulator then missed the change in logic that reads them.
+  logic rst_n = 1'b0;
+  logic rst_reg_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic [39:0] scan_in = 40'd0;
+  logic [3:0] hdr_valid = 4'd0;
+  logic [3:0] hdr_sop = 4'd0;
+  logic [3:0] hdr_eop = 4'd0;
+  logic [3:0][5:0] hdr_bytes = '0;
+  logic [3:0][63:0] hdr_ts = '0;
+  logic [3:0][255:0] hdr_data = '0;
+  logic res_ready = 1'b0;
+  logic evt_ready = 1'b0;
+  logic axi_awvalid = 1'b0;
+  logic [15:0] axi_awaddr = 16'd0;
+  logic [2:0] axi_awprot = 3'd0;
+  logic axi_wvalid = 1'b0;
+  logic [31:0] axi_wdata = 32'd0;
+  logic [3:0] axi_wstrb = 4'd0;
+  logic axi_bready = 1'b0;
+  logic axi_arvalid = 1'b0;
+  logic [15:0] axi_araddr = 16'd0;
+  logic [2:0] axi_arprot = 3'd0;
+  logic axi_rready = 1'b0;
+
+  mfc_top dut (
+    .clk(clk),
+    .clk_reg(clk_reg),
+    .rst_n(rst_n),
+    .rst_reg_n(rst_reg_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(bus.scan_out),
+    .hdr0_valid(hdr_valid[0]),
+    .hdr0_ready(bus.hdr_ready[0]),
+    .hdr0_sop(hdr_sop[0]),
+    .hdr0_eop(hdr_eop[0]),
+    .hdr0_bytes(hdr_bytes[0]),
+    .hdr0_ts(hdr_ts[0]),
+    .hdr0_data(hdr_data[0]),
+    .hdr1_valid(hdr_valid[1]),
+    .hdr1_ready(bus.hdr_ready[1]),
+    .hdr1_sop(hdr_sop[1]),
+    .hdr1_eop(hdr_eop[1]),
+    .hdr1_bytes(hdr_bytes[1]),
+    .hdr1_ts(hdr_ts[1]),
+    .hdr1_data(hdr_data[1]),
+    .hdr2_valid(hdr_valid[2]),
+    .hdr2_ready(bus.hdr_ready[2]),
+    .hdr2_sop(hdr_sop[2]),
+    .hdr2_eop(hdr_eop[2]),
+    .hdr2_bytes(hdr_bytes[2]),
+    .hdr2_ts(hdr_ts[2]),
+    .hdr2_data(hdr_data[2]),
+    .hdr3_valid(hdr_valid[3]),
+    .hdr3_ready(bus.hdr_ready[3]),
+    .hdr3_sop(hdr_sop[3]),
+    .hdr3_eop(hdr_eop[3]),
+    .hdr3_bytes(hdr_bytes[3]),
+    .hdr3_ts(hdr_ts[3]),
+    .hdr3_data(hdr_data[3]),
+    .res_valid(bus.res_valid),
+    .res_ready(res_ready),
+    .res_data(bus.res_data),
+    .evt_valid(bus.evt_valid),
+    .evt_ready(evt_ready),
+    .evt_data(bus.evt_data),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(bus.axi_awready),
+    .axi_awaddr(axi_awaddr),
+    .axi_awprot(axi_awprot),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(bus.axi_wready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_bvalid(bus.axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_bresp(bus.axi_bresp),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(bus.axi_arready),
+    .axi_araddr(axi_araddr),
+    .axi_arprot(axi_arprot),
+    .axi_rvalid(bus.axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rdata(bus.axi_rdata),
+    .axi_rresp(bus.axi_rresp)
+  );
+
+  // clk, and clk_reg at half its rate with rising edges on odd clk edges
+  initial begin
+    real period;
+    if (!$value$plusargs("period_ns=%f", period)) begin
+      period = 1.0;
+    end
+    while (bus.running) begin
+      #(period / 2.0);
+      clk = 1'b1;
+      clk_reg = ~clk_reg;
+      bus.edge_count++;
+      #(period / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    bench = new(bus);
+    fork
+      bench.main();
+    join_none
+  end
+
+  always @(negedge clk) begin
+    bench.tick();
+    rst_n = bench.rst_n;
+    rst_reg_n = bench.rst_reg_n;
+    scan_en = bench.scan_en;
+    scan_in = bench.scan_in;
+    hdr_valid = bench.hdr_valid;
+    hdr_sop = bench.hdr_sop;
+    hdr_eop = bench.hdr_eop;
+    hdr_bytes = bench.hdr_bytes;
+    hdr_ts = bench.hdr_ts;
+    hdr_data = bench.hdr_data;
+    res_ready = bench.res_ready;
+    evt_ready = bench.evt_ready;
+    axi_awvalid = bench.axi_awvalid;
+    axi_awaddr = bench.axi_awaddr;
+    axi_awprot = bench.axi_awprot;
+    axi_wvalid = bench.axi_wvalid;
+    axi_wdata = bench.axi_wdata;
+    axi_wstrb = bench.axi_wstrb;
+    axi_bready = bench.axi_bready;
+    axi_arvalid = bench.axi_arvalid;
+    axi_araddr = bench.axi_araddr;
+    axi_arprot = bench.axi_arprot;
+    axi_rready = bench.axi_rready;
+    -> bench.ticked;
+  end
+
+endmodule
