@@ -3,9 +3,10 @@
 // lane's horizon is its head's timestamp, else the oldest timestamp still in flight toward it
 // (kept in the head's timestamp field while the lane is empty), else unbounded. The head of lane i
 // leaves when it is strictly earlier than the horizon of every lower lane and no later than that
-// of every higher lane, so at most one head leaves on an edge. A leaving head goes to the stage
-// register with its pipe number and then to the output slice, except a progress marker, which is
-// dropped once it has left.
+// of every higher lane, so at most one head leaves on an edge. The timestamps are compared a cycle
+// ahead, on the values that the lanes load on the coming edge, so the decision starts from
+// registered compare results. A leaving head goes to the stage register with its pipe number and
+// then to the output slice, except a progress marker, which is dropped once it has left.
 module mfc_merge #(
   parameter int FIELD_BITS = 25,
   parameter int OUT_BITS = 96,
@@ -32,10 +33,17 @@ module mfc_merge #(
   localparam int DATA_BITS = FIELD_BITS + 64;
   localparam int PAD_BITS = OUT_BITS - DATA_BITS - 2;
 
+  // Each compare is split at its register into chunks, which are compared before the edge and
+  // combined after it. A lane with nothing in flight takes a starting header's timestamp straight
+  // from the port, so a chunk compare follows a header input in the same cycle; chunks of 8 bits
+  // keep that path within the input budget.
+  localparam int CHUNK_BITS = 8;
+  localparam int CHUNKS = 64 / CHUNK_BITS;
+
   logic [LANES-1:0] head_valid;
   logic [LANES-1:0][DATA_BITS-1:0] head_data;
   logic [LANES-1:0] horizon_known;
-  logic [LANES-1:0][63:0] horizon;
+  logic [LANES-1:0][63:0] horizon_next;
   logic [LANES-1:0][LANES-1:0] precedes;
   logic [LANES-1:0] leave;
   logic [LANES-1:0] marker;
@@ -62,6 +70,7 @@ module mfc_merge #(
       .in_ready(in_ready[lane]),
       .in_data(in_data[lane]),
       .head_ts_next(head_ts_next[lane]),
+      .horizon_next(horizon_next[lane]),
       .take(take[lane]),
       .spare_valid(held[lane]),
       .head_valid(head_valid[lane]),
@@ -71,7 +80,6 @@ module mfc_merge #(
 
     assign arrive[lane] = in_valid[lane] & in_ready[lane];
     assign horizon_known[lane] = head_valid[lane] | flight_valid[lane];
-    assign horizon[lane] = head_data[lane][63:0];
 
     if (HAS_MARKER) begin : g_marker
       assign marker[lane] = head_data[lane][MARKER_BIT];
@@ -85,7 +93,32 @@ module mfc_merge #(
   for (genvar low = 0; low < LANES; low++) begin : g_low
     assign precedes[low][low] = 1'b1;
     for (genvar high = low + 1; high < LANES; high++) begin : g_high
-      assign precedes[low][high] = ~horizon_known[high] | (horizon_known[low] & (horizon[low] <= horizon[high]));
+      logic [CHUNKS-1:0] later_next;
+      logic [CHUNKS-1:0] earlier_next;
+      logic [CHUNKS-1:0] later;
+      logic [CHUNKS-1:0] earlier;
+
+      // chunk compares of the coming horizons
+      for (genvar chunk = 0; chunk < CHUNKS; chunk++) begin : g_chunk
+        logic [CHUNK_BITS-1:0] low_part;
+        logic [CHUNK_BITS-1:0] high_part;
+
+        assign low_part = horizon_next[low][chunk*CHUNK_BITS +: CHUNK_BITS];
+        assign high_part = horizon_next[high][chunk*CHUNK_BITS +: CHUNK_BITS];
+        assign later_next[chunk] = low_part > high_part;
+        assign earlier_next[chunk] = low_part < high_part;
+      end
+
+      always_ff @(posedge clk) begin
+        later <= later_next;
+        earlier <= earlier_next;
+      end
+
+      // chunk results combined
+      // The low lane's horizon is later when its most significant differing chunk is. No chunk is
+      // both later and earlier, so that holds exactly when the later flags, read as a number,
+      // exceed the earlier flags.
+      assign precedes[low][high] = ~horizon_known[high] | (horizon_known[low] & (later <= earlier));
       assign precedes[high][low] = ~precedes[low][high];
     end
   end
@@ -99,15 +132,10 @@ module mfc_merge #(
   end
   assign emit = |(pop & ~marker);
 
-  // winner selection
-  always_comb begin
-    winner_lane = '0;
-    winner_data = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      winner_lane = winner_lane | ({2{leave[lane]}} & 2'(lane));
-      winner_data = winner_data | ({DATA_BITS{leave[lane]}} & head_data[lane]);
-    end
-  end
+  // winner selection, an AND-OR of the one-hot leave flags
+  assign winner_lane = {leave[3] | leave[2], leave[3] | leave[1]};
+  assign winner_data = (({DATA_BITS{leave[0]}} & head_data[0]) | ({DATA_BITS{leave[1]}} & head_data[1]))
+                     | (({DATA_BITS{leave[2]}} & head_data[2]) | ({DATA_BITS{leave[3]}} & head_data[3]));
 
   // stage register
   // The data is taken on every edge at which the register is free, so its clock enable comes

@@ -1,9 +1,9 @@
 // Merge lane of two entries for one pipe and stream, which keep the merge at one entry a cycle.
-// Entries arrive without their timestamp. The head's timestamp sits in a register of its own,
-// which feeds the merge comparators, and is loaded from the in-flight FIFO when the head takes an
-// entry; while the lane is empty it follows the oldest timestamp in flight, so it is the lane's
-// horizon whether or not an entry is there. The other fields stay in the entry they were written
-// to and are read through a pointer.
+// Entries arrive without their timestamp. The head's timestamp sits in a register of its own and
+// is loaded from the in-flight FIFO when the head takes an entry; while the lane is empty it
+// follows the oldest timestamp in flight, so it is the lane's horizon whether or not an entry is
+// there. The merge compares the value that this register takes on the coming edge. The other
+// fields stay in the entry they were written to and are read through a pointer.
 module mfc_merge_lane #(
   parameter int WIDTH = 25
 ) (
@@ -14,6 +14,7 @@ module mfc_merge_lane #(
   output logic in_ready,
   input  logic [WIDTH-1:0] in_data,
   input  logic [63:0] head_ts_next,
+  output logic [63:0] horizon_next,
   output logic take,
   output logic spare_valid,
   output logic head_valid,
@@ -59,10 +60,10 @@ module mfc_merge_lane #(
 
   // head timestamp
   // Loaded in the cycle of the merge decision, so it keeps a multiplexer and no clock gate.
+  assign horizon_next = head_load ? head_ts_next : head_ts;
+
   always_ff @(posedge clk) begin
-    if (head_load) begin
-      head_ts <= head_ts_next;
-    end
+    head_ts <= horizon_next;
   end
 
   // other fields, one entry for each of the two places
