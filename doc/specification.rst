@@ -12,6 +12,61 @@ register slave. The kit is ASAP7 and the core clock is 1.0 GHz at SS.
 Ports, formats and registers are listed in the interface page. This page
 gives the rules behind them.
 
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unit
+     - work
+   * - pipe
+     - ``mfc_front_window``
+     - input register and skid beat, beat slots of the window, framing, the slot rule and the output credits
+   * - pipe
+     - ``mfc_front_outer``
+     - parse buffer, outer Ethernet and VLAN tags, MPLS ethertype
+   * - pipe
+     - ``mfc_front_walker``
+     - label walker over 12 slots and the pseudowire rule
+   * - pipe
+     - ``mfc_front_inner``
+     - decodes at all 14 candidate payload offsets
+   * - pipe
+     - ``mfc_front_select``
+     - choice of one decode and the key register
+   * - pipe
+     - ``mfc_front_hash``
+     - CRC-32C and CRC-32 of the key, the lookup request
+   * - pipe
+     - ``mfc_cache``, ``mfc_entry_check``, ``mfc_compare``
+     - SRAM reads and writes, hit and victim, epochs and the clear after reset
+   * - pipe
+     - ``mfc_sweeper``
+     - background emptying of stale and expired entries
+   * - pipe
+     - ``mfc_outq``
+     - result and event FIFOs
+   * - pipe
+     - ``mfc_regs``
+     - the pipe page
+   * - top
+     - ``mfc_skid_slice``, ``mfc_spine_chain``
+     - spine register slices
+   * - top
+     - ``mfc_inflight_fifo``
+     - timestamps of headers in flight, per pipe and stream
+   * - top
+     - ``mfc_merge``, ``mfc_merge_lane``
+     - the two timestamp-ordered merges
+   * - top
+     - ``mfc_reg_slave``, ``mfc_reg_bridge``
+     - AXI4-Lite slave and global page on ``clk_reg``, and the bridge's ``clk`` half
+
+The floorplan, power grid, clocking and the derivation of the main sizes are
+in the floorplan page.
+
 Clocks, modes and resets
 ------------------------
 

@@ -1,0 +1,158 @@
+Floorplan, power and clocking
+=============================
+
+Both levels are laid out from the data flow. Header buses come down from the
+MAC at the north edge, run along the spine between the pipes, and turn into
+each pipe through its spine-facing edge. Results and events come back out of
+the same edge and run south to the merge and to DMA. The flow's settings for
+each level are in ``flow/mfc_pipe/setup.tcl`` and ``flow/mfc_top/setup.tcl``,
+and the floorplan scripts find every macro and pin by query.
+
+Pipe
+----
+
+Utilization is the area of standard cells, taps and macros over the core area,
+the measure that ``report_design_area`` uses. The floorplan sizes the core from
+the synthesized netlist, so the outline follows the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - um2
+   * - standard cells, each flop at its scan flop's size
+     - 4,136
+   * - growth for the clock tree and repair, 15%
+     - 620
+   * - taps
+     - 106
+   * - four SRAMs of 16.72 x 84.0 um
+     - 5,618
+   * - total
+     - 10,480
+
+At 54% that is a core of 19,408 um2, which at 2:1 gives 98.44 x 197.10 um
+(730 rows of 0.27 um). With a 1.08 um margin the die is 100.60 x 199.26 um.
+The plan's 96 x 192 um assumed 4,300 um2 of cells, so the outline grew by
+about 3% in each direction.
+
+The four SRAMs stand in two columns of two against the west edge. The outer
+column is flipped (``u_sram0`` MY, ``u_sram2`` R180) and the inner column is
+R0 and MX (``u_sram1``, ``u_sram3``), so the pins of the two columns face each
+other across a 14 um channel and every ``rd_out`` group lies near the middle of
+its column. The read capture and compare logic sits in that channel and in the
+gap between the SRAM rows. The parser, key builder and output FIFOs fill the
+band of about 44 um along the east edge.
+
+Every bus pin is on the east edge, on M4 and M6, in the MAC's order from north
+to south: the header group, the register bus, the events and the results, each
+bus from bit 0. That is 633 pins at an average pitch of about 0.3 um. Clock,
+reset and scan pins are on the north edge on M5, next to the spine.
+
+The grid has M1 rails, M5 straps, and M6 straps that are also the block's
+supply pins. Extra M5 straps run over each SRAM to reach its M4 supply pins.
+The pipe routes signals on M2 to M6.
+
+Top
+---
+
+The die is 277.24 x 426.60 um: two pipes of 100.60 um plus a 60 um spine plus
+two edge gaps of 8 um across, and two pipes of 199.26 um plus a 12 um channel
+plus two edge gaps of 8 um down. West pipes are R0 and east pipes MY, so both
+interfaces face the spine with their bits in the same order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - place
+     - orientation
+     - spine stages in, out
+   * - ``u_pipe0``
+     - north-west
+     - R0
+     - 1, 2
+   * - ``u_pipe1``
+     - north-east
+     - MY
+     - 1, 2
+   * - ``u_pipe2``
+     - south-west
+     - R0
+     - 2, 1
+   * - ``u_pipe3``
+     - south-east
+     - MY
+     - 2, 1
+
+The spine width follows from the header wires. The north half of the spine
+carries four buses of 330 wires, about 1,320 vertical wires, on M3, M5 and M7.
+The 1,320 header pins sit on the north edge within the spine's 60 um span, so
+no header bus turns through a 12 um channel. The spine also holds the spine
+registers, the in-flight timestamp FIFOs and the merge at its south end, next
+to the result, event and AXI pins on the south edge.
+
+The top routes signals on M2 to M7. Its grid adds M7 straps over the whole
+die, which drop to the pipes' M6 pins, and M8 and M9 straps above. The M7
+pitch is fitted so that the straps cross each pipe at positions symmetric about
+the pipe's centre, so the R0 and MY copies are fed at the same points. Power
+enters at feed points on M9 on a 50 um grid for each rail, which the
+integration notes state as the chip's obligation. The static drop is split as
+0.5% in the pipe and 2.5% in the top. The pipe's own run takes its feed points
+where the top's M7 straps cross its M6 pins.
+
+Clocking
+--------
+
+``clk`` enters at the north edge over the spine. The top's tree drives its own
+flops and the four pipe clock pins, allowing for each pipe's insertion delay
+from its timing view. ``clk_reg`` reaches only the AXI slave and the global
+page, and both trees are balanced so that paths between ``clk`` and
+``clk_reg`` see little skew. In the pipe, each SRAM's clock comes from its own
+clock gate, which opens only on the edges on which that SRAM is accessed. The
+tree builder would put the SRAM clock pins on a separate macro tree, so the
+flow takes them off before the tree is built and hangs them on the register
+tree after.
+
+Test structure
+--------------
+
+Every flop is an ASAP7 scan flop, swapped in after the floorplan. Chains are
+stitched by location after the first global placement: 8 chains a pipe of
+about 700 flops, and 8 at the top (chains 32 to 39) with the ``clk_reg`` flops
+alone in chain 39. Clock gates are ICGx1 behind the ``clock_gate`` wrapper with
+their test enable on ``scan_en``. SRAMs are black boxes to scan.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - derivation
+   * - window W
+     - 128 bytes
+     - synthesized at 96, 128 and 160; 128 comes nearest 26,000 cells (runs/pipe-sizing)
+   * - slot S
+     - 4 cycles
+     - W / 32
+   * - header rate
+     - 250 Mpps
+     - one header a slot at 1 GHz, against 148.8 Mpps of minimum-size 100GbE
+   * - pipe latency
+     - 10 cycles
+     - 5 to the hash register, read, capture, decision, write and FIFO output; limit 13
+   * - top latency
+     - 16 cycles
+     - pipe 10, three spine stages, two merge stages, output register; limit 19
+   * - output FIFOs
+     - 8 entries a stream
+     - a header is in the pipe for at most 12 cycles, three slots, so 8 entries keep full rate with room for short stalls
+   * - in-flight timestamps
+     - 6 a pipe and stream
+     - a header takes about 16 cycles from the top's input to its lane, four slots; 5 entries fall to 4.25 cycles a header
+   * - key and hash registers
+     - 70 ps setup slack at SS
+     - kept for one more XOR level in the flow-label change
