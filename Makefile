@@ -174,3 +174,19 @@ mfc_pipe: place-mfc_pipe picture-mfc_pipe check-mfc_pipe abstract-mfc_pipe
 mfc_top: place-mfc_top picture-mfc_top check-mfc_top
 
 FORCE:
+
+# Sign-off checks that need no layout: the lock, the design descriptions and the benches,
+# each level in its own folder, since a run empties its folder first
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
+FUNCTION_CHECKS ?= lock,design,bench
+.PHONY: $(addprefix function-,$(BLOCKS)) $(addprefix early-,$(BLOCKS)) test
+$(addprefix function-,$(BLOCKS)): function-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*.function
+
+# constraints and taps on the placed layouts, before routing
+$(addprefix early-,$(BLOCKS)): early-%: $(BUILD)/%/placed.odb
+	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/placed.def -j $(SIGNOFF_JOBS)
+
+# the README's test command, which CI runs
+test: function-mfc_pipe function-mfc_top ci place-mfc_top check-mfc_top early-mfc_pipe early-mfc_top
