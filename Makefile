@@ -184,7 +184,9 @@ FUNCTION_CHECKS ?= lock,design,bench
 $(addprefix function-,$(BLOCKS)): function-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*.function
 
-# constraints and taps on the placed layouts, before routing
+# constraints and taps on the placed layouts, before routing; the top's run reads the
+# pipe's views at every corner
+early-mfc_top: abstract-mfc_pipe
 $(addprefix early-,$(BLOCKS)): early-%: $(BUILD)/%/placed.odb
 	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/placed.def -j $(SIGNOFF_JOBS)
 
