@@ -61,11 +61,11 @@ module mfc_front
   logic [19:0] flow_label;
   logic flow_present;
 
-  // inner decodes
-  logic [CANDIDATES-1:0][3:0] direct_class;
-  logic [CANDIDATES-1:0][3:0] pseudowire_class;
-  logic [CANDIDATES-1:0] direct_ports;
-  logic [CANDIDATES-1:0] pseudowire_ports;
+  // chosen offset's decodes
+  logic [3:0] direct_class;
+  logic [3:0] pseudowire_class;
+  logic direct_ports;
+  logic pseudowire_ports;
 
   // key register
   logic key_valid;
@@ -149,6 +149,7 @@ module mfc_front
     .decode_enable(slots_valid & header_parse),
     .parse_bytes(parse_bytes),
     .header_length(header_length),
+    .payload_select(payload_select),
     .direct_class(direct_class),
     .pseudowire_class(pseudowire_class),
     .direct_ports(direct_ports),

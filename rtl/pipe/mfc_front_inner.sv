@@ -2,9 +2,10 @@
 //
 // The payload can start at any of the 14 offsets o = 18 + 4m (m = 0 to 13).
 // Each offset is read both as a plain IP payload and as a pseudowire control
-// word with an inner Ethernet header, and for both readings we register the
-// class it gives, already checked against the header length, and whether its
-// ports belong in the key. The select stage picks one offset and one reading.
+// word with an inner Ethernet header, and each reading gives a class, already
+// checked against the header length, and whether its ports belong in the key.
+// The walker's payload offset then picks one offset, and we register its two
+// readings, so that the select stage steers the key bytes from a register.
 module mfc_front_inner
   import mfc_pkg::*;
 (
@@ -13,10 +14,11 @@ module mfc_front_inner
   input  logic decode_enable,
   input  logic [WINDOW_BYTES*8-1:112] parse_bytes,
   input  logic [7:0] header_length,
-  output logic [MAX_VLANS+LABEL_SLOTS-1:0][3:0] direct_class,
-  output logic [MAX_VLANS+LABEL_SLOTS-1:0][3:0] pseudowire_class,
-  output logic [MAX_VLANS+LABEL_SLOTS-1:0] direct_ports,
-  output logic [MAX_VLANS+LABEL_SLOTS-1:0] pseudowire_ports
+  input  logic [MAX_VLANS+LABEL_SLOTS-1:0] payload_select,
+  output logic [3:0] direct_class,
+  output logic [3:0] pseudowire_class,
+  output logic direct_ports,
+  output logic pseudowire_ports
 );
 
   localparam int CANDIDATES = MAX_VLANS + LABEL_SLOTS;
@@ -120,6 +122,25 @@ module mfc_front_inner
     end
   end
 
+  // chosen offset's readings
+  logic [3:0] chosen_direct;
+  logic [3:0] chosen_pseudowire;
+  logic chosen_direct_ports;
+  logic chosen_pseudowire_ports;
+
+  always_comb begin
+    chosen_direct = '0;
+    chosen_pseudowire = '0;
+    chosen_direct_ports = 1'b0;
+    chosen_pseudowire_ports = 1'b0;
+    for (int m = 0; m < CANDIDATES; m++) begin
+      chosen_direct |= {4{payload_select[m]}} & direct_class_next[m];
+      chosen_pseudowire |= {4{payload_select[m]}} & pseudowire_class_next[m];
+      chosen_direct_ports |= payload_select[m] & direct_ports_next[m];
+      chosen_pseudowire_ports |= payload_select[m] & pseudowire_ports_next[m];
+    end
+  end
+
   // decode registers
   logic decode_clk;
 
@@ -131,10 +152,10 @@ module mfc_front_inner
   );
 
   always_ff @(posedge decode_clk) begin
-    direct_class <= direct_class_next;
-    pseudowire_class <= pseudowire_class_next;
-    direct_ports <= direct_ports_next;
-    pseudowire_ports <= pseudowire_ports_next;
+    direct_class <= chosen_direct;
+    pseudowire_class <= chosen_pseudowire;
+    direct_ports <= chosen_direct_ports;
+    pseudowire_ports <= chosen_pseudowire_ports;
   end
 
 endmodule

@@ -1,10 +1,11 @@
 // Select stage: picks one decode and forms the key register
 //
 // The walker's one-hot payload offset picks the chosen candidate's bytes out
-// of the parse buffer (a 14-way AND-OR) and its two decoded classes, and the
-// pseudowire flag picks between them. The class then steers each key byte to
-// its field, while the header's override, the outer checks and the stack
-// checks decide the class reported for headers that are not looked up.
+// of the parse buffer (a 14-way AND-OR). The inner stage has already
+// registered that candidate's two decoded classes, so the pseudowire flag
+// picks between them and the class steers each key byte to its field, while
+// the header's override, the outer checks and the stack checks decide the
+// class reported for headers that are not looked up.
 module mfc_front_select
   import mfc_pkg::*;
 (
@@ -26,10 +27,10 @@ module mfc_front_select
   input  logic [19:0] service_label,
   input  logic [19:0] flow_label,
   input  logic flow_present,
-  input  logic [MAX_VLANS+LABEL_SLOTS-1:0][3:0] direct_class,
-  input  logic [MAX_VLANS+LABEL_SLOTS-1:0][3:0] pseudowire_class,
-  input  logic [MAX_VLANS+LABEL_SLOTS-1:0] direct_ports,
-  input  logic [MAX_VLANS+LABEL_SLOTS-1:0] pseudowire_ports,
+  input  logic [3:0] direct_class,
+  input  logic [3:0] pseudowire_class,
+  input  logic direct_ports,
+  input  logic pseudowire_ports,
   output logic key_valid,
   output logic [3:0] key_class,
   output logic [63:0] key_ts,
@@ -91,31 +92,13 @@ module mfc_front_select
     span[WINDOW_BYTES-1:14] = parse_bytes;
   end
 
-  // chosen candidate's classes and ports
-  logic [3:0] chosen_direct;
-  logic [3:0] chosen_pseudowire;
-  logic chosen_direct_ports;
-  logic chosen_pseudowire_ports;
-
-  always_comb begin
-    chosen_direct = '0;
-    chosen_pseudowire = '0;
-    chosen_direct_ports = 1'b0;
-    chosen_pseudowire_ports = 1'b0;
-    for (int m = 0; m < CANDIDATES; m++) begin
-      chosen_direct |= {4{payload_select[m]}} & direct_class[m];
-      chosen_pseudowire |= {4{payload_select[m]}} & pseudowire_class[m];
-      chosen_direct_ports |= payload_select[m] & direct_ports[m];
-      chosen_pseudowire_ports |= payload_select[m] & pseudowire_ports[m];
-    end
-  end
-
+  // class of the chosen decode
   logic [3:0] payload_class;
   logic ports_present;
   logic [CLASS_PW_ETH:CLASS_IPV4] use_class;
 
-  assign payload_class = pseudowire ? chosen_pseudowire : chosen_direct;
-  assign ports_present = pseudowire ? chosen_pseudowire_ports : chosen_direct_ports;
+  assign payload_class = pseudowire ? pseudowire_class : direct_class;
+  assign ports_present = pseudowire ? pseudowire_ports : direct_ports;
 
   always_comb begin
     for (int c = int'(CLASS_IPV4); c <= int'(CLASS_PW_ETH); c++) begin
