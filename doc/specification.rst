@@ -173,10 +173,10 @@ Counted in cycles after the edge that takes the last beat:
      - label walker over 12 slots: bottom of stack, entropy labels and GAL removed, every slot range-checked, service and flow labels chosen
    * - 3
      - inner
-     - decode at every candidate payload offset, as control word and inner Ethernet, as IPv4 and as IPv6
+     - decode at every candidate payload offset, as control word and inner Ethernet, as IPv4 and as IPv6, and keep the classes of the offset that the walker chose
    * - 4
      - select
-     - pick one decode by the class and the payload offset; key register
+     - pick the chosen offset's bytes and steer them into the key by the class; key register
    * - 5
      - hash
      - CRC-32C and CRC-32 of the key; this register drives the SRAM addresses

@@ -45,7 +45,40 @@ register takes it with a cycle to spare.
 
 The third column is the run on the complete pipe RTL (commit 5c5c28c), whose
 larger cache side moved the front's cells. The key register itself was still
-short of 70 ps there, on the select stage's two dependent choices (offset,
-then class), which the next change addresses. These figures come from
-placement with estimated wires and ideal clocks, so they are estimates until
-the routed run.
+short of 70 ps there::
+
+   u_front.u_walker.payload_select[8]   fanout 20 and 28 through buffers   289 ps
+   14-way byte pick and class choice (AND5, OA222)                        212 ps
+   class steering each key byte, fanout 37 and 13                         225 ps
+   u_front.u_select.key_field[254]/D    arrival 863.5, required 929.8, slack 66.3
+
+The select stage made two dependent choices in one cycle, first the offset
+and then the class. The inner stage now keeps the classes of the offset that
+the walker chose (the walker's choice is registered a cycle earlier and cannot
+change before the key loads), so the select stage steers the key bytes from a
+register (commit after 5c5c28c, "pick the chosen offset's classes in the inner
+stage"). The pipe bench passes every run and the placed netlist is proved
+equal to the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement, SS
+     - before
+     - after
+   * - into the key register
+     - 66.3 ps
+     - 263.8 ps
+   * - into the hash register
+     - 122.3 ps
+     - 113.6 ps
+   * - setup WNS (``rst_n`` into the output queue)
+     - 10.6 ps
+     - 6.3 ps
+   * - standard cells
+     - 26,312
+     - 26,025
+
+The hash register's figure moved with placement; its logic did not change.
+These figures come from placement with estimated wires and ideal clocks, so
+they are estimates until the routed run.
