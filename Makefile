@@ -10,10 +10,10 @@ OPENROAD ?= openroad
 .DELETE_ON_ERROR:
 .SECONDARY:
 .SECONDEXPANSION:
-.PHONY: all ci synth floorplan scan place picture check abstract-mfc_pipe $(BLOCKS) FORCE
+.PHONY: all ci synth floorplan scan place picture check abstract-mfc_pipe timing-mfc_pipe $(BLOCKS) FORCE
 
 all: $(BLOCKS)
-ci: place-mfc_pipe check-mfc_pipe equiv-mfc_pipe
+ci: place-mfc_pipe check-mfc_pipe check_chains-mfc_pipe equiv-mfc_pipe
 
 # ASAP7 views: slow corner, three Vt flavours, the SRAM last
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -26,6 +26,7 @@ corner_libs = $(foreach vt,$(VT_FLAVOURS), \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 SS_LIBS := $(call corner_libs,SS)
+FF_LIBS := $(call corner_libs,FF)
 SRAM := fakeram_256x128
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 SC_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -56,6 +57,7 @@ PIPE_VIEWS_DIR := $(BUILD)/mfc_pipe/views
 PIPE_VIEWS := $(PIPE_VIEWS_DIR)/mfc_pipe.lef $(foreach corner,$(VIEW_CORNERS),$(PIPE_VIEWS_DIR)/mfc_pipe_$(corner).lib)
 BLOCK_LEFS_mfc_top := $(PIPE_VIEWS_DIR)/mfc_pipe.lef
 BLOCK_LIBS_mfc_top := $(PIPE_VIEWS_DIR)/mfc_pipe_SS.lib
+BLOCK_LIBS_mfc_top_FF := $(PIPE_VIEWS_DIR)/mfc_pipe_FF.lib
 BLACKBOXES_mfc_top := mfc_pipe
 
 export PLATFORM_DIR TECH_LEF THREADS
@@ -79,6 +81,15 @@ run_stage = BLOCK=$(1) RESULTS_DIR=$(BUILD)/$(1) SDC_FILE=$(SDC_$(1)) NETLIST=$(
   DONT_USE_CELLS="$(LAYOUT_DONT_USE)" $(4) \
   $(PNR_RUN) -log $(BUILD)/$(1)/reports/$(or $(3),$(2)).log flow/stages/$(2).tcl > /dev/null \
   || { tail -20 $(BUILD)/$(1)/reports/$(or $(3),$(2)).log; exit 1; }
+
+# Stages from the clock tree to routing repair and time at the slow and fast corners at once
+# (each LEVEL's slow block views are its BLOCK_LIBS, the fast ones BLOCK_LIBS_LEVEL_FF).
+both_corners = CORNERS="SS FF" LIB_FILES_SS="$(SS_LIBS) $(MACRO_LIBS) $(BLOCK_LIBS_$(1))" \
+  LIB_FILES_FF="$(FF_LIBS) $(MACRO_LIBS) $(BLOCK_LIBS_$(1)_FF)"
+
+# what every layout stage of a level reads besides the database of the stage before
+stage_inputs = $(SDC_$(1)) $(SDC_HELPERS)/sdc.tcl $(FLOW_LIB) flow/$(1)/setup.tcl $(VIEWS) \
+  $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1))
 
 # 1 synthesis
 $(BUILD)/%/synth.stamp: $$(BLOCK_LIBS_$$*) FORCE
@@ -124,19 +135,99 @@ $(BUILD)/%/placed.odb: $(BUILD)/%/place.stamp
 $(BUILD)/%/placed.v: $(BUILD)/%/placed.odb flow/stages/netlist.tcl
 	$(call run_stage,$*,netlist,netlist,STAGE=placed)
 
-# Each stage writes its DEF before its database, so the database stands for both.
-# picture of the placed layout
-$(BUILD)/%/placed.png: $(BUILD)/%/placed.odb flow/stages/picture.tcl
-	BLOCK=$* RESULTS_DIR=$(@D) SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(MACRO_LEFS) $(BLOCK_LEFS_$*)" \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit \
-	  -log $(@D)/reports/picture.log flow/stages/picture.tcl > /dev/null
+# 5 scan chains stitched by location, port buffers, design repair and legalization
+$(BUILD)/%/chains.stamp: $(BUILD)/%/placed.odb FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(LAYOUT_DONT_USE), $< $(call stage_inputs,$*) flow/stages/chains.tcl)
 
-# abstract and timing views of the placed pipe, for the top; each corner's view is written in
+$(BUILD)/%/chains.odb: $(BUILD)/%/chains.stamp
+	$(call run_stage,$*,chains)
+
+# 6 clock tree, with port budgets that follow it
+$(BUILD)/%/tree.stamp: $(BUILD)/%/chains.odb FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(LAYOUT_DONT_USE), $< $(call stage_inputs,$*) $(FF_LIBS) \
+	  flow/stages/tree.tcl flow/$*/clock.tcl)
+
+$(BUILD)/%/tree.odb: $(BUILD)/%/tree.stamp
+	$(call run_stage,$*,tree,,$(call both_corners,$*))
+
+# 7 setup and hold repair behind the tree
+$(BUILD)/%/repair.stamp: $(BUILD)/%/tree.odb FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(LAYOUT_DONT_USE), $< $(call stage_inputs,$*) $(FF_LIBS) \
+	  flow/stages/repair.tcl)
+
+$(BUILD)/%/repaired.odb: $(BUILD)/%/repair.stamp
+	$(call run_stage,$*,repair,,$(call both_corners,$*))
+
+# 8 global route without overflow, and repair on its parasitics
+$(BUILD)/%/global_route.stamp: $(BUILD)/%/repaired.odb FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(LAYOUT_DONT_USE), $< $(call stage_inputs,$*) $(FF_LIBS) \
+	  flow/stages/global_route.tcl)
+
+$(BUILD)/%/global_route.odb: $(BUILD)/%/global_route.stamp
+	$(call run_stage,$*,global_route,,$(call both_corners,$*))
+
+# 9 fill, detailed route and antenna check
+$(BUILD)/%/route.stamp: $(BUILD)/%/global_route.odb FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(LAYOUT_DONT_USE), $< $(call stage_inputs,$*) $(FF_LIBS) \
+	  flow/stages/route.tcl)
+
+$(BUILD)/%/routed.odb: $(BUILD)/%/route.stamp
+	$(call run_stage,$*,route,,$(call both_corners,$*))
+
+# 10 final database, DEF, netlist and parasitics, DRC count and wire length
+$(BUILD)/%/final.stamp: $(BUILD)/%/routed.odb FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(LAYOUT_DONT_USE), $< $(call stage_inputs,$*) \
+	  flow/stages/final.tcl $(PLATFORM_DIR)/rcx_patterns.rules)
+
+$(BUILD)/%/final.odb: $(BUILD)/%/final.stamp
+	$(call run_stage,$*,final)
+
+# timing of the routed layout, one corner a session: setup at SS, hold at SS and FF
+define corner_report
+$$(BUILD)/%/report_$(1).stamp: $$(BUILD)/%/final.odb FORCE
+	$$(call stamp,$$(TOOL_VERSIONS) $$(PNR_RUN) $$(LAYOUT_DONT_USE), $$< $$(BUILD)/$$*/final.spef \
+	  $$(call stage_inputs,$$*) $$(call corner_libs,$(1)) flow/stages/report.tcl)
+
+$$(BUILD)/%/reports/final_$(1)_summary.txt: $$(BUILD)/%/report_$(1).stamp
+	$$(call run_stage,$$*,report,report_$(1),CORNERS=$(1) \
+	  LIB_FILES_$(1)="$$(call corner_libs,$(1)) $$(MACRO_LIBS) $$(BLOCK_LIBS_$$*_$(1))")
+endef
+REPORT_CORNERS := SS FF
+$(foreach corner,$(REPORT_CORNERS),$(eval $(call corner_report,$(corner))))
+BLOCK_LIBS_mfc_pipe_SS :=
+BLOCK_LIBS_mfc_top_SS := $(BLOCK_LIBS_mfc_top)
+
+# GDS: the final DEF with the kit's cell layouts, in the platform's layer map. No fakeram GDS
+# ships with the platform, so the SRAM cells stay empty unless MACRO_GDS names one.
+KLAYOUT ?= klayout
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MACRO_GDS ?=
+GDS_EMPTY_CELLS := $(if $(MACRO_GDS),,$(SRAM))
+$(BUILD)/%/gds.stamp: $(BUILD)/%/final.odb FORCE
+	$(call stamp,$(shell $(KLAYOUT) -v) $(GDS_EMPTY_CELLS), $(BUILD)/$*/final.def flow/stages/gds.py \
+	  $(KLAYOUT_TECH) $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS_$*) $(CELL_GDS) $(MACRO_GDS))
+
+$(BUILD)/%/final.gds: $(BUILD)/%/gds.stamp
+	$(KLAYOUT) -zz -r flow/stages/gds.py -rd def_file=$(@D)/final.def -rd gds_file=$(@D)/final.tmp.gds \
+	  -rd tech_file=$(KLAYOUT_TECH) -rd lef_files="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS_$*)" \
+	  -rd cell_gds_files="$(CELL_GDS) $(MACRO_GDS)" -rd empty_cells="$(or $(GDS_EMPTY_CELLS),none)" \
+	  > $(@D)/reports/gds.log 2>&1 || { tail -20 $(@D)/reports/gds.log; exit 1; }
+	mv $(@D)/final.tmp.gds $@
+
+# Each stage writes its DEF before its database, so the database stands for both.
+# pictures of the placed and the routed layout
+$(BUILD)/%.png: $(BUILD)/%.odb flow/stages/picture.tcl
+	BLOCK=$(notdir $(*D)) RESULTS_DIR=$(@D) STAGE=$(notdir $*) SC_LEFS="$(SC_LEFS)" \
+	  MACRO_LEFS="$(MACRO_LEFS) $(BLOCK_LEFS_$(notdir $(*D)))" \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit \
+	  -log $(@D)/reports/picture_$(notdir $*).log flow/stages/picture.tcl > /dev/null
+
+# abstract and timing views of the routed pipe, for the top; each corner's view is written in
 # a session of its own, with that corner's libraries alone
-$(BUILD)/mfc_pipe/abstract.stamp: $(BUILD)/mfc_pipe/placed.odb FORCE
-	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(LAYOUT_DONT_USE), $< $(SDC_mfc_pipe) $(SDC_HELPERS)/sdc.tcl \
-	  $(FLOW_LIB) flow/stages/abstract.tcl flow/mfc_pipe/setup.tcl $(VIEWS) \
-	  $(call corner_libs,TT) $(call corner_libs,FF))
+$(BUILD)/mfc_pipe/abstract.stamp: $(BUILD)/mfc_pipe/final.odb FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(LAYOUT_DONT_USE), $< $(BUILD)/mfc_pipe/final.spef \
+	  $(call stage_inputs,mfc_pipe) flow/stages/abstract.tcl $(call corner_libs,TT) $(FF_LIBS))
 
 $(PIPE_VIEWS_DIR)/mfc_pipe.lef: $(BUILD)/mfc_pipe/abstract.stamp
 	@mkdir -p $(@D)
@@ -145,7 +236,7 @@ $(PIPE_VIEWS_DIR)/mfc_pipe.lef: $(BUILD)/mfc_pipe/abstract.stamp
 $(PIPE_VIEWS_DIR)/mfc_pipe_%.lib: $(BUILD)/mfc_pipe/abstract.stamp
 	@mkdir -p $(@D)
 	$(call run_stage,mfc_pipe,abstract,abstract_$*,VIEW=$* VIEWS_DIR=$(@D) \
-	  LIB_FILES="$(call corner_libs,$*) $(MACRO_LIBS)")
+	  CORNERS=$* LIB_FILES_$*="$(call corner_libs,$*) $(MACRO_LIBS)")
 
 # the placed layout held to the floorplan and scan targets
 $(BUILD)/%/check_floorplan.txt: $(BUILD)/%/placed.odb scripts/check_floorplan.py flow/%/setup.tcl
@@ -161,16 +252,29 @@ EQUIV_TARGETS := $(addprefix equiv-,$(BLOCKS))
 $(EQUIV_TARGETS): equiv-%: $(BUILD)/%/placed.v
 	$(call equiv_run,$*)
 
+# the legalized layout with its stitched chains, held to the same targets
+$(BUILD)/%/check_chains.txt: $(BUILD)/%/chains.odb scripts/check_floorplan.py flow/%/setup.tcl
+	$(PYTHON) scripts/check_floorplan.py --block $* --def $(@D)/chains.def --setup flow/$*/setup.tcl \
+	  --lef $(SC_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS_$*) > $@.tmp \
+	  || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+	cat $@
+
 # targets by stage and level
 STAGE_FILES := synth:synth.v floorplan:floorplan.odb scan:scan.odb place:placed.odb \
-  picture:placed.png check:check_floorplan.txt
+  picture:placed.png check:check_floorplan.txt chains:chains.odb check_chains:check_chains.txt \
+  tree:tree.odb repair:repaired.odb global_route:global_route.odb route:routed.odb final:final.odb \
+  gds:final.gds final_picture:final.png
 $(foreach b,$(BLOCKS),$(foreach f,$(STAGE_FILES), \
   $(eval .PHONY: $(word 1,$(subst :, ,$(f)))-$(b)) \
   $(eval $(word 1,$(subst :, ,$(f)))-$(b): $(BUILD)/$(b)/$(word 2,$(subst :, ,$(f))))))
 abstract-mfc_pipe: $(PIPE_VIEWS) ;
+timing-mfc_pipe: $(foreach corner,$(REPORT_CORNERS),$(BUILD)/mfc_pipe/reports/final_$(corner)_summary.txt)
+	@for corner in $(REPORT_CORNERS); do echo "$$corner:"; grep '_ps ' $(BUILD)/mfc_pipe/reports/final_$${corner}_summary.txt; done
 STAGES := synth floorplan scan place picture check
 $(foreach s,$(STAGES),$(eval $(s): $(addprefix $(s)-,$(BLOCKS))))
-mfc_pipe: place-mfc_pipe picture-mfc_pipe check-mfc_pipe abstract-mfc_pipe
+mfc_pipe: place-mfc_pipe picture-mfc_pipe check-mfc_pipe check_chains-mfc_pipe final-mfc_pipe \
+  timing-mfc_pipe gds-mfc_pipe final_picture-mfc_pipe abstract-mfc_pipe
 mfc_top: place-mfc_top picture-mfc_top check-mfc_top
 
 FORCE:

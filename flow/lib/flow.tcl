@@ -7,13 +7,23 @@ proc setting { name } {
   return [string trim $::env($name)]
 }
 
+# With CORNERS set, each corner reads its own LIB_FILES_<corner>; else LIB_FILES alone.
 proc read_views { } {
   read_lef [setting TECH_LEF]
   foreach lef [concat [setting SC_LEFS] [setting MACRO_LEFS]] {
     read_lef $lef
   }
-  foreach lib [setting LIB_FILES] {
-    read_liberty $lib
+  if { ![info exists ::env(CORNERS)] || [string trim $::env(CORNERS)] eq "" } {
+    foreach lib [setting LIB_FILES] {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}[setting CORNERS]
+  foreach corner [setting CORNERS] {
+    foreach lib [setting LIB_FILES_$corner] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -33,7 +43,11 @@ proc read_constraints { { file "" } } {
   utl::teeStringBegin
   read_sdc $file
   set messages [utl::teeStringEnd]
+  # The fast libraries time four XOR and XNOR arcs that the slow ones lack (STA-1122). With both
+  # corners loaded the timer says so when it first builds its graph, which constraints that
+  # time the tree can start.
   set faults [regexp -all -inline -line {^\[(?:WARNING|ERROR) [A-Z]+-[0-9]+\].*$} $messages]
+  set faults [lsearch -all -inline -not -regexp $faults {^\[WARNING STA-1122\]}]
   if { [llength $faults] } {
     error "constraints $file: [llength $faults] messages, the first: [lindex $faults 0]"
   }
@@ -172,6 +186,69 @@ proc check_supplies { args } {
     }
   }
   puts "check_supplies: every supply pin is connected and each grid is whole"
+}
+
+# Cell counts, area and slack of a stage, in reports/<stage>_summary.txt, with the worst
+# paths and endpoints beside it; with several corners, slack for each corner too
+proc report_stage { stage } {
+  set reports [setting RESULTS_DIR]/reports
+  set counts [dict create all 0 physical 0 buffers 0 inverters 0 flops 0 clock_gates 0 macros 0 slvt 0]
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    set kind [expr {
+      [$master isBlock] ? "macros" :
+      [regexp {^(TAPCELL|FILLER|DECAP)} $name] ? "physical" :
+      [regexp {^(BUF|HB)} $name] ? "buffers" :
+      [regexp {^INV} $name] ? "inverters" :
+      [regexp {^SDFH} $name] ? "flops" :
+      [regexp {^ICG} $name] ? "clock_gates" : "" }]
+    dict incr counts all
+    if { $kind ne "" } {
+      dict incr counts $kind
+    }
+    if { [string match *_SL $name] } {
+      dict incr counts slvt
+    }
+    if { $kind ni {macros physical} } {
+      set area [expr { $area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]] }]
+    }
+  }
+  set standard [expr { [dict get $counts all] - [dict get $counts physical] - [dict get $counts macros] }]
+  set logic [expr { $standard - [dict get $counts buffers] }]
+  set summary [open $reports/${stage}_summary.txt w]
+  puts $summary "standard_cells $standard"
+  puts $summary "cells_without_buffers $logic"
+  puts $summary "cells_without_buffers_or_inverters [expr { $logic - [dict get $counts inverters] }]"
+  dict for { kind count } $counts {
+    puts $summary "$kind $count"
+  }
+  puts $summary [format "slvt_share %.3f" [expr { double([dict get $counts slvt]) / $standard }]]
+  puts $summary [format "standard_cell_area_um2 %.1f" $area]
+
+  # slack in ps, the worst over the corners and then each corner's
+  puts $summary [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
+  puts $summary [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
+  puts $summary [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
+  puts $summary [format "hold_tns_ps %.1f" [sta::total_negative_slack -min]]
+  set corners [expr { [info exists ::env(CORNERS)] ? [string trim $::env(CORNERS)] : "" }]
+  foreach corner $corners {
+    foreach { side name } {-max setup -min hold} {
+      puts $summary [format "${name}_wns_ps_$corner %.1f" [sta::worst_slack $side -corner $corner]]
+      puts $summary [format "${name}_tns_ps_$corner %.1f" [sta::total_negative_slack $side -corner $corner]]
+    }
+  }
+  close $summary
+  report_design_area
+  report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} > $reports/${stage}_worst_paths.txt
+  report_checks -path_delay min -group_path_count 3 -fields {slew capacitance fanout} > $reports/${stage}_worst_hold_paths.txt
+  set paths [open $reports/${stage}_endpoints.txt w]
+  foreach path [find_timing_paths -path_delay max -group_path_count 50 -sort_by_slack] {
+    puts $paths [format "%9.1f  %s -> %s" [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  close $paths
 }
 
 # The database first under a temporary name, so a stage that fails leaves no result

@@ -54,9 +54,48 @@ set max_layer M6
 set signal_layers M2-M6
 set clock_layers M4-M6
 
-# scan
+# scan: chains stitched by location after global placement; none may end on the first
+# stage of a synchronizer (instance patterns), and the pipe has none
 set scan_enable scan_en
 set scan_chains 8
+set synchronizer_first_stages {}
+set scan_inverter INVx2_ASAP7_75t_R
+
+# ports: a buffer on each one that switches
+set port_buffer BUFx4_ASAP7_75t_R
 
 # global placement
 set place_density 0.70
+
+# clock tree: LVT buffers, the trunks priced on M5, a bound on skew (ps), and the SRAM
+# gates sized for the macro's clock pin. A leaf drives at most 16 registers, since a leaf
+# buffer draws its current through the thin M1 rails between the M5 straps: with leaves of
+# up to 41, VDD dropped 0.62% under one of them, over the pipe's 0.5%.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 25
+set clock_leaf_sinks 16
+set sram_clock_pin clk
+set sram_clock_gate ICGx8DC_ASAP7_75t_L
+
+# timing repair after the tree and on global routes, at the slow and fast corners (ps); the
+# names keep clear of the constraints' own variables, which share the global namespace
+set setup_slack_margin 10
+set route_setup_slack_margin 5
+set hold_slack_margin 5
+
+# global route: a tenth of each layer's tracks kept for detailed routing, which routes the
+# pipe's 20% track use cleanly, where a quarter overflowed at the SRAM pin edges and in the
+# gap between the SRAM rows; detailed routing starts only from a route without overflow and
+# with this much slack at worst (ps)
+set route_adjustments {M2-M6 0.10}
+set route_least_slack -20
+
+# fill before detailed routing, which then routes around the decaps' metal: decap cells of
+# each Vt, and filler cells in the narrower gaps
+set decap_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*}
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# final netlist: without the cells that hold no logic
+set physical_cells {TAPCELL_* DECAP* FILLER*}

@@ -1,4 +1,4 @@
-# Abstract stage: the placed block's LEF or one corner's timing view, for the level above
+# Abstract stage: the routed block's LEF or one corner's timing view, for the level above
 source flow/lib/flow.tcl
 set block_name [setting BLOCK]
 source flow/$block_name/setup.tcl
@@ -15,13 +15,15 @@ set view_constraints [open $views/$view.sdc w]
 puts $view_constraints [regsub -all -line {^\s*set_driving_cell\M.*$} $text ""]
 close $view_constraints
 
+# A timing view has its corner alone loaded, the extracted parasitics, and the clock
+# latencies of the built tree.
 read_views
-read_db $dir/placed.odb
-read_constraints $views/$view.sdc
-estimate_parasitics -placement
-
+read_db $dir/final.odb
 if { $view eq "lef" } {
   write_abstract_lef -bloat_occupied_layers $views/$block_name.lef
 } else {
+  set ::clock_tree_built 1
+  read_spef -corner $view $dir/final.spef
+  read_constraints $views/$view.sdc
   write_timing_model -library_name ${block_name}_$view $views/${block_name}_$view.lib
 }
