@@ -283,7 +283,7 @@ FORCE:
 # each level in its own folder, since a run empties its folder first
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 .PHONY: $(addprefix function-,$(BLOCKS)) $(addprefix early-,$(BLOCKS)) test
 $(addprefix function-,$(BLOCKS)): function-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*.function

@@ -38,7 +38,8 @@
       "+test=disabled",
       "+test=registers",
       "+test=reset",
-      "+test=random"
+      "+test=random",
+      "+test=cache"
     ]
   },
   "spec": "doc/specification.rst",

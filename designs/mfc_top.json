@@ -49,7 +49,9 @@
       "+test=register_reset_read",
       "+test=axi",
       "+test=disabled",
-      "+test=random"
+      "+test=random",
+      "+test=quiet_port",
+      "+test=cache"
     ]
   },
   "spec": "doc/specification.rst",

@@ -28,7 +28,7 @@ is still to come.
      - Lookups start at least S cycles apart. A complete header waits in the
        window with ``hdr_ready`` low, behind one skid beat, until S cycles
        after the previous start.
-     - @DR1
+     - pipe bench run ``back_to_back``; the assertion ``lookup_spacing`` in ``mfc_cache``
    * - DR-2
      - serious
      - A flow hit every millisecond stays cached while other buckets churn.
@@ -36,7 +36,7 @@ is still to come.
        misses, and the host would see two live flows under one ID.
      - The flow ID is the entry's location (11 bits) under a 9-bit
        generation, which is the victim's generation plus one.
-     - @DR2
+     - pipe bench run ``churn``, which checks every flow ID and generation; pipe bench run ``cache`` for victims, expiry and signature collisions
    * - DR-3
      - serious
      - With a timeout of 1,000 ticks, flow F is hit at stamp 100, the port goes
@@ -50,7 +50,7 @@ is still to come.
        lookup. The timeout leaves room below the wrap, a timestamp gap of a
        timeout or more or a change of ``AGING`` empties the cache, and the gap
        is measured on the full timestamp (see DR-14).
-     - @DR3
+     - pipe bench run ``aging``: the timestamp jump, a hot flow on one SRAM for more than a sweeper pass, timeout changes between headers
    * - DR-4
      - serious
      - (a) Port 0 has header A at cycle 0 and port 1 header B with a later
@@ -61,7 +61,7 @@ is still to come.
      - FIFOs of in-flight timestamps per pipe and stream give each lane a
        horizon. The pipe puts a progress marker on the event bus for every
        header without a miss, and the merge drops markers after ordering.
-     - @DR4
+     - top bench runs ``staggered`` (a) and ``one_port_misses`` (b); the merge-order check on every output of every run
    * - DR-5
      - serious
      - In the FAT ECO, the stack 16001, 1000 (in a range of 1000 to 1999),
@@ -72,7 +72,7 @@ is still to come.
      - The walker range-checks every slot. A pseudowire is found at the last
        kept label or the one above it, in which case the last is the flow
        label. The frozen design parses past it and the ECO adds it to the key.
-     - @DR5
+     - pipe bench run ``pseudowire``, with and without FAT; the ECO bench is still to come with the ECO
    * - DR-6
      - serious
      - A register reset of one ``clk_reg`` cycle hits while the ``clk`` half
@@ -82,7 +82,7 @@ is still to come.
      - The ``clk`` half stays busy until its access is acknowledged and
        discards that acknowledge. The AXI ready outputs stay low after a
        register reset until the ``clk`` half is idle.
-     - @DR6
+     - top bench run ``register_reset_read``
    * - DR-7
      - serious
      - A core reset drops a header after two beats, and after the cache clear
@@ -93,7 +93,7 @@ is still to come.
        dropped, a start inside a header ends it as ``MALFORMED`` with a
        result, beats past W are dropped, and every started header yields one
        result and one event-bus entry.
-     - @DR7
+     - top bench run ``core_reset``
    * - DR-8
      - serious
      - Pipe ports are flop to flop, and with minimum delays of 0 an SDFHx1 at
@@ -103,7 +103,7 @@ is still to come.
      - The pipe budgets carry minimum input and output delays of -30 ps.
        Views are written one corner a session from an SDC without a driving
        cell, and flat hold at SS and FF with all four copies gates the top.
-     - @DR8
+     - the flat timing run across both levels, still to come with routing
    * - DR-9
      - minor
      - One XOR2 level at SS takes 45 to 59 ps with derate, more than the 40 ps
@@ -111,7 +111,7 @@ is still to come.
      - 70 ps of setup slack is kept at SS into the key and hash registers,
        with placement room and spare XOR and mux cells near the walker and key
        builder.
-     - @DR9
+     - placed slack into the key and hash registers (runs/pipe-trial-place); the routed run and the ECO run are still to come
    * - DR-10
      - minor
      - Two pipes of 192 um plus a 12 um channel in a 430 um die leave gaps of
@@ -119,7 +119,7 @@ is still to come.
        north edge would push about 510 wires a side through a 12 um gap.
      - The die is about 270 x 416 um and the header pins lie inside the
        spine's north span.
-     - @DR10
+     - the floorplan check, ``make check-mfc_top``: channels of 11.94 um and header pins within the spine's span
    * - DR-11
      - minor
      - The pipe's own run was fed along whole M6 straps, while the top feeds
@@ -128,19 +128,19 @@ is still to come.
      - The drop is split 0.5% pipe and 2.5% top. The pipe's run is fed where
        the top's M7 straps cross it, placed symmetrically for R0 and MY, and
        the SRAM clocks are gated to their access edges.
-     - @DR11
+     - the sign-off IR runs at both levels, still to come with routing
    * - DR-12
      - minor
      - With per-pipe enables as global registers on ``rst_reg_n``, a register
        reset alone stopped or started pipes.
      - The enable lives in each pipe's page, on ``clk``.
-     - @DR12
+     - top bench run ``register_reset``
    * - DR-13
      - note
      - Three top chains of about 2,000 flops set the shift time, against pipe
        chains of about 700.
      - Eight top chains, about 1,000 flops at most each.
-     - @DR13
+     - the scan shift simulation through every chain, still to come with chain stitching
    * - DR-14
      - serious
      - With one tick of 1 us a pass takes about 9 ticks, so a timeout of
@@ -151,7 +151,7 @@ is still to come.
      - A timeout is taken only if twice the timeout plus one sweeper pass is
        below 4,096 ticks, and the gap between looked-up headers is measured
        on the full timestamp.
-     - @DR14
+     - pipe bench run ``aging`` (the refused timeout of 3,000 at shift 10, and the flow that returns after its stamp has wrapped); top bench runs ``cache`` and ``quiet_port``
    * - DR-15
      - serious
      - With a timeout of 1,000 ticks, port 0 is quiet for 1,500 ticks and then
@@ -161,7 +161,7 @@ is still to come.
      - The cache is emptied at once by adding one to an epoch kept in the
        entries' location bits. Entries of an older epoch count as empty until
        the sweeper clears them.
-     - @DR15
+     - pipe bench run ``aging`` and top bench run ``quiet_port``: the first header after a gap longer than the timeout meets the uncontended latency, and the other ports do not stall
    * - DR-16
      - serious
      - Software enables pipe 0 only and port 1 offers a header with timestamp
@@ -171,7 +171,7 @@ is still to come.
      - A disabled pipe accepts every header and returns a ``DISABLED`` result
        and a progress marker, without a lookup. The enable is sampled at a
        header's first beat.
-     - @DR16
+     - top bench run ``disabled``: at least 300 DISABLED results while the other ports' results keep their order
    * - DR-17
      - serious
      - Two customers share tunnel label 16 and use pseudowires 1001 and 1002
@@ -183,7 +183,7 @@ is still to come.
      - The range tests apply after removing the entropy label indicator, the
        entropy label and GAL. When the last two kept labels are both in
        range, the upper is the service label and the lower the flow label.
-     - @DR17
+     - pipe bench run ``pseudowire``
    * - DR-18
      - serious
      - Pipe 1's lane head has timestamp 100 while pipe 0's header with
@@ -193,4 +193,4 @@ is still to come.
      - A head leaves only if its timestamp is strictly earlier than every
        lower-numbered lane's horizon and no later than every higher-numbered
        lane's, in-flight horizons included.
-     - @DR18
+     - top bench run ``merge_order`` (equal timestamps, first beats on one edge, headers of different lengths) and the order check in every top run

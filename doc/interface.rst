@@ -222,6 +222,10 @@ Result format
      - ``pipe``
      - zero at the pipe port, the pipe number at the top
 
+At the pipe ports, ``res_data`` and ``evt_data`` read zero after a core reset
+until the first entry. At the top they carry no meaning while their valid is
+low.
+
 The location of a flow is ``{table, address[7:0], way[1:0]}``, where table 0
 is SRAMs 0 and 1, table 1 is SRAMs 2 and 3, and way ``2s + e`` is entry ``e``
 of the table's SRAM ``s`` (0 or 1).

@@ -491,6 +491,8 @@ package mfc_bench_pkg;
     bit qualified;
     bit result_seen;
     bit event_seen;
+    longint result_edge = -1;
+    longint event_edge = -1;
     logic [95:0] result_out;
     logic [127:0] event_out;
   endclass
@@ -691,6 +693,247 @@ package mfc_bench_pkg;
       generation_of[location] = generation;
       id_of_tag[record.tag] = id;
       tag_of_id[id] = record.tag;
+    endfunction
+  endclass
+
+  // A header with labels of any value at any depth, with entropy labels and
+  // GAL at random and any payload, for ranges that take in labels of every
+  // bit pattern
+  function automatic header_spec any_stack_flow();
+    header_spec spec;
+    int depth;
+    logic [7:0] protocols [5] = '{8'd6, 8'd17, 8'd132, 8'd58, 8'd1};
+    spec = random_flow(KIND_IPV4, 20'd0, 20'd15);
+    spec.labels = {};
+    depth = random_range(1, 12);
+    while (spec.labels.size() < depth) begin
+      if (chance(8)) begin
+        spec.labels.push_back(20'd7);
+        spec.labels.push_back(20'($urandom_range(0, 20'hFFFFF)));
+      end else if (chance(6)) begin
+        spec.labels.push_back(20'd13);
+      end else begin
+        spec.labels.push_back(20'($urandom_range(16, 20'hFFFFF)));
+      end
+    end
+    while (spec.labels.size() > 12) begin
+      void'(spec.labels.pop_back());
+    end
+    spec.bottom = -1;
+    case (random_range(0, 4))
+      0: spec.payload = PAYLOAD_IPV4;
+      1: spec.payload = PAYLOAD_IPV6;
+      2: spec.payload = PAYLOAD_PW_IPV4;
+      3: spec.payload = PAYLOAD_PW_IPV6;
+      default: spec.payload = PAYLOAD_PW_ETH;
+    endcase
+    spec.protocol = protocols[random_range(0, 4)];
+    spec.control_nibble = chance(90) ? 4'd0 : 4'(random_range(1, 15));
+    spec.source_address = random_address(spec.payload == PAYLOAD_IPV6 || spec.payload == PAYLOAD_PW_IPV6);
+    spec.destination_address = random_address(spec.payload == PAYLOAD_IPV6 || spec.payload == PAYLOAD_PW_IPV6);
+    spec.padding = random_range(0, 40);
+    return spec;
+  endfunction
+
+  // The header for one candidate payload offset: 'vlans' tags, 'depth'
+  // labels and one of nine inner decodes with protocols that take ports or
+  // not. Pseudowire variants end in a label of the range. Headers are padded
+  // past the window, so that the deepest ones reach its end.
+  localparam int CANDIDATE_VARIANTS = 9;
+
+  function automatic header_spec candidate_flow(int vlans, int depth, int variant, logic [19:0] pw_low,
+                                                logic [19:0] pw_high);
+    header_spec spec;
+    spec = random_flow(KIND_IPV4, pw_low, pw_high);
+    spec.vlan_type = {};
+    repeat (vlans) spec.vlan_type.push_back(chance(50) ? 16'h8100 : 16'h88A8);
+    spec.labels = {};
+    repeat (depth - 1) spec.labels.push_back(plain_label(pw_low, pw_high));
+    spec.labels.push_back(variant >= 4 ? pw_label(pw_low, pw_high) : plain_label(pw_low, pw_high));
+    spec.bottom = -1;
+    spec.ihl = 4'd5;
+    spec.fragment = 16'h4000;
+    spec.control_nibble = 4'd0;
+    case (variant)
+      0, 1: spec.payload = PAYLOAD_IPV4;
+      2, 3: spec.payload = PAYLOAD_IPV6;
+      4, 5: spec.payload = PAYLOAD_PW_IPV4;
+      6, 7: spec.payload = PAYLOAD_PW_IPV6;
+      default: spec.payload = PAYLOAD_PW_ETH;
+    endcase
+    case (variant)
+      0, 4: spec.protocol = 8'd6;
+      1, 5: spec.protocol = 8'd1;
+      2, 6: spec.protocol = 8'd17;
+      default: spec.protocol = 8'd58;
+    endcase
+    spec.source_address = random_address(variant == 2 || variant == 3 || variant == 6 || variant == 7);
+    spec.destination_address = random_address(variant == 2 || variant == 3 || variant == 6 || variant == 7);
+    spec.padding = WINDOW;
+    return spec;
+  endfunction
+
+  // IPv6 flows whose CRC bits are chosen. Both CRCs are affine in the key
+  // bits, so the bench solves for the address and port bits over GF(2) and
+  // draws the bits it leaves free at random. Hashes are packed as
+  // {CRC-32C, CRC-32}, so bits 39:32 give index one and 7:0 index two.
+  class key_solver;
+    localparam int FREE_BITS = 288;
+    localparam logic [63:0] INDEX_MASK = 64'h0000_00FF_0000_00FF;
+    localparam logic [63:0] SIGNATURE_MASK = 64'hFFFF_FF00_FF00_0000;
+
+    header_spec base;
+    logic [351:0] base_key;
+    logic [63:0] base_hashes;
+    logic [63:0] column [FREE_BITS];
+    mfc_model_pkg::mfc_pipe_model parser;
+
+    // key bytes 7 to 38 (addresses) and 40 to 43 (ports)
+    function int key_bit(int free_index);
+      int byte_index;
+      byte_index = free_index / 8 < 32 ? 7 + free_index / 8 : 8 + free_index / 8;
+      return 344 - 8 * byte_index + free_index % 8;
+    endfunction
+
+    function logic [63:0] hashes(logic [351:0] key);
+      logic [7:0] bytes [$];
+      mfc_model_pkg::key_to_bytes(key, bytes);
+      return {mfc_model_pkg::crc32c(bytes), mfc_model_pkg::crc32(bytes)};
+    endfunction
+
+    // the key that the model parses from a header, zero if not looked up
+    function logic [351:0] key_of(header_spec spec);
+      logic [7:0] bytes [$];
+      logic [3:0] class_code;
+      logic [351:0] key;
+      spec.build(bytes);
+      parser.parse_header(bytes, 1'b0, class_code, key);
+      return mfc_model_pkg::looked_up_class(class_code) ? key : '0;
+    endfunction
+
+    function new(logic [19:0] pw_low, logic [19:0] pw_high);
+      logic [351:0] key;
+      parser = new();
+      parser.pw_low = {12'd0, pw_low};
+      parser.pw_high = {12'd0, pw_high};
+      base = random_flow(KIND_IPV6, pw_low, pw_high);
+      base.vlan_type = {};
+      base.labels = {plain_label(pw_low, pw_high)};
+      base.bottom = -1;
+      base.protocol = 8'd17;
+      base.padding = 0;
+      base.length = 0;
+      base_key = key_of(base);
+      base_hashes = hashes(base_key);
+      for (int i = 0; i < FREE_BITS; i++) begin
+        key = base_key;
+        key[key_bit(i)] = ~key[key_bit(i)];
+        column[i] = hashes(key) ^ base_hashes;
+      end
+    endfunction
+
+    // A key whose hash bits under the mask equal the target's, by
+    // elimination to reduced row echelon form; zero if there is none.
+    function logic [351:0] solve_key(logic [63:0] mask, logic [63:0] target);
+      logic [FREE_BITS-1:0] rows [$];
+      logic [FREE_BITS-1:0] row;
+      logic [FREE_BITS-1:0] swap_row;
+      logic [FREE_BITS-1:0] choice;
+      bit rhs [$];
+      bit swap_bit;
+      int pivots [$];
+      int rank;
+      int found;
+      logic [63:0] wanted;
+      logic [351:0] key;
+      wanted = target ^ base_hashes;
+      for (int b = 0; b < 64; b++) begin
+        if (mask[b]) begin
+          for (int i = 0; i < FREE_BITS; i++) begin
+            row[i] = column[i][b];
+          end
+          rows.push_back(row);
+          rhs.push_back(wanted[b]);
+        end
+      end
+      rank = 0;
+      for (int col = 0; col < FREE_BITS && rank < rows.size(); col++) begin
+        found = -1;
+        for (int r = rank; r < rows.size() && found < 0; r++) begin
+          if (rows[r][col]) begin
+            found = r;
+          end
+        end
+        if (found < 0) begin
+          continue;
+        end
+        swap_row = rows[rank];
+        rows[rank] = rows[found];
+        rows[found] = swap_row;
+        swap_bit = rhs[rank];
+        rhs[rank] = rhs[found];
+        rhs[found] = swap_bit;
+        for (int r = 0; r < rows.size(); r++) begin
+          if (r != rank && rows[r][col]) begin
+            rows[r] = rows[r] ^ rows[rank];
+            rhs[r] = rhs[r] ^ rhs[rank];
+          end
+        end
+        pivots.push_back(col);
+        rank++;
+      end
+      for (int r = rank; r < rows.size(); r++) begin
+        if (rhs[r]) begin
+          return '0;
+        end
+      end
+      for (int i = 0; i < FREE_BITS; i += 32) begin
+        choice[i +: 32] = random_word();
+      end
+      for (int r = 0; r < rank; r++) begin
+        choice[pivots[r]] = 1'b0;
+      end
+      for (int r = 0; r < rank; r++) begin
+        choice[pivots[r]] = rhs[r] ^ (^(rows[r] & choice));
+      end
+      key = base_key;
+      for (int i = 0; i < FREE_BITS; i++) begin
+        key[key_bit(i)] = key[key_bit(i)] ^ choice[i];
+      end
+      if ((hashes(key) & mask) != (target & mask)) begin
+        return '0;
+      end
+      return key;
+    endfunction
+
+    // the header of a solved key
+    function header_spec spec_of(logic [351:0] key);
+      header_spec spec;
+      spec = base.copy();
+      spec.source_address = key[351 - 8 * 7 -: 128];
+      spec.destination_address = key[351 - 8 * 23 -: 128];
+      spec.source_port = key[351 - 8 * 40 -: 16];
+      spec.destination_port = key[351 - 8 * 42 -: 16];
+      return spec;
+    endfunction
+
+    // A flow with the given bucket indices and, under the signature mask,
+    // the given raw signature; null when the bench could not make it.
+    function header_spec flow(logic [63:0] mask, logic [7:0] index_one, logic [7:0] index_two,
+                              logic [31:0] signature = 32'd0);
+      logic [63:0] target;
+      logic [351:0] key;
+      header_spec spec;
+      target = {signature[31:8], index_one, signature[7:0], 16'd0, index_two};
+      key = solve_key(mask, target);
+      if (key == '0) begin
+        return null;
+      end
+      spec = spec_of(key);
+      if (key_of(spec) != key) begin
+        return null;
+      end
+      return spec;
     endfunction
   endclass
 

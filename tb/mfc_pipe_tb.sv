@@ -106,6 +106,11 @@ class mfc_pipe_bench;
   // flow tracking from the ports alone
   flow_tracker tracker;
   int next_tag = 1;
+  header_record tag_record [int];
+
+  // outputs read zero after a core reset until their first entry
+  bit result_zero = 1'b0;
+  bit event_zero = 1'b0;
 
   function void fail(string message);
     error_count++;
@@ -142,6 +147,7 @@ class mfc_pipe_bench;
     result_queue.push_back(record);
     event_queue.push_back(record);
     track_queue.push_back(record);
+    tag_record[record.tag] = record;
   endfunction
 
   function void on_first_valid(header_record record, longint edge_index);
@@ -248,6 +254,10 @@ class mfc_pipe_bench;
         if (bus.res_valid) fail($sformatf("res_valid high at edge %0d of a reset", reset_edges));
         if (bus.evt_valid) fail($sformatf("evt_valid high at edge %0d of a reset", reset_edges));
         if (bus.reg_ack) fail($sformatf("reg_ack high at edge %0d of a reset", reset_edges));
+        if (bus.res_data !== 96'd0) fail($sformatf("res_data %h at edge %0d of a reset", bus.res_data, reset_edges));
+        if (bus.evt_data !== 128'd0) fail($sformatf("evt_data %h at edge %0d of a reset", bus.evt_data, reset_edges));
+        result_zero = 1'b1;
+        event_zero = 1'b1;
       end
       if (reg_state == REG_WAIT) begin
         reg_op_acked = 1'b0;
@@ -297,6 +307,19 @@ class mfc_pipe_bench;
       end
     end
 
+    // Output data reads zero after a reset until the first entry, also
+    // while valid is low.
+    if (bus.res_valid) begin
+      result_zero = 1'b0;
+    end else if (result_zero && bus.res_data !== 96'd0) begin
+      fail($sformatf("res_data %h before the first result after reset", bus.res_data));
+    end
+    if (bus.evt_valid) begin
+      event_zero = 1'b0;
+    end else if (event_zero && bus.evt_data !== 128'd0) begin
+      fail($sformatf("evt_data %h before the first event after reset", bus.evt_data));
+    end
+
     // result monitor
     if (res_hold && (!bus.res_valid || bus.res_data !== res_hold_data)) begin
       fail("result dropped or changed before its transfer");
@@ -317,6 +340,7 @@ class mfc_pipe_bench;
           class_count[bus.res_data[87:84]]++;
           record.result_out = bus.res_data;
           record.result_seen = 1'b1;
+          record.result_edge = e;
           void'(result_queue.pop_front());
           results_taken++;
         end
@@ -344,6 +368,7 @@ class mfc_pipe_bench;
         end
         record.event_out = bus.evt_data;
         record.event_seen = 1'b1;
+        record.event_edge = e;
         void'(event_queue.pop_front());
         events_taken++;
       end
@@ -558,6 +583,62 @@ class mfc_pipe_bench;
     send(spec, next_tag++, kind_class(kind), gap, max_length, -1, chance(30));
   endfunction
 
+  // Timing by stamp ticks. From the bench's thread the next beat it
+  // presents goes out two edges on, with that edge's timestamp.
+  function longint next_tick();
+    return longint'(auto_timestamp(bus.edge_count + 2) >> model.stamp_shift());
+  endfunction
+
+  function bit port_free();
+    return beat_queue.size() == 0 || (beat_queue.size() == 1 && beat_taken);
+  endfunction
+
+  // waits until the next header would start in the given tick
+  task automatic wait_tick(longint tick, bit exact = 1'b1);
+    while (next_tick() < tick || !port_free()) begin
+      step();
+    end
+    if (exact && next_tick() != tick) begin
+      fail($sformatf("bench: tick %0d passed before its header could start (now %0d)", tick, next_tick()));
+    end
+  endtask
+
+  task automatic send_tick(header_spec spec, int tag, longint tick, int expect_hit, bit exact = 1'b1);
+    wait_tick(tick, exact);
+    send(spec, tag, 2, 0, 0, expect_hit);
+  endtask
+
+  // a header that met no stall: beats taken back to back, result in time
+  function void check_prompt(header_record record, string what);
+    if (record.last_edge - record.first_edge != longint'(record.beats - 1)) begin
+      fail($sformatf("%s: %0d beats took %0d edges at the input", what, record.beats,
+                     record.last_edge - record.first_edge + 1));
+    end
+    if (!record.qualified) begin
+      fail($sformatf("%s: the header did not count as uncontended", what));
+    end else if (record.first_valid - record.last_edge > LATENCY_LIMIT) begin
+      fail($sformatf("%s: result %0d cycles after the last beat", what, record.first_valid - record.last_edge));
+    end
+  endfunction
+
+  // bucket indices that no other part of a run uses
+  int bucket_count = 0;
+  function logic [7:0] fresh_bucket();
+    bucket_count++;
+    return 8'(7 * bucket_count);
+  endfunction
+
+  function header_spec solved(key_solver solver, logic [63:0] mask, logic [7:0] index_one,
+                              logic [7:0] index_two, logic [31:0] signature = 32'd0);
+    header_spec spec;
+    spec = solver.flow(mask, index_one, index_two, signature);
+    if (spec == null) begin
+      fail($sformatf("bench: no key for indices %0d and %0d, signature %h", index_one, index_two, signature));
+      spec = solver.base.copy();
+    end
+    return spec;
+  endfunction
+
   // isolated headers, so that every run measures its uncontended latency
   task automatic latency_probe();
     int index;
@@ -759,6 +840,115 @@ class mfc_pipe_bench;
     reg_check(INDEX_AGING);
   endtask
 
+  // DR-14 and DR-15: a timeout of 3,000 ticks is refused, and at the largest
+  // timeout that shift 2 takes, flow A comes back when its 12-bit age has
+  // wrapped below the timeout. The gap on the full tick count empties the
+  // cache, so A misses with a new ID, and its result is not held up.
+  task automatic wrapped_return();
+    int flow_a;
+    int flow_b;
+    logic [31:0] kept;
+    longint start;
+    header_record first_a;
+    header_record second_a;
+    wait_drained();
+    kept = model.read_register(INDEX_AGING);
+    reg_write(INDEX_AGING, {10'd0, 6'd10, 4'd0, 12'd3000});
+    reg_expect(INDEX_AGING, kept);
+    set_aging(1022, 2);
+    reg_expect(INDEX_AGING, 32'h0002_03FE);
+    reg_write(INDEX_AGING, 32'h0002_03FF);
+    reg_expect(INDEX_AGING, 32'h0002_03FE);
+    flow_a = new_flow(KIND_IPV4);
+    pool_spec[flow_a].padding = 120;
+    flow_b = new_flow(KIND_PW_IPV6);
+    start = next_tick() + 2;
+    wait_tick(start);
+    send_flow(flow_a, 0, WINDOW, 0);
+    wait_tick(start + 1012);
+    send_flow(flow_b, 0, WINDOW, 0);
+    wait_drained();
+    first_a = tag_record[pool_tag[flow_a]];
+    wait_tick(start + 4096 + 800);
+    send_flow(flow_a, 0, WINDOW, 0);
+    wait_drained();
+    second_a = tag_record[pool_tag[flow_a]];
+    if (second_a.beats != WINDOW / 32) begin
+      fail($sformatf("bench: flow A has %0d beats", second_a.beats));
+    end
+    if (second_a.result_out[83:64] == first_a.result_out[83:64]) begin
+      fail($sformatf("flow A came back with its old ID %h", first_a.result_out[83:64]));
+    end
+    check_prompt(second_a, "first header after a quiet gap past the timeout");
+  endtask
+
+  // Eight bucket pairs are filled less than a timeout before the 12-bit
+  // stamp wraps; their flows expire after the wrap and are never looked up
+  // again, while traffic in other buckets keeps every gap below the timeout.
+  // Only the sweeper can empty them before their 12-bit ages come round
+  // below the timeout. A whole wrap later the flow in entry b of pair b
+  // comes back and must miss; one flow a pair, because a lookup's own write
+  // empties the other entry of its word. The traffic flows fill both entries
+  // of their words and stay live across the wrap, so the sweeper must leave
+  // them alone. Time steps back first, which empties the cache, so that the
+  // wrap comes soon.
+  typedef struct {
+    longint tick;
+    int flow;
+  } planned_t;
+
+  task automatic unvisited_expiry();
+    key_solver solver;
+    header_spec traffic [16];
+    header_spec watched [64];
+    int traffic_tags [16];
+    int watched_tags [64];
+    planned_t plan [$];
+    longint start;
+    longint tick;
+    longint back;
+    longint written;
+    int flow;
+    set_aging(1000, 2);
+    solver = new(pw_low_now, pw_high_now);
+    for (int k = 0; k < 16; k++) begin
+      traffic[k] = solved(solver, 64'h0000_00FF_0000_0000, 8'(128 + k / 2), 8'd0);
+      traffic_tags[k] = next_tag++;
+    end
+    for (int k = 0; k < 64; k++) begin
+      watched[k] = solved(solver, key_solver::INDEX_MASK, 8'(16 + k / 8), 8'(48 + k / 8));
+      watched_tags[k] = next_tag++;
+    end
+
+    // flow 8b + k takes entry k of pair b
+    start = next_tick() + 2;
+    back = (start - 3500) % 4096;
+    ts_offset -= 64'(back) << 2;
+    start -= back;
+    for (int b = 0; b < 8; b++) begin
+      written = start + 96 + 40 * b;
+      for (int k = 0; k < 8; k++) begin
+        plan.push_back(planned_t'{written + k, 8 * b + k});
+      end
+      plan.push_back(planned_t'{written + b + 4096 + 100, 9 * b});
+    end
+    plan.sort() with (item.tick);
+    tick = start + 5;
+    flow = 0;
+    while (plan.size() > 0) begin
+      if (plan[0].tick <= tick + 2) begin
+        send_tick(watched[plan[0].flow], watched_tags[plan[0].flow], plan[0].tick, 0);
+        void'(plan.pop_front());
+        tick = tick > next_tick() + 2 ? tick : next_tick() + 2;
+      end else begin
+        send_tick(traffic[flow % 16], traffic_tags[flow % 16], tick, flow < 16 ? 0 : 1, 1'b0);
+        flow++;
+        tick += random_range(20, 60);
+      end
+    end
+    wait_drained();
+  endtask
+
   task automatic run_aging();
     int flow_f;
     int flow_g;
@@ -823,6 +1013,8 @@ class mfc_pipe_bench;
       end
     end
     wait_drained(20000);
+
+    wrapped_return();
 
     // timeout changes between headers, taken or refused
     for (int change = 0; change < 7; change++) begin
@@ -1032,6 +1224,33 @@ class mfc_pipe_bench;
     case_send(stack({20'd2500, 20'd15}, PAYLOAD_IPV4, base), next_tag++, 1, 0);
     case_send(stack({20'd2500, 20'd16}, PAYLOAD_PW_IPV4, base), next_tag++, 3, 0);
     wait_drained();
+
+    // every candidate payload offset with each inner decode, cut at the window
+    for (int vlans = 0; vlans < 3; vlans++) begin
+      for (int depth = 1; depth <= 12; depth++) begin
+        for (int variant = 0; variant < CANDIDATE_VARIANTS; variant++) begin
+          spec = candidate_flow(vlans, depth, variant, pw_low_now, pw_high_now);
+          send(spec, next_tag++, 0, 0, WINDOW);
+        end
+      end
+    end
+    wait_drained();
+
+    // labels of every value at every depth, with ranges that take in all
+    // labels, the upper half or the lower half
+    for (int range = 0; range < 3; range++) begin
+      pw_low_now = range == 1 ? 20'h80000 : 20'd16;
+      pw_high_now = range == 2 ? 20'h7FFFF : 20'hFFFFF;
+      configure(pw_low_now, pw_high_now, 32'h000A_0000);
+      for (int i = 0; i < 150; i++) begin
+        spec = any_stack_flow();
+        send(spec, next_tag++, 0, chance(50) ? 0 : 3);
+        if (chance(30)) begin
+          send(spec, next_tag - 1, 0, 0);
+        end
+      end
+      wait_drained();
+    end
 
     // random pseudowire traffic
     configure(20'd300000, 20'd300999, 32'h000A_0000);
@@ -1409,6 +1628,258 @@ class mfc_pipe_bench;
     check_counters();
   endtask
 
+  // Flow cache corner cases on keys that the bench builds with chosen hashes
+
+  // Raw signatures 0 and 1 are both stored as 1, so the second hits the
+  // first's entry. Signatures that differ in one bit j are two flows: 0
+  // against 1 << j, 1 << j against (1 << j) + 1, and random pairs. Each pair
+  // shares both bucket indices.
+  task automatic signature_collisions(key_solver solver);
+    header_spec first;
+    header_spec second;
+    logic [63:0] mask;
+    logic [31:0] signatures [2];
+    logic [7:0] index_one;
+    logic [7:0] index_two;
+    int tags [2];
+    mask = key_solver::INDEX_MASK | key_solver::SIGNATURE_MASK;
+    for (int order = 0; order < 2; order++) begin
+      index_one = fresh_bucket();
+      index_two = fresh_bucket();
+      first = solved(solver, mask, index_one, index_two, 32'(order));
+      second = solved(solver, mask, index_one, index_two, 32'(1 - order));
+      tags[0] = next_tag++;
+      send(first, tags[0], 2, 2, 0, 0);
+      send(second, tags[0], 2, 2, 0, 1);
+      send(first, tags[0], 2, 2, 0, 1);
+    end
+    for (int j = 0; j < 32; j++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        case (kind)
+          0: begin
+            signatures[0] = 32'd0;
+            signatures[1] = 32'd1 << j;
+          end
+          1: begin
+            signatures[0] = 32'd1 << j;
+            signatures[1] = (32'd1 << j) | 32'd1;
+          end
+          default: begin
+            signatures[0] = random_word() | 32'h0000_0100;
+            signatures[1] = signatures[0] ^ (32'd1 << j);
+          end
+        endcase
+        if (j == 0 && kind < 2) begin
+          continue;
+        end
+        index_one = fresh_bucket();
+        index_two = fresh_bucket();
+        first = solved(solver, mask, index_one, index_two, signatures[0]);
+        second = solved(solver, mask, index_one, index_two, signatures[1]);
+        tags[0] = next_tag++;
+        tags[1] = next_tag++;
+        send(first, tags[0], 2, 2, 0, 0);
+        send(second, tags[1], 2, 2, 0, 0);
+        send(first, tags[0], 2, 2, 0, 1);
+        send(second, tags[1], 2, 2, 0, 1);
+      end
+    end
+    wait_drained();
+  endtask
+
+  // Eight live flows in one bucket pair, refreshed so that entry 'older' is
+  // the oldest, then 'newer' by 'difference' ticks; a ninth flow must evict
+  // the oldest, the first of equals. With 'wrap' the two refreshes straddle
+  // the 12-bit wrap of the stamp.
+  task automatic victim_trial(key_solver solver, int older, int newer, int difference, bit wrap);
+    header_spec keys [9];
+    int tags [9];
+    logic [7:0] index_one;
+    logic [7:0] index_two;
+    longint tick;
+    longint back;
+    int victim;
+    header_record probe;
+    header_record expected;
+    index_one = fresh_bucket();
+    index_two = fresh_bucket();
+    for (int k = 0; k < 9; k++) begin
+      keys[k] = solved(solver, key_solver::INDEX_MASK, index_one, index_two);
+      tags[k] = next_tag++;
+    end
+    wait_drained();
+    tick = next_tick() + 2;
+    if (wrap) begin
+      back = (tick + 10 - 4095) % 4096;
+      ts_offset -= 64'(back) << model.stamp_shift();
+      tick -= back;
+    end
+    for (int k = 0; k < 8; k++) begin
+      send_tick(keys[k], tags[k], tick + k, 0);
+    end
+    tick += 10;
+    send_tick(keys[older], tags[older], tick, 1);
+    tick += difference;
+    send_tick(keys[newer], tags[newer], tick, 1);
+    for (int k = 0; k < 8; k++) begin
+      if (k != older && k != newer) begin
+        tick++;
+        send_tick(keys[k], tags[k], tick, 1);
+      end
+    end
+    send_tick(keys[8], tags[8], tick + 1, 0);
+    wait_drained();
+    victim = difference == 0 && newer < older ? newer : older;
+    probe = tag_record[tags[8]];
+    expected = tag_record[tags[victim]];
+    if (!probe.event_out[104] || probe.event_out[103:84] != expected.result_out[83:64]) begin
+      fail($sformatf("bench: entry %0d, %0d ticks older than entry %0d, was not the victim (event %h)", older,
+                     difference, newer, probe.event_out));
+    end
+  endtask
+
+  task automatic victim_order(key_solver solver);
+    int older;
+    int newer;
+    configure(20'd1000, 20'd1999, 32'h0003_0000);
+    victim_trial(solver, 6, 5, 1, 1'b0);
+    victim_trial(solver, 6, 5, 1, 1'b0);
+    victim_trial(solver, 6, 5, 0, 1'b0);
+    victim_trial(solver, 5, 6, 0, 1'b0);
+    victim_trial(solver, 5, 6, 1, 1'b0);
+    victim_trial(solver, 6, 5, 2, 1'b0);
+    victim_trial(solver, 6, 5, 3, 1'b0);
+    victim_trial(solver, 6, 5, 16, 1'b0);
+    victim_trial(solver, 6, 5, 100, 1'b0);
+    victim_trial(solver, 6, 5, 1, 1'b1);
+    victim_trial(solver, 5, 6, 1, 1'b1);
+    for (int trial = 0; trial < 16; trial++) begin
+      older = random_range(0, 7);
+      newer = (older + random_range(1, 7)) % 8;
+      victim_trial(solver, older, newer, trial % 4 == 0 ? 0 : random_range(1, 40), trial % 5 == 4);
+    end
+  endtask
+
+  // With aging on: eight flows fill one bucket pair, all but entry j are
+  // refreshed, and entry j expires at the next lookup, which no earlier
+  // lookup (and so no sweep) saw coming. The flow of entry j, or a new
+  // flow, must take entry j without an eviction. Then all eight expire
+  // and each comes back to a miss.
+  task automatic expired_entries(key_solver solver);
+    header_spec keys [9];
+    header_spec filler;
+    int tags [9];
+    int filler_tag;
+    logic [7:0] index_one;
+    logic [7:0] index_two;
+    longint start;
+    longint tick;
+    longint last_lookup;
+    header_record fill;
+    header_record probe;
+    configure(20'd1000, 20'd1999, 32'h0002_0028);
+    tracker.enabled = 1'b0;
+    index_one = fresh_bucket();
+    index_two = fresh_bucket();
+    for (int k = 0; k < 9; k++) begin
+      keys[k] = solved(solver, key_solver::INDEX_MASK, index_one, index_two);
+      tags[k] = next_tag++;
+    end
+    filler = solved(solver, key_solver::INDEX_MASK, fresh_bucket(), fresh_bucket());
+    filler_tag = next_tag++;
+    last_lookup = next_tick();
+    for (int j = 0; j < 8; j++) begin
+      for (int own = 0; own < 2; own++) begin
+        // a quiet gap past the timeout empties the cache first
+        start = next_tick() + 2 > last_lookup + 41 ? next_tick() + 2 : last_lookup + 41;
+        for (int k = 0; k < 8; k++) begin
+          send_tick(keys[k], tags[k], start + k, 0);
+        end
+        tick = start + 30;
+        for (int k = 0; k < 8; k++) begin
+          if (k != j) begin
+            send_tick(keys[k], tags[k], tick, 1);
+            tick++;
+          end
+        end
+        fill = tag_record[tags[j]];
+        send_tick(keys[own ? j : 8], tags[own ? j : 8], start + 50, 0);
+        last_lookup = start + 50;
+        wait_drained();
+        probe = tag_record[tags[own ? j : 8]];
+        if (probe.result_out[74:64] != fill.result_out[74:64] || probe.event_out[104]) begin
+          fail($sformatf("bench: expired entry %0d was not the victim (event %h)", j, probe.event_out));
+        end
+      end
+    end
+    start = next_tick() + 2 > last_lookup + 41 ? next_tick() + 2 : last_lookup + 41;
+    for (int k = 0; k < 8; k++) begin
+      send_tick(keys[k], tags[k], start + k, 0);
+    end
+    send_tick(filler, filler_tag, start + 30, -1);
+    for (int k = 7; k >= 0; k--) begin
+      send_tick(keys[k], tags[k], start + 55 - k, 0);
+    end
+    wait_drained();
+    configure(20'd1000, 20'd1999, 32'h000A_0000);
+  endtask
+
+  // The gap that empties the cache is taken from the previous looked-up
+  // header, on the full tick count. Flow F is written, a header that is not
+  // looked up comes with a timestamp 4,046 ticks earlier, and F comes back
+  // 10 ticks after that. F's 12-bit age is 60, below the timeout, but time
+  // went back since the last lookup, so the cache is empty and F misses.
+  task automatic earlier_time(key_solver solver);
+    header_spec flow;
+    header_spec other;
+    int tag;
+    longint tick;
+    configure(20'd1000, 20'd1999, 32'h0002_0064);
+    tracker.enabled = 1'b0;
+    for (int round = 0; round < 12; round++) begin
+      flow = solved(solver, key_solver::INDEX_MASK, fresh_bucket(), fresh_bucket());
+      tag = next_tag++;
+      tick = next_tick() + 2;
+      send_tick(flow, tag, tick, round < 6 ? 0 : -1);
+      wait_drained();
+      ts_offset -= 64'(4046 + (next_tick() + 2 - tick)) << 2;
+      tick = next_tick() + 2;
+      case (round % 6)
+        0: send_other(0, 0);
+        1: send_raw(1'b1, 1'b0, 6'd0, {8{random_word()}}, 0, CLASS_MALFORMED);
+        2: begin
+          reg_write(INDEX_CONTROL, 32'd0);
+          send_other(0, 0);
+        end
+        3: send_raw(1'b1, 1'b1, 6'd9, {8{random_word()}}, 0, CLASS_TRUNCATED);
+        4: send_other(0, 40);
+        default: ;
+      endcase
+      if (round % 6 == 2) begin
+        wait_drained();
+        reg_write(INDEX_CONTROL, 32'd1);
+      end
+      tick = tick + 10 > next_tick() + 2 ? tick + 10 : next_tick() + 2;
+      send_tick(flow, tag, tick, 0, 1'b0);
+      wait_drained();
+    end
+    configure(20'd1000, 20'd1999, 32'h000A_0000);
+  endtask
+
+  task automatic run_cache();
+    key_solver solver;
+    configure(20'd1000, 20'd1999, 32'h000A_0000);
+    tracker.enabled = 1'b1;
+    solver = new(pw_low_now, pw_high_now);
+    signature_collisions(solver);
+    victim_order(solver);
+    expired_entries(solver);
+    unvisited_expiry();
+    earlier_time(solver);
+    latency_probe();
+    check_counters();
+  endtask
+
   // everything at random, with configuration changes between bursts
   task automatic run_random();
     int choice;
@@ -1473,6 +1944,7 @@ class mfc_pipe_bench;
       "registers": run_registers();
       "reset": run_reset();
       "random": run_random();
+      "cache": run_cache();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_drained();

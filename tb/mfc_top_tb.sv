@@ -27,7 +27,7 @@ endinterface
 // which come on odd-numbered clk edges.
 class mfc_top_bench;
 
-  localparam longint WATCHDOG_EDGES = 60000;
+  localparam longint WATCHDOG_EDGES = 120000;
   localparam int DRAIN_EDGES = 8000;
   localparam int CLEAR_EDGES = 256;
   localparam int STALL_WINDOW = 40;
@@ -122,6 +122,7 @@ class mfc_top_bench;
   kind_t pool_kind [4][$];
   int pool_tag [4][$];
   int next_tag = 1;
+  header_record tag_record [int];
 
   // AXI master, one group (a write, a read or both) at a time
   bit reg_reset_level = 1'b0;
@@ -238,6 +239,7 @@ class mfc_top_bench;
       end
     end
     track_queue[p].push_back(record);
+    tag_record[record.tag] = record;
   endfunction
 
   function void on_first_valid(header_record record, longint edge_index);
@@ -257,11 +259,17 @@ class mfc_top_bench;
     end
   endfunction
 
-  // Merge order: an entry may not leave while a header that started long
-  // enough before it, with an earlier timestamp or an equal one on a lower
-  // pipe, still waits for its own entry in that stream.
-  function void check_order(int p, logic [63:0] ts, longint edge_index, bit events);
+  // Merge order: an entry may not leave while another header with an
+  // earlier timestamp, or an equal one on a lower pipe, still waits for its
+  // own entry in that stream, if that header started on or before the edge
+  // on which the leaving entry's header started, or long enough before the
+  // entry reached the output.
+  function void check_order(header_record record, longint edge_index, bit events);
     header_record other;
+    int p;
+    logic [63:0] ts;
+    p = record.port;
+    ts = record.ts;
     for (int q = 0; q < 4; q++) begin
       if (q == p) begin
         continue;
@@ -274,7 +282,7 @@ class mfc_top_bench;
         other = pending[q][0];
       end
       if (other != null && model.merge_before(other.ts, q, ts, p)
-          && other.first_edge <= edge_index - MERGE_MARGIN) begin
+          && (other.first_edge <= record.first_edge || other.first_edge <= edge_index - MERGE_MARGIN)) begin
         fail($sformatf("%s of pipe %0d (ts %0d) left before pipe %0d's header %0d (ts %0d, started edge %0d)",
                        events ? "event" : "result", p, ts, q, other.number, other.ts, other.first_edge));
       end
@@ -647,7 +655,7 @@ class mfc_top_bench;
             fail($sformatf("result %h, expected %h (pipe %0d header %0d, flow %0d)", bus.res_data, record.result,
                            p, record.number, record.tag));
           end
-          check_order(p, record.ts, record.first_valid, 1'b0);
+          check_order(record, record.first_valid, 1'b0);
           class_count[bus.res_data[87:84]]++;
           if (record.ts == last_result_ts && p != last_result_pipe) begin
             tie_count++;
@@ -656,6 +664,7 @@ class mfc_top_bench;
           last_result_pipe = p;
           record.result_out = bus.res_data;
           record.result_seen = 1'b1;
+          record.result_edge = e;
           void'(pending[p].pop_front());
         end
       end
@@ -686,9 +695,10 @@ class mfc_top_bench;
           fail($sformatf("event %h, expected %h (pipe %0d header %0d, flow %0d)", bus.evt_data,
                          record.event_entry, p, record.number, record.tag));
         end
-        check_order(p, record.ts, event_valid_since, 1'b1);
+        check_order(record, event_valid_since, 1'b1);
         record.event_out = bus.evt_data;
         record.event_seen = 1'b1;
+        record.event_edge = e;
         void'(event_pending[p].pop_front());
       end
     end
@@ -962,6 +972,520 @@ class mfc_top_bench;
     $finish;
   endfunction
 
+  // A looked-up header of exactly the given number of beats, a new flow;
+  // one beat is too short for any looked-up class, so that is NOT_MPLS.
+  function header_spec sized_flow(int p, int beats, output int natural_class);
+    header_spec spec;
+    kind_t kind;
+    case (beats)
+      1: kind = KIND_NOT_MPLS;
+      2: kind = KIND_IPV4;
+      3: kind = KIND_PW_IPV4;
+      default: kind = KIND_IPV6;
+    endcase
+    spec = random_flow(kind, pw_low_now[p], pw_high_now[p]);
+    spec.vlan_type = {};
+    spec.bottom = -1;
+    spec.ihl = 4'd5;
+    spec.fragment = 16'h4000;
+    spec.control_nibble = 4'd0;
+    case (beats)
+      2: spec.labels = {plain_label(pw_low_now[p], pw_high_now[p])};
+      3: spec.labels = {pw_label(pw_low_now[p], pw_high_now[p])};
+      4: spec.labels = {plain_label(pw_low_now[p], pw_high_now[p])};
+      default: ;
+    endcase
+    spec.length = 32 * beats;
+    natural_class = kind_class(kind);
+    return spec;
+  endfunction
+
+  // a header that met no stall: beats taken back to back, result in time
+  function void check_prompt(header_record record, string what);
+    if (record.last_edge - record.first_edge != longint'(record.beats - 1)) begin
+      fail($sformatf("%s: %0d beats took %0d edges at port %0d", what, record.beats,
+                     record.last_edge - record.first_edge + 1, record.port));
+    end
+    if (record.first_valid < 0 || record.first_valid - record.last_edge > LATENCY_LIMIT) begin
+      fail($sformatf("%s: result of port %0d %0d cycles after the last beat", what, record.port,
+                     record.first_valid - record.last_edge));
+    end
+  endfunction
+
+  // DR-18: headers with one timestamp whose first beats are taken on the
+  // same edge, the lower pipes' mostly longer. Results and events leave in
+  // pipe order in both streams, with and without output backpressure.
+  task automatic equal_starts();
+    int beats_of [4];
+    int tags [4];
+    int natural_class;
+    header_spec spec;
+    header_record records [4];
+    for (int round = 0; round < 36; round++) begin
+      wait_drained();
+      res_ready_percent = round % 2 == 0 ? 100 : 40;
+      evt_ready_percent = round % 3 == 0 ? 100 : 30;
+      case (round % 6)
+        0: beats_of = '{4, 1, 0, 0};
+        1: beats_of = '{4, 2, 0, 0};
+        2: beats_of = '{0, 4, 1, 2};
+        3: beats_of = '{0, 0, 4, 2};
+        4: beats_of = '{4, 3, 2, 1};
+        default: beats_of = '{3, 4, 2, 4};
+      endcase
+      for (int p = 0; p < 4; p++) begin
+        if (beats_of[p] > 0) begin
+          spec = sized_flow(p, beats_of[p], natural_class);
+          tags[p] = next_tag++;
+          send(p, spec, tags[p], natural_class, 0, 0, beats_of[p] > 1 ? 0 : -1);
+        end
+      end
+      wait_drained();
+      for (int p = 0; p < 4; p++) begin
+        records[p] = beats_of[p] > 0 ? tag_record[tags[p]] : null;
+      end
+      for (int p = 0; p < 4; p++) begin
+        for (int q = p + 1; q < 4; q++) begin
+          if (records[p] == null || records[q] == null) begin
+            continue;
+          end
+          if (records[p].first_edge != records[q].first_edge || records[p].ts != records[q].ts) begin
+            fail($sformatf("bench: ports %0d and %0d did not start together", p, q));
+          end
+          if (records[p].result_edge >= records[q].result_edge) begin
+            fail($sformatf("equal start: result of pipe %0d (%0d beats) left at edge %0d, pipe %0d's (%0d beats) at %0d",
+                           q, beats_of[q], records[q].result_edge, p, beats_of[p], records[p].result_edge));
+          end
+          if (!records[p].marker && !records[q].marker && records[p].event_edge >= records[q].event_edge) begin
+            fail($sformatf("equal start: event of pipe %0d (%0d beats) left at edge %0d, pipe %0d's (%0d beats) at %0d",
+                           q, beats_of[q], records[q].event_edge, p, beats_of[p], records[p].event_edge));
+          end
+        end
+      end
+    end
+    res_ready_percent = 100;
+    evt_ready_percent = 100;
+  endtask
+
+  // Flow cache cases on every pipe at once, with keys that the bench builds
+  // with chosen hashes; every port gets the same flows under its own tags.
+
+  // Timing by stamp ticks. From the bench's thread the next start goes out
+  // two edges on, with that edge's timestamp while no other start waits.
+  function longint next_tick(int shift);
+    return longint'((ts_base + 64'(bus.edge_count + 2)) >> shift);
+  endfunction
+
+  // the given port, or every port for -1, can present a start next
+  function bit ports_free(int port);
+    for (int p = 0; p < 4; p++) begin
+      if ((port < 0 || p == port) && !(beat_queue[p].size() == 0 || (beat_queue[p].size() == 1 && beat_taken[p]))) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic wait_tick(longint tick, int shift, bit exact = 1'b1, int port = -1);
+    while (next_tick(shift) < tick || !ports_free(port)) begin
+      step();
+    end
+    if (exact && next_tick(shift) != tick) begin
+      fail($sformatf("bench: tick %0d passed before its header could start (now %0d)", tick, next_tick(shift)));
+    end
+  endtask
+
+  // one flow to every port, under the port's own tag
+  function void send_all(header_spec spec, int tags [4], int expect_hit);
+    for (int p = 0; p < 4; p++) begin
+      send(p, spec, tags[p], 2, 0, 0, expect_hit);
+    end
+  endfunction
+
+  task automatic send_all_tick(header_spec spec, int tags [4], longint tick, int shift, int expect_hit);
+    wait_tick(tick, shift);
+    send_all(spec, tags, expect_hit);
+  endtask
+
+  function void new_tags(output int tags [4]);
+    for (int p = 0; p < 4; p++) begin
+      tags[p] = next_tag++;
+    end
+  endfunction
+
+  // bucket indices that no other part of a run uses
+  int bucket_count = 0;
+  function logic [7:0] fresh_bucket();
+    bucket_count++;
+    return 8'(7 * bucket_count);
+  endfunction
+
+  function header_spec solved(key_solver solver, logic [63:0] mask, logic [7:0] index_one,
+                              logic [7:0] index_two, logic [31:0] signature = 32'd0);
+    header_spec spec;
+    spec = solver.flow(mask, index_one, index_two, signature);
+    if (spec == null) begin
+      fail($sformatf("bench: no key for indices %0d and %0d, signature %h", index_one, index_two, signature));
+      spec = solver.base.copy();
+    end
+    return spec;
+  endfunction
+
+  task automatic configure_aging(logic [31:0] aging);
+    for (int p = 0; p < 4; p++) begin
+      configure(p, pw_low_now[p], pw_high_now[p], aging);
+    end
+  endtask
+
+  // Raw signatures 0 and 1 are the same flow; signatures that differ in one
+  // bit j are two, with 0 against 1 << j, 1 << j against (1 << j) + 1 and
+  // random pairs, each pair in one bucket pair.
+  task automatic signature_collisions(key_solver solver);
+    header_spec first;
+    header_spec second;
+    logic [63:0] mask;
+    logic [31:0] signatures [2];
+    logic [7:0] index_one;
+    logic [7:0] index_two;
+    int tags_first [4];
+    int tags_second [4];
+    mask = key_solver::INDEX_MASK | key_solver::SIGNATURE_MASK;
+    for (int order = 0; order < 2; order++) begin
+      index_one = fresh_bucket();
+      index_two = fresh_bucket();
+      first = solved(solver, mask, index_one, index_two, 32'(order));
+      second = solved(solver, mask, index_one, index_two, 32'(1 - order));
+      new_tags(tags_first);
+      send_all(first, tags_first, 0);
+      send_all(second, tags_first, 1);
+      send_all(first, tags_first, 1);
+    end
+    for (int j = 0; j < 32; j++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        case (kind)
+          0: begin
+            signatures[0] = 32'd0;
+            signatures[1] = 32'd1 << j;
+          end
+          1: begin
+            signatures[0] = 32'd1 << j;
+            signatures[1] = (32'd1 << j) | 32'd1;
+          end
+          default: begin
+            signatures[0] = random_word() | 32'h0000_0100;
+            signatures[1] = signatures[0] ^ (32'd1 << j);
+          end
+        endcase
+        if (j == 0 && kind < 2) begin
+          continue;
+        end
+        index_one = fresh_bucket();
+        index_two = fresh_bucket();
+        first = solved(solver, mask, index_one, index_two, signatures[0]);
+        second = solved(solver, mask, index_one, index_two, signatures[1]);
+        new_tags(tags_first);
+        new_tags(tags_second);
+        send_all(first, tags_first, 0);
+        send_all(second, tags_second, 0);
+        send_all(first, tags_first, 1);
+        send_all(second, tags_second, 1);
+      end
+      wait_drained();
+    end
+  endtask
+
+  // Eight live flows in one bucket pair, refreshed so that entry 'older' is
+  // the oldest and 'newer' next by 'difference' ticks; a ninth flow must
+  // evict the oldest, the first of equals.
+  task automatic victim_trial(key_solver solver, int older, int newer, int difference);
+    header_spec keys [9];
+    int tags [9][4];
+    logic [7:0] index_one;
+    logic [7:0] index_two;
+    longint tick;
+    int victim;
+    header_record probe;
+    header_record expected;
+    index_one = fresh_bucket();
+    index_two = fresh_bucket();
+    for (int k = 0; k < 9; k++) begin
+      keys[k] = solved(solver, key_solver::INDEX_MASK, index_one, index_two);
+      new_tags(tags[k]);
+    end
+    wait_drained();
+    tick = next_tick(3) + 2;
+    for (int k = 0; k < 8; k++) begin
+      send_all_tick(keys[k], tags[k], tick + k, 3, 0);
+    end
+    tick += 10;
+    send_all_tick(keys[older], tags[older], tick, 3, 1);
+    tick += difference;
+    send_all_tick(keys[newer], tags[newer], tick, 3, 1);
+    for (int k = 0; k < 8; k++) begin
+      if (k != older && k != newer) begin
+        tick++;
+        send_all_tick(keys[k], tags[k], tick, 3, 1);
+      end
+    end
+    send_all_tick(keys[8], tags[8], tick + 1, 3, 0);
+    wait_drained();
+    victim = difference == 0 && newer < older ? newer : older;
+    for (int p = 0; p < 4; p++) begin
+      probe = tag_record[tags[8][p]];
+      expected = tag_record[tags[victim][p]];
+      if (!probe.event_out[104] || probe.event_out[103:84] != expected.result_out[83:64]) begin
+        fail($sformatf("bench: pipe %0d: entry %0d, %0d ticks older than entry %0d, was not the victim", p, older,
+                       difference, newer));
+      end
+    end
+  endtask
+
+  task automatic victim_order(key_solver solver);
+    int older;
+    int newer;
+    configure_aging(32'h0003_0000);
+    victim_trial(solver, 6, 5, 1);
+    victim_trial(solver, 6, 5, 0);
+    victim_trial(solver, 5, 6, 0);
+    victim_trial(solver, 5, 6, 1);
+    victim_trial(solver, 5, 4, 1);
+    victim_trial(solver, 4, 5, 0);
+    victim_trial(solver, 6, 5, 3);
+    victim_trial(solver, 6, 5, 40);
+    for (int trial = 0; trial < 10; trial++) begin
+      older = random_range(0, 7);
+      newer = (older + random_range(1, 7)) % 8;
+      victim_trial(solver, older, newer, trial % 4 == 0 ? 0 : random_range(1, 20));
+    end
+  endtask
+
+  // With aging on, eight flows fill one bucket pair, all but entry j are
+  // refreshed, and entry j expires at the next lookup, which no earlier
+  // lookup saw coming; its own flow or a new one must take entry j without
+  // an eviction.
+  task automatic expired_entries(key_solver solver);
+    header_spec keys [9];
+    int tags [9][4];
+    logic [7:0] index_one;
+    logic [7:0] index_two;
+    longint start;
+    longint tick;
+    longint last_lookup;
+    header_record fill [4];
+    header_record probe;
+    int probe_flow;
+    configure_aging(32'h0002_0028);
+    for (int p = 0; p < 4; p++) begin
+      tracker[p].enabled = 1'b0;
+    end
+    index_one = fresh_bucket();
+    index_two = fresh_bucket();
+    for (int k = 0; k < 9; k++) begin
+      keys[k] = solved(solver, key_solver::INDEX_MASK, index_one, index_two);
+      new_tags(tags[k]);
+    end
+    last_lookup = next_tick(2);
+    for (int j = 0; j < 8; j++) begin
+      for (int own = 0; own < 2; own++) begin
+        start = next_tick(2) + 2 > last_lookup + 41 ? next_tick(2) + 2 : last_lookup + 41;
+        for (int k = 0; k < 8; k++) begin
+          send_all_tick(keys[k], tags[k], start + k, 2, 0);
+        end
+        tick = start + 30;
+        for (int k = 0; k < 8; k++) begin
+          if (k != j) begin
+            send_all_tick(keys[k], tags[k], tick, 2, 1);
+            tick++;
+          end
+        end
+        for (int p = 0; p < 4; p++) begin
+          fill[p] = tag_record[tags[j][p]];
+        end
+        probe_flow = own ? j : 8;
+        send_all_tick(keys[probe_flow], tags[probe_flow], start + 50, 2, 0);
+        last_lookup = start + 50;
+        wait_drained();
+        for (int p = 0; p < 4; p++) begin
+          probe = tag_record[tags[probe_flow][p]];
+          if (probe.result_out[74:64] != fill[p].result_out[74:64] || probe.event_out[104]) begin
+            fail($sformatf("bench: pipe %0d: expired entry %0d was not the victim", p, j));
+          end
+        end
+      end
+    end
+  endtask
+
+  // every candidate payload offset with each inner decode, and labels of
+  // every value at every depth under wide ranges
+  task automatic label_cases();
+    header_spec spec;
+    for (int vlans = 0; vlans < 3; vlans++) begin
+      for (int depth = 1; depth <= 12; depth++) begin
+        for (int variant = 0; variant < CANDIDATE_VARIANTS; variant++) begin
+          for (int p = 0; p < 4; p++) begin
+            spec = candidate_flow(vlans, depth, variant, pw_low_now[p], pw_high_now[p]);
+            send(p, spec, next_tag++, 0, 0, WINDOW);
+          end
+        end
+      end
+      wait_drained();
+    end
+    for (int range = 0; range < 3; range++) begin
+      for (int p = 0; p < 4; p++) begin
+        configure(p, range == 1 ? 20'h80000 : 20'd16, range == 2 ? 20'h7FFFF : 20'hFFFFF, 32'h000A_0000);
+      end
+      for (int i = 0; i < 100; i++) begin
+        for (int p = 0; p < 4; p++) begin
+          spec = any_stack_flow();
+          send(p, spec, next_tag++, 0, chance(50) ? 0 : 3);
+        end
+      end
+      wait_drained();
+    end
+  endtask
+
+  // Two cases that span a wrap of the 12-bit stamp, on two ports each.
+  // Sweep ports: eight bucket pairs are filled less than a timeout before
+  // the wrap, expire and are never looked up again, while traffic in other
+  // buckets keeps every gap below the timeout; a whole wrap later the flow
+  // in entry b of pair b comes back and must miss (one a pair, because a
+  // lookup's own write empties the other entry of its word). Gap ports
+  // (DR-14): flow A, then flow
+  // B a little under the largest timeout later, then only headers that are
+  // not looked up; A comes back when its 12-bit age has wrapped below the
+  // timeout and must miss with a new ID. The gap pipes are disabled for
+  // most of that time, so their DISABLED headers must not count either.
+  typedef struct {
+    longint tick;
+    int port;
+    int flow;
+  } planned_t;
+
+  task automatic wrap_cases(key_solver solver, bit swap);
+    header_spec traffic [16];
+    header_spec watched [66];
+    int traffic_tags [16][4];
+    int watched_tags [66][4];
+    bit sweep_port [4];
+    planned_t plan [$];
+    planned_t item;
+    longint start;
+    longint written;
+    longint next_traffic [4];
+    int traffic_count [4];
+    int port;
+    header_record first_a [4];
+    header_record second_a;
+    for (int p = 0; p < 4; p++) begin
+      sweep_port[p] = (p < 2) != swap;
+      configure(p, pw_low_now[p], pw_high_now[p], sweep_port[p] ? 32'h0002_03E8 : 32'h0002_03FE);
+      tracker[p].enabled = 1'b0;
+    end
+    for (int k = 0; k < 16; k++) begin
+      traffic[k] = solved(solver, 64'h0000_00FF_0000_0000, 8'(128 + k / 2), 8'd0);
+      new_tags(traffic_tags[k]);
+    end
+
+    // flow 8b + k takes entry k of pair b, flows 64 and 65 are A and B
+    for (int k = 0; k < 66; k++) begin
+      watched[k] = solved(solver, k < 64 ? key_solver::INDEX_MASK : 64'h0000_00FF_0000_0000, 8'(16 + k / 8),
+                          8'(48 + k / 8));
+      new_tags(watched_tags[k]);
+    end
+
+    // the sweep flows go in at stamps 3596 to 3883 of the coming wrap
+    wait_drained();
+    start = next_tick(2) + 20;
+    start += (3500 - start % 4096 + 4096) % 4096;
+    for (int p = 0; p < 4; p++) begin
+      next_traffic[p] = start + p;
+      traffic_count[p] = 0;
+      if (sweep_port[p]) begin
+        for (int b = 0; b < 8; b++) begin
+          written = start + 96 + 40 * b;
+          for (int k = 0; k < 8; k++) begin
+            plan.push_back(planned_t'{written + k, p, 8 * b + k});
+          end
+          plan.push_back(planned_t'{written + b + 4096 + 100, p, 9 * b});
+        end
+      end else begin
+        plan.push_back(planned_t'{start + 50, p, 64});
+        plan.push_back(planned_t'{start + 50 + 1012, p, 65});
+        plan.push_back(planned_t'{start + 50 + 1100, p, -1});
+        plan.push_back(planned_t'{start + 50 + 4096 + 600, p, -2});
+        plan.push_back(planned_t'{start + 50 + 4096 + 800, p, 64});
+      end
+    end
+    plan.sort() with (item.tick);
+    while (plan.size() > 0) begin
+      port = 0;
+      for (int p = 1; p < 4; p++) begin
+        if (next_traffic[p] < next_traffic[port]) begin
+          port = p;
+        end
+      end
+      if (plan[0].tick <= next_traffic[port] + 2) begin
+        item = plan.pop_front();
+        if (item.flow < 0) begin
+          // The model takes the enable when a header completes, so no header
+          // may be open across the write.
+          wait_tick(item.tick, 2, 1'b0, item.port);
+          send(item.port, random_flow(KIND_NOT_MPLS, pw_low_now[item.port], pw_high_now[item.port]), next_tag++, 0);
+          while (beat_queue[item.port].size() > 0 || frame[item.port].open_record != null) begin
+            step();
+          end
+          pipe_write(item.port, INDEX_CONTROL, item.flow == -1 ? 32'd0 : 32'd1);
+          continue;
+        end
+        wait_tick(item.tick, 2, 1'b1, item.port);
+        if (item.flow == 65) begin
+          first_a[item.port] = tag_record[watched_tags[64][item.port]];
+        end
+        send(item.port, watched[item.flow], watched_tags[item.flow][item.port], 2, 0, 0, 0);
+        for (int p = 0; p < 4; p++) begin
+          if (next_traffic[p] <= item.tick) begin
+            next_traffic[p] = item.tick + 1;
+          end
+        end
+        continue;
+      end
+
+      // traffic on the sweep ports, headers that are not looked up on the others
+      wait_tick(next_traffic[port], 2, 1'b0, port);
+      if (sweep_port[port]) begin
+        send(port, traffic[traffic_count[port] % 16], traffic_tags[traffic_count[port] % 16][port], 2, 0, 0,
+             traffic_count[port] < 16 ? 0 : 1);
+      end else begin
+        // An open header holds back the other ports' results, so a start
+        // that ends it as MALFORMED follows at once.
+        if (chance(20)) begin
+          make_beats(beat_queue[port], {8'h01, 8'h02}, 64'd0, 1'b1, 0, 0, -1, 0, 1'b0);
+          beat_queue[port][beat_queue[port].size() - 1].eop = 1'b0;
+        end
+        send(port, random_flow(random_kind(100), pw_low_now[port], pw_high_now[port]), next_tag++, 0);
+      end
+      traffic_count[port]++;
+      next_traffic[port] = next_tick(2) + random_range(20, 60);
+    end
+    wait_drained();
+    for (int p = 0; p < 4; p++) begin
+      if (!sweep_port[p]) begin
+        second_a = tag_record[watched_tags[64][p]];
+        if (first_a[p] == null || second_a.result_out[83:64] == first_a[p].result_out[83:64]) begin
+          fail($sformatf("pipe %0d: flow A came back with its old ID", p));
+        end
+      end
+    end
+  endtask
+
+  // ranges and aging as configure_all sets them, with the flow tracker left
+  // off after aging, since it holds only while nothing expires
+  task automatic restore_configuration();
+    for (int p = 0; p < 4; p++) begin
+      configure(p, 20'd1000 + 20'(p) * 20'd3000, 20'd1999 + 20'(p) * 20'd3000, 32'h000A_0000);
+    end
+  endtask
+
   // Runs
 
   // all four ports at full rate; the power workload
@@ -1001,6 +1525,7 @@ class mfc_top_bench;
   // ties across ports, backpressure on both outputs, every order checked
   task automatic run_merge_order();
     configure_all();
+    equal_starts();
     for (int round = 0; round < 6; round++) begin
       case (round)
         0: begin res_ready_percent = 100; evt_ready_percent = 100; end
@@ -1244,18 +1769,22 @@ class mfc_top_bench;
       axi_read(16'(4 * i));
       axi_read(16'(4 * i + 3));
     end
+    // writes to read-only and unnamed words change nothing, SCRATCH included
+    axi_write(16'h000C, 32'h3C3C_C3C3);
     axi_write(16'h0000, 32'hFFFF_FFFF);
     axi_write(16'h0004, 32'h0);
     axi_write(16'h0008, 32'h0);
     axi_read(16'h0000);
     axi_read(16'h0004);
     axi_read(16'h0008);
+    axi_read(16'h000C);
     axi_write(16'h000E, 32'hA5A5_0F0F);
     axi_read(16'h000C);
     for (int offset = 16'h010; offset < 16'h400; offset += 16'h0F4) begin
       axi_write(16'(offset), random_word(), 3);
       axi_read(16'(offset), 3);
     end
+    axi_read(16'h000C);
     addresses = {16'h0400, 16'h07FC, 16'h0FFC, 16'h1400, 16'h1FFC, 16'h2800, 16'h4C00, 16'h5000,
                  16'h6000, 16'h8004, 16'hFFFC, 16'hF000};
     foreach (addresses[i]) begin
@@ -1331,10 +1860,86 @@ class mfc_top_bench;
     end
     pipe_write(1, INDEX_CONTROL, 32'd1);
     pipe_write(2, INDEX_CONTROL, 32'd1);
+    if (class_count[CLASS_DISABLED] < 300) begin
+      fail($sformatf("only %0d DISABLED results came out", class_count[CLASS_DISABLED]));
+    end
     for (int i = 0; i < 20; i++) begin
       send_flow(1, i, 0, WINDOW, 1);
     end
     wait_drained();
+    latency_probe();
+    check_counters();
+  endtask
+
+  // DR-15: port 0 stays quiet for longer than its timeout while the other
+  // ports keep going, then sends one header, which empties its cache. That
+  // header and the ones that ports 1 to 3 start 8, 16 and 24 cycles after it
+  // are taken without a stall and get their results within the limit.
+  task automatic run_quiet_port();
+    key_solver solver;
+    int natural_class;
+    int timeout;
+    int quiet;
+    int beats;
+    int tags [4];
+    header_spec spec;
+    configure_all();
+    for (int round = 0; round < 8; round++) begin
+      timeout = round == 7 ? 1022 : 50 + 25 * round;
+      for (int p = 0; p < 4; p++) begin
+        configure(p, pw_low_now[p], pw_high_now[p], {10'd0, 6'd2, 4'd0, 12'(timeout)});
+        tracker[p].enabled = 1'b0;
+      end
+      for (int i = 0; i < 6; i++) begin
+        send_random(0, 40, 0, 0, 0);
+      end
+      wait_drained();
+
+      // the other ports at a header every 8 to 24 cycles
+      quiet = 4 * timeout + 100 + random_range(0, 400);
+      for (int waited = 0; waited < quiet; ) begin
+        send_random(1 + random_range(0, 2), 40, 0, 0, 10);
+        wait_edges(random_range(8, 24));
+        waited += 24;
+      end
+      wait_drained();
+      wait_edges(40);
+
+      beats = random_range(2, 4);
+      spec = sized_flow(0, beats, natural_class);
+      tags[0] = next_tag++;
+      send(0, spec, tags[0], natural_class, 0, 0, 0);
+      for (int p = 1; p < 4; p++) begin
+        spec = sized_flow(p, 2, natural_class);
+        tags[p] = next_tag++;
+        send(p, spec, tags[p], natural_class, 8 * p, 0, 0);
+      end
+      wait_drained();
+      for (int p = 0; p < 4; p++) begin
+        check_prompt(tag_record[tags[p]], $sformatf("round %0d after a quiet gap on port 0", round));
+      end
+    end
+
+    solver = new(20'd1000, 20'd10999);
+    wrap_cases(solver, 1'b1);
+    restore_configuration();
+    latency_probe();
+    check_counters();
+  endtask
+
+  // Flow cache cases on every pipe: signatures, victims, expiry, label
+  // decodes and the two cases across a stamp wrap
+  task automatic run_cache();
+    key_solver solver;
+    configure_all();
+    solver = new(20'd1000, 20'd10999);
+    signature_collisions(solver);
+    victim_order(solver);
+    label_cases();
+    configure_all();
+    expired_entries(solver);
+    wrap_cases(solver, 1'b0);
+    restore_configuration();
     latency_probe();
     check_counters();
   endtask
@@ -1404,6 +2009,8 @@ class mfc_top_bench;
       "axi": run_axi();
       "disabled": run_disabled();
       "random": run_random();
+      "quiet_port": run_quiet_port();
+      "cache": run_cache();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_drained();

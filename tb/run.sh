@@ -14,11 +14,11 @@ test_name=${2:-all}
 
 case $bench in
   pipe)
-    tests="workload back_to_back churn aging pseudowire framing backpressure disabled registers reset random"
+    tests="workload back_to_back churn aging pseudowire framing backpressure disabled registers reset random cache"
     rtl="$(ls rtl/common/*.sv rtl/pipe/*.sv 2>/dev/null | grep -v mfc_pkg.sv || true)"
     ;;
   top)
-    tests="workload merge_order staggered one_port_misses core_reset register_reset register_reset_read axi disabled random"
+    tests="workload merge_order staggered one_port_misses core_reset register_reset register_reset_read axi disabled random quiet_port cache"
     rtl="$(ls rtl/common/*.sv rtl/pipe/*.sv rtl/top/*.sv 2>/dev/null | grep -v mfc_pkg.sv || true)"
     ;;
   *)
