@@ -10,7 +10,7 @@ OPENROAD ?= openroad
 .DELETE_ON_ERROR:
 .SECONDARY:
 .SECONDEXPANSION:
-.PHONY: all ci synth floorplan scan place picture check abstract-mfc_pipe timing-mfc_pipe $(BLOCKS) FORCE
+.PHONY: all ci synth floorplan scan place picture check abstract-mfc_pipe $(BLOCKS) FORCE
 
 all: $(BLOCKS)
 ci: place-mfc_pipe check-mfc_pipe check_chains-mfc_pipe equiv-mfc_pipe
@@ -51,13 +51,16 @@ SDC_mfc_top ?= constraints/mfc_top.sdc
 SDC_HELPERS ?= /opt/signoff
 
 # The top sees the pipe as a hardened block: its placed abstract and its timing views, of
-# which synthesis and layout read the slow one
+# which synthesis and layout read the slow one, and beside each view the mean clock arrival
+# at the pipe's registers, which the top's clock tree balances against
 VIEW_CORNERS := SS TT FF
 PIPE_VIEWS_DIR := $(BUILD)/mfc_pipe/views
-PIPE_VIEWS := $(PIPE_VIEWS_DIR)/mfc_pipe.lef $(foreach corner,$(VIEW_CORNERS),$(PIPE_VIEWS_DIR)/mfc_pipe_$(corner).lib)
+PIPE_VIEWS := $(PIPE_VIEWS_DIR)/mfc_pipe.lef $(foreach corner,$(VIEW_CORNERS),$(PIPE_VIEWS_DIR)/mfc_pipe_$(corner).lib \
+  $(PIPE_VIEWS_DIR)/mfc_pipe_$(corner).clock)
 BLOCK_LEFS_mfc_top := $(PIPE_VIEWS_DIR)/mfc_pipe.lef
 BLOCK_LIBS_mfc_top := $(PIPE_VIEWS_DIR)/mfc_pipe_SS.lib
 BLOCK_LIBS_mfc_top_FF := $(PIPE_VIEWS_DIR)/mfc_pipe_FF.lib
+BLOCK_ARRIVALS_mfc_top := $(PIPE_VIEWS_DIR)/mfc_pipe_SS.clock $(PIPE_VIEWS_DIR)/mfc_pipe_FF.clock
 BLACKBOXES_mfc_top := mfc_pipe
 
 export PLATFORM_DIR TECH_LEF THREADS
@@ -89,10 +92,10 @@ both_corners = CORNERS="SS FF" LIB_FILES_SS="$(SS_LIBS) $(MACRO_LIBS) $(BLOCK_LI
 
 # what every layout stage of a level reads besides the database of the stage before
 stage_inputs = $(SDC_$(1)) $(SDC_HELPERS)/sdc.tcl $(FLOW_LIB) flow/$(1)/setup.tcl $(VIEWS) \
-  $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1))
+  $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)) $(BLOCK_LIBS_$(1)_FF)
 
 # 1 synthesis
-$(BUILD)/%/synth.stamp: $$(BLOCK_LIBS_$$*) FORCE
+$(BUILD)/%/synth.stamp: $$(BLOCK_LIBS_$$*) $$(BLOCK_LIBS_$$*_FF) $$(BLOCK_ARRIVALS_$$*) FORCE
 	$(call stamp,$(TOOL_VERSIONS) $(SYNTH_RUN) $(SYNTH_EFFORT) $(SYNTH_DONT_USE) $(RTL_$*) $(BLACKBOXES_$*), \
 	  tools/synth.tcl $(RTL_$*) $(SDC_$*) $(SDC_HELPERS)/sdc.tcl $(SS_LIBS) $(MACRO_LIBS) $(BLOCK_LIBS_$*) $(TECH_LEF) $(SC_LEFS))
 
@@ -145,7 +148,7 @@ $(BUILD)/%/chains.odb: $(BUILD)/%/chains.stamp
 # 6 clock tree, with port budgets that follow it
 $(BUILD)/%/tree.stamp: $(BUILD)/%/chains.odb FORCE
 	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(LAYOUT_DONT_USE), $< $(call stage_inputs,$*) $(FF_LIBS) \
-	  flow/stages/tree.tcl flow/$*/clock.tcl)
+	  $(BLOCK_ARRIVALS_$*) flow/stages/tree.tcl flow/$*/clock.tcl)
 
 $(BUILD)/%/tree.odb: $(BUILD)/%/tree.stamp
 	$(call run_stage,$*,tree,,$(call both_corners,$*))
@@ -198,20 +201,22 @@ BLOCK_LIBS_mfc_pipe_SS :=
 BLOCK_LIBS_mfc_top_SS := $(BLOCK_LIBS_mfc_top)
 
 # GDS: the final DEF with the kit's cell layouts, in the platform's layer map. No fakeram GDS
-# ships with the platform, so the SRAM cells stay empty unless MACRO_GDS names one.
+# ships with the platform, so the SRAM cells stay empty unless MACRO_GDS names one. The top
+# takes the routed pipe's GDS for its four copies.
 KLAYOUT ?= klayout
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 MACRO_GDS ?=
 GDS_EMPTY_CELLS := $(if $(MACRO_GDS),,$(SRAM))
-$(BUILD)/%/gds.stamp: $(BUILD)/%/final.odb FORCE
+BLOCK_GDS_mfc_top := $(BUILD)/mfc_pipe/final.gds
+$(BUILD)/%/gds.stamp: $(BUILD)/%/final.odb $$(BLOCK_GDS_$$*) FORCE
 	$(call stamp,$(shell $(KLAYOUT) -v) $(GDS_EMPTY_CELLS), $(BUILD)/$*/final.def flow/stages/gds.py \
-	  $(KLAYOUT_TECH) $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS_$*) $(CELL_GDS) $(MACRO_GDS))
+	  $(KLAYOUT_TECH) $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS_$*) $(CELL_GDS) $(MACRO_GDS) $(BLOCK_GDS_$*))
 
 $(BUILD)/%/final.gds: $(BUILD)/%/gds.stamp
 	$(KLAYOUT) -zz -r flow/stages/gds.py -rd def_file=$(@D)/final.def -rd gds_file=$(@D)/final.tmp.gds \
 	  -rd tech_file=$(KLAYOUT_TECH) -rd lef_files="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS_$*)" \
-	  -rd cell_gds_files="$(CELL_GDS) $(MACRO_GDS)" -rd empty_cells="$(or $(GDS_EMPTY_CELLS),none)" \
+	  -rd cell_gds_files="$(CELL_GDS) $(MACRO_GDS) $(BLOCK_GDS_$*)" -rd empty_cells="$(or $(GDS_EMPTY_CELLS),none)" \
 	  > $(@D)/reports/gds.log 2>&1 || { tail -20 $(@D)/reports/gds.log; exit 1; }
 	mv $(@D)/final.tmp.gds $@
 
@@ -233,7 +238,7 @@ $(PIPE_VIEWS_DIR)/mfc_pipe.lef: $(BUILD)/mfc_pipe/abstract.stamp
 	@mkdir -p $(@D)
 	$(call run_stage,mfc_pipe,abstract,abstract_lef,VIEW=lef VIEWS_DIR=$(@D))
 
-$(PIPE_VIEWS_DIR)/mfc_pipe_%.lib: $(BUILD)/mfc_pipe/abstract.stamp
+$(PIPE_VIEWS_DIR)/mfc_pipe_%.lib $(PIPE_VIEWS_DIR)/mfc_pipe_%.clock: $(BUILD)/mfc_pipe/abstract.stamp
 	@mkdir -p $(@D)
 	$(call run_stage,mfc_pipe,abstract,abstract_$*,VIEW=$* VIEWS_DIR=$(@D) \
 	  CORNERS=$* LIB_FILES_$*="$(call corner_libs,$*) $(MACRO_LIBS)")
@@ -269,13 +274,16 @@ $(foreach b,$(BLOCKS),$(foreach f,$(STAGE_FILES), \
   $(eval .PHONY: $(word 1,$(subst :, ,$(f)))-$(b)) \
   $(eval $(word 1,$(subst :, ,$(f)))-$(b): $(BUILD)/$(b)/$(word 2,$(subst :, ,$(f))))))
 abstract-mfc_pipe: $(PIPE_VIEWS) ;
-timing-mfc_pipe: $(foreach corner,$(REPORT_CORNERS),$(BUILD)/mfc_pipe/reports/final_$(corner)_summary.txt)
-	@for corner in $(REPORT_CORNERS); do echo "$$corner:"; grep '_ps ' $(BUILD)/mfc_pipe/reports/final_$${corner}_summary.txt; done
+TIMING_TARGETS := $(addprefix timing-,$(BLOCKS))
+.PHONY: $(TIMING_TARGETS)
+$(TIMING_TARGETS): timing-%: $(foreach corner,$(REPORT_CORNERS),$(BUILD)/%/reports/final_$(corner)_summary.txt)
+	@for corner in $(REPORT_CORNERS); do echo "$$corner:"; grep '_ps ' $(BUILD)/$*/reports/final_$${corner}_summary.txt; done
 STAGES := synth floorplan scan place picture check
 $(foreach s,$(STAGES),$(eval $(s): $(addprefix $(s)-,$(BLOCKS))))
 mfc_pipe: place-mfc_pipe picture-mfc_pipe check-mfc_pipe check_chains-mfc_pipe final-mfc_pipe \
   timing-mfc_pipe gds-mfc_pipe final_picture-mfc_pipe abstract-mfc_pipe
-mfc_top: place-mfc_top picture-mfc_top check-mfc_top
+mfc_top: place-mfc_top picture-mfc_top check-mfc_top check_chains-mfc_top final-mfc_top \
+  timing-mfc_top gds-mfc_top final_picture-mfc_top
 
 FORCE:
 

@@ -41,8 +41,9 @@ set north_layer M5
 set north_pitch 0.48
 set north_margin 3.0
 
-# power grid: M1 rails, M5 straps, M6 straps that are the block's supply pins, and M5
-# straps over each SRAM down to its M4 supply pins
+# power grid: M1 rails doubled by M2 rails, M5 straps, M6 straps that are the block's
+# supply pins, and M5 straps over each SRAM down to its M4 supply pins. On M1 rails alone
+# VSS dropped 0.51% along the rails between M5 straps, over the pipe's 0.5%.
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
@@ -54,10 +55,12 @@ set max_layer M6
 set signal_layers M2-M6
 set clock_layers M4-M6
 
-# scan: chains stitched by location after global placement; none may end on the first
-# stage of a synchronizer (instance patterns), and the pipe has none
+# scan: chains 0 to 7 on the one clock, stitched by location after global placement; none
+# may end on the first stage of a synchronizer (instance patterns), and the pipe has none
 set scan_enable scan_en
 set scan_chains 8
+set scan_first_chain 0
+set scan_clock_chains {clk 8}
 set synchronizer_first_stages {}
 set scan_inverter INVx2_ASAP7_75t_R
 

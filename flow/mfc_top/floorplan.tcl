@@ -15,23 +15,65 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $core_space $core_space [expr { $die_width - $core_space }] [expr { $die_height - $core_space }]]
 source [setting PLATFORM_DIR]/openRoad/make_tracks.tcl
 
+# The placer moves a pipe until its pins lie on the top's tracks, which can widen the
+# channel past its limit. Only the south pipes are placed that way; each north pipe then stands
+# over its south neighbour by a whole period of the tracks that its pins use, the most periods
+# that keep the channel within pipe_channel.
+set block [ord::get_db_block]
+set period 1
+foreach mterm [$pipe getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if { [$layer getDirection] ne "HORIZONTAL" } {
+        continue
+      }
+      set tracks [[$block findTrackGrid $layer] getGridY]
+      set pitch [expr { [lindex $tracks 1] - [lindex $tracks 0] }]
+      set divisor $period
+      set rest $pitch
+      while { $rest } {
+        lassign [list $rest [expr { $divisor % $rest }]] divisor rest
+      }
+      set period [expr { $period / $divisor * $pitch }]
+    }
+  }
+}
+set pipe_span [ord::microns_to_dbu [expr { $pipe_height + $pipe_channel }]]
+set north_step [expr { $pipe_span / $period * $period }]
+
 # pipes, west ones as drawn and east ones mirrored, both facing the spine
 set column_x [dict create west $edge_gap east [expr { $die_width - $edge_gap - $pipe_width }]]
-set row_y [dict create south $edge_gap north [expr { $edge_gap + $pipe_height + $pipe_channel }]]
+set south_places [dict create]
 set placed 0
-foreach inst [macros] {
-  if { [[$inst getMaster] getName] ne $pipe_master } {
-    continue
+foreach row {south north} {
+  foreach inst [macros] {
+    if { [[$inst getMaster] getName] ne $pipe_master } {
+      continue
+    }
+    regexp {u_pipe[0-9]+} [$inst getName] key
+    lassign [dict get $pipe_places $key] column pipe_row orientation
+    if { $pipe_row ne $row } {
+      continue
+    }
+    if { $row eq "south" } {
+      place_macro -macro_name [$inst getName] -orientation $orientation \
+        -location [list [dict get $column_x $column] $edge_gap]
+      dict set south_places $column [list [[$inst getBBox] xMin] [[$inst getBBox] yMin]]
+    } else {
+      lassign [dict get $south_places $column] south_x south_y
+      place_macro -macro_name [$inst getName] -orientation $orientation -exact \
+        -location [list [ord::dbu_to_microns $south_x] [ord::dbu_to_microns [expr { $south_y + $north_step }]]]
+    }
+    incr placed
   }
-  regexp {u_pipe[0-9]+} [$inst getName] key
-  lassign [dict get $pipe_places $key] column row orientation
-  place_macro -macro_name [$inst getName] -orientation $orientation \
-    -location [list [dict get $column_x $column] [dict get $row_y $row]]
-  incr placed
 }
 if { $placed != [dict size $pipe_places] } {
   error "found $placed instances of $pipe_master, the plan has [dict size $pipe_places]"
 }
+puts [format "floorplan: north pipes %.3f um over the south ones (tracks every %.3f um), channel %.3f um" \
+  [ord::dbu_to_microns $north_step] [ord::dbu_to_microns $period] \
+  [ord::dbu_to_microns [expr { $north_step - [$pipe getHeight] }]]]
 
 # halos, taps and end caps
 lassign $pipe_row_halo halo_x halo_y

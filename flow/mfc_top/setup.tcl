@@ -61,9 +61,51 @@ set max_layer M7
 set signal_layers M2-M7
 set clock_layers M4-M7
 
-# scan
+# scan: the top's own chains 32 to 39, stitched by location after global placement, with the
+# register clock's flops alone in chain 39; the pipes' chains pass through their own scan
+# ports. No chain may end on the first stage of a synchronizer, and the top has none.
 set scan_enable scan_en
 set scan_chains 8
+set scan_first_chain 32
+set scan_clock_chains {clk 7 clk_reg 1}
+set synchronizer_first_stages {}
+set scan_inverter INVx2_ASAP7_75t_R
+
+# ports: a buffer on each one that switches
+set port_buffer BUFx4_ASAP7_75t_R
 
 # global placement
 set place_density 0.62
+
+# clock tree: both clocks from the north edge over the spine, LVT buffers, the trunks priced
+# on M5, a bound on skew (ps) and at most 16 registers a leaf, as in the pipe
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 25
+set clock_leaf_sinks 16
+set pipe_clock_pin clk
+
+# Delay cells balance the clocks: the second clock of clock_balance gets a chain at its root
+# so that it reaches its registers with the first, and each pipe's clock pin gets one so that
+# the pipe's registers are clocked with the top's; at most clock_delay_limit cells a chain.
+set clock_balance {clk clk_reg}
+set clock_delay_cell BUFx4_ASAP7_75t_L
+set clock_delay_limit 24
+
+# timing repair after the tree and on global routes, at the slow and fast corners (ps)
+set setup_slack_margin 10
+set route_setup_slack_margin 5
+set hold_slack_margin 5
+
+# global route: a tenth of each layer's tracks kept for detailed routing; detailed routing
+# starts only from a route without overflow and with this much slack at worst (ps)
+set route_adjustments {M2-M7 0.10}
+set route_least_slack -20
+
+# fill before detailed routing: decap cells of each Vt, and filler cells in the narrower gaps
+set decap_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*}
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# final netlist: without the cells that hold no logic
+set physical_cells {TAPCELL_* DECAP* FILLER*}

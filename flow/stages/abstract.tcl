@@ -1,4 +1,5 @@
-# Abstract stage: the routed block's LEF or one corner's timing view, for the level above
+# Abstract stage: the routed block's LEF, or one corner's timing view and mean clock arrival, for
+# the level above
 source flow/lib/flow.tcl
 set block_name [setting BLOCK]
 source flow/$block_name/setup.tcl
@@ -26,4 +27,12 @@ if { $view eq "lef" } {
   read_spef -corner $view $dir/final.spef
   read_constraints $views/$view.sdc
   write_timing_model -library_name ${block_name}_$view $views/${block_name}_$view.lib
+
+  # The view's clock tree delay runs to the latest sink, an SRAM's clock pin, so the mean
+  # arrival at the registers goes beside it for the level above to balance against (ps).
+  set arrivals [open $views/${block_name}_$view.clock w]
+  foreach clock [all_clocks] {
+    puts $arrivals [format "%s %.1f" [get_name $clock] [mean_clock_arrival [get_name $clock]]]
+  }
+  close $arrivals
 }

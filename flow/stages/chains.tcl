@@ -9,38 +9,71 @@ set reports [setting RESULTS_DIR]/reports
 # with the chains
 buffer_ports -buffer_cell $port_buffer
 
-# flops by the centre of their cell, from east to west
+# Flops of each clock by the centre of their cell, from east to west. Each clock fills chains of
+# its own, numbered on from the first chain in the order of scan_clock_chains.
 set block [ord::get_db_block]
 set db [ord::get_db]
-set flops {}
-foreach inst [$block getInsts] {
-  if { [string match SDFH* [[$inst getMaster] getName]] } {
-    set box [$inst getBBox]
-    lappend flops [list $inst [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+dict for { clock chains } $scan_clock_chains {
+  foreach cell [all_registers -clock $clock -cells] {
+    set inst [$block findInst [get_full_name $cell]]
+    if { [info exists clock_of($inst)] } {
+      error "[$inst getName] is clocked by $clock_of($inst) and by $clock"
+    }
+    set clock_of($inst) $clock
   }
 }
-set flops [lsort -integer -decreasing -index 1 $flops]
+set clock_flops [dict create]
+set flop_count 0
+foreach inst [$block getInsts] {
+  if { ![string match SDFH* [[$inst getMaster] getName]] } {
+    continue
+  }
+  if { ![info exists clock_of($inst)] } {
+    error "[$inst getName] is clocked by no clock of scan_clock_chains"
+  }
+  set box [$inst getBBox]
+  dict lappend clock_flops $clock_of($inst) \
+    [list $inst [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  incr flop_count
+}
 
-# SDFH has only QN, so every flop inverts the chain. A chain of even length gives back at
-# scan_out what entered at scan_in, so the lengths are even where the count allows, and an
-# odd chain ends on an inverter.
-set pairs [expr { [llength $flops] / 2 }]
-set lengths {}
-for { set chain 0 } { $chain < $scan_chains } { incr chain } {
-  set share [expr { $pairs / $scan_chains + ($chain < $pairs % $scan_chains ? 1 : 0) }]
-  lappend lengths [expr { 2 * $share + ($chain == $scan_chains - 1 ? [llength $flops] % 2 : 0) }]
+set chain $scan_first_chain
+set strips {}
+dict for { clock chains } $scan_clock_chains {
+  if { ![dict exists $clock_flops $clock] } {
+    error "no flop is clocked by $clock"
+  }
+  set flops [lsort -integer -decreasing -index 1 [dict get $clock_flops $clock]]
+
+  # SDFH has only QN, so every flop inverts the chain. A chain of even length gives back at
+  # scan_out what entered at scan_in, so the lengths are even where the count allows, and an
+  # odd chain ends on an inverter.
+  set pairs [expr { [llength $flops] / 2 }]
+  set start 0
+  for { set index 0 } { $index < $chains } { incr index } {
+    set share [expr { $pairs / $chains + ($index < $pairs % $chains ? 1 : 0) }]
+    set length [expr { 2 * $share + ($index == $chains - 1 ? [llength $flops] % 2 : 0) }]
+    if { $length == 0 } {
+      error "scan chain $chain of $clock gets no flop"
+    }
+    lappend strips $chain $clock [lrange $flops $start [expr { $start + $length - 1 }]]
+    incr start $length
+    incr chain
+  }
+}
+if { $chain - $scan_first_chain != $scan_chains } {
+  error "scan_clock_chains holds [expr { $chain - $scan_first_chain }] chains, not $scan_chains"
 }
 
 set buffer_master [$db findMaster $port_buffer]
 set inverter_master [$db findMaster $scan_inverter]
 set listing [open $reports/scan_chains.txt w]
-set start 0
-for { set chain 0 } { $chain < $scan_chains } { incr chain } {
+set lengths {}
+foreach { chain clock strip } $strips {
   # One strip of flops a chain, east to west. The chain runs south along the strip's eastern
   # half and back north along its western half, so it starts and ends near the scan pins.
-  set length [lindex $lengths $chain]
-  set strip [lrange $flops $start [expr { $start + $length - 1 }]]
-  incr start $length
+  set length [llength $strip]
+  lappend lengths $length
   set half [expr { ($length + 1) / 2 }]
   set order [concat \
     [lsort -integer -decreasing -index 2 [lrange $strip 0 [expr { $half - 1 }]]] \
@@ -111,13 +144,13 @@ for { set chain 0 } { $chain < $scan_chains } { incr chain } {
     $cell setPlacementStatus PLACED
   }
 
-  puts $listing "chain $chain length $length end [expr { $inverted ? "inverter" : "buffer" }]"
+  puts $listing "chain $chain clock $clock length $length end [expr { $inverted ? "inverter" : "buffer" }]"
   foreach flop $order {
     puts $listing "  [$flop getName]"
   }
 }
 close $listing
-puts "chains: [llength $flops] flops in $scan_chains chains of $lengths"
+puts "chains: $flop_count flops in $scan_chains chains of $lengths"
 
 # Every clock gate's test enable on the scan enable, through buffers and pairs of inverters
 set enable_net [[$block findBTerm $scan_enable] getNet]
