@@ -31,10 +31,12 @@ the synthesized netlist, so the outline follows the RTL:
    * - total
      - 10,480
 
-At 54% that is a core of 19,408 um2, which at 2:1 gives 98.44 x 197.10 um
-(730 rows of 0.27 um). With a 1.08 um margin the die is 100.60 x 199.26 um.
-The plan's 96 x 192 um assumed 4,300 um2 of cells, so the outline grew by
-about 3% in each direction.
+At 54% that is a core of about 19,400 um2, which at 2:1 gives about 98.5 x
+197 um. The table's figures follow the netlist, so the outline moves slightly
+with the RTL: the routed pipe of the latest run has a core of 98.604 x 197.37
+um and a die of 100.764 x 199.53 um with a 1.08 um margin, and its routed
+utilization is 54.7%. The plan's 96 x 192 um assumed 4,300 um2 of cells, so
+the outline grew by about 3% in each direction.
 
 The four SRAMs stand in two columns of two against the west edge. The outer
 column is flipped (``u_sram0`` MY, ``u_sram2`` R180) and the inner column is
@@ -49,16 +51,22 @@ to south: the header group, the register bus, the events and the results, each
 bus from bit 0. That is 633 pins at an average pitch of about 0.3 um. Clock,
 reset and scan pins are on the north edge on M5, next to the spine.
 
-The grid has M1 rails, M5 straps, and M6 straps that are also the block's
-supply pins. Extra M5 straps run over each SRAM to reach its M4 supply pins.
-The pipe routes signals on M2 to M6.
+The grid has M1 rails doubled by M2 rails, M5 straps, and M6 straps that are
+also the block's supply pins. Extra M5 straps run over each SRAM to reach its
+M4 supply pins. On M1 rails alone the drop along the rails between M5 straps
+took the pipe's whole 0.5%, so the M2 rails were added (runs/pipe-routed). The
+pipe routes signals on M2 to M6.
 
 Top
 ---
 
-The die is 277.24 x 426.60 um: two pipes of 100.60 um plus a 60 um spine plus
-two edge gaps of 8 um across, and two pipes of 199.26 um plus a 12 um channel
-plus two edge gaps of 8 um down. West pipes are R0 and east pipes MY, so both
+The die is 277.56 x 427.14 um: two pipes of 100.76 um plus a 60 um spine plus
+two edge gaps of about 8 um across, and two pipes of 199.53 um plus the
+north-south channel plus two edge gaps of about 8 um down. The router moves a
+pipe until its pins lie on the top's tracks, whose common period on the pin
+layers is 0.192 um, so the floorplan places the south pipes first and raises
+each north pipe by the largest whole number of periods that keeps the channel
+within 12 um. The channel is 11.862 um. West pipes are R0 and east pipes MY, so both
 interfaces face the spine with their bits in the same order.
 
 .. list-table::
@@ -112,15 +120,24 @@ page, and both trees are balanced so that paths between ``clk`` and
 clock gate, which opens only on the edges on which that SRAM is accessed. The
 tree builder would put the SRAM clock pins on a separate macro tree, so the
 flow takes them off before the tree is built and hangs them on the register
-tree after.
+tree after. The pipe's timing view gives the insertion delay of its latest
+clock sink, an SRAM clock pin, which would clock the pipes about 118 ps early.
+The pipe's view stage therefore also writes the mean clock arrival at the
+pipe's registers, and the top's clock script puts delay cells ahead of each
+pipe clock pin to meet it, within 5 ps at SS and FF. ``clk_reg`` gets delay
+cells at its root, so it reaches its registers within 3 ps of ``clk``.
 
 Test structure
 --------------
 
 Every flop is an ASAP7 scan flop, swapped in after the floorplan. Chains are
-stitched by location after the first global placement: 8 chains a pipe of
-about 700 flops, and 8 at the top (chains 32 to 39) with the ``clk_reg`` flops
-alone in chain 39. Clock gates are ICGx1 behind the ``clock_gate`` wrapper with
+stitched by location after the first global placement: 8 chains a pipe of 684
+to 686 flops, and 8 at the top (chains 32 to 39), of which chains 32 to 38
+hold 1,260 to 1,262 ``clk`` flops each and chain 39 the 183 ``clk_reg`` flops
+alone. The top's own ``clk`` chains are thus about a quarter over the plan's
+1,000, since the top has about 8,800 ``clk`` flops. Chains have an even
+length, so each returns its input unchanged although the scan flop has only
+an inverted output. Clock gates are ICGx1 behind the ``clock_gate`` wrapper with
 their test enable on ``scan_en``. SRAMs are black boxes to scan.
 
 Sizes and margins

@@ -67,6 +67,7 @@ Scan
 ----
 
 Scan chains 8p to 8p+7 run through pipe p, and chains 32 to 39 are the top's
-own, with the ``clk_reg`` flops alone in chain 39. The chains invert, since
-ASAP7's scan flop has only an inverted output. ``scan_en`` is also the test
-enable of every clock gate.
+own, with the ``clk_reg`` flops alone in chain 39. Every chain has an even
+length, so a chain returns its input unchanged although ASAP7's scan flop has
+only an inverted output. ``scan_en`` is also the test enable of every clock
+gate.

@@ -1,0 +1,110 @@
+Runs
+====
+
+One row for each run that decided something. Slack is setup at SS and hold at
+FF unless a cell says otherwise. Figures before routing come from estimated
+wires and, before the clock tree, ideal clocks, so they are estimates. Every
+SRAM figure rests on the macro's typical-only view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - pipe-trial-place
+     - pipe
+     - global placement
+     - +15.1
+     - 0
+     - not timed
+     - 0
+     - not run
+     - 4,136 in synthesis
+   * - pipe-trial-place, after the hash fixes
+     - pipe
+     - global placement
+     - +10.6
+     - 0
+     - not timed
+     - 0
+     - not run
+     - 4,387.1
+   * - pipe-trial-place, after the select change
+     - pipe
+     - global placement
+     - +6.3
+     - 0
+     - not timed
+     - 0
+     - not run
+     - 4,348.9
+   * - pipe-sizing
+     - pipe
+     - synthesis at W = 96, 128, 160
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - pipe-routed, M1 rails
+     - pipe
+     - GDS
+     - +36.4 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - 0
+     - 0 (router)
+     - 4,886.3
+   * - pipe-routed, M1 and M2 rails
+     - pipe
+     - GDS
+     - +31.9 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - 0
+     - 0 (router)
+     - 4,886 (54.7% utilization)
+   * - top-trial-place
+     - top
+     - global placement
+     - -56.0
+     - -110.5
+     - not timed
+     - 0
+     - not run
+     - 
+   * - top-trial-place, reset registered
+     - top
+     - global placement
+     - -57.2
+     - -709.5
+     - not timed
+     - 0
+     - not run
+     - 4,995.6
+   * - top-trial-place, merge split
+     - top
+     - global placement
+     - +42.9
+     - 0
+     - not timed
+     - 0
+     - not run
+     - 5,059.0
+   * - top-routed
+     - top
+     - GDS
+     - +40.2 (sign-off)
+     - 0
+     - +3.3 (sign-off)
+     - 0
+     - 0 (router)
+     - 73.9% utilization with the pipes
