@@ -57,3 +57,15 @@ one).
 Not run yet: the sign-off command's DRC, LVS, gate-level and equivalence
 checks, and the project's flat timing and scan shift simulation. No fakeram
 layout ships with the platform, so the SRAM cells are empty in the GDS.
+
+Congestion after global routing, by layer (no layer overflowed; the tightest
+gcells lie in the gap between the SRAM rows, at 118% of what detailed routing
+can fill, and 3.7% of the die is above 100%)::
+
+   Layer   Resource   Demand   Usage
+   M2        416398    51466   12.36%
+   M3        588158   159430   27.11%
+   M4        419289    92713   22.11%
+   M5        534413   118248   22.13%
+   M6        404534    49429   12.22%
+   Total    2362792   471286   19.95%

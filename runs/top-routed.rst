@@ -70,3 +70,15 @@ the 16,000 planned, and the top's chains 32 to 38 hold about 1,260 flops each,
 against about 1,000. Hold at FF has only 3.3 ps to spare. Not run yet: the
 sign-off command's DRC, LVS, gate-level, equivalence and crossing checks, the
 flat timing across both levels, and the scan shift simulation.
+
+Congestion after global routing, by layer (no overflow; the tightest gcells,
+at 104%, lie in the spine at (123, 348) um)::
+
+   Layer   Resource   Demand   Usage
+   M2       1365728    63736    4.67%
+   M3       1540466   331996   21.55%
+   M4       1114231    80406    7.22%
+   M5       1055325   230363   21.83%
+   M6        788450    42211    5.35%
+   M7       2462414   169082    6.87%
+   Total    8326614   917794   11.02%
