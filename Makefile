@@ -1,6 +1,7 @@
 # Synthesis and layout of the pipe partition and the top
 
 include tools/tools.mk
+include tools/gatesim.mk
 
 BUILD := build
 BLOCKS := mfc_pipe mfc_top
@@ -182,7 +183,7 @@ $(BUILD)/%/final.stamp: $(BUILD)/%/routed.odb FORCE
 	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(LAYOUT_DONT_USE), $< $(call stage_inputs,$*) \
 	  flow/stages/final.tcl $(PLATFORM_DIR)/rcx_patterns.rules)
 
-$(BUILD)/%/final.odb: $(BUILD)/%/final.stamp
+$(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.stamp
 	$(call run_stage,$*,final)
 
 # timing of the routed layout, one corner a session: setup at SS, hold at SS and FF
@@ -301,6 +302,63 @@ $(addprefix function-,$(BLOCKS)): function-%:
 early-mfc_top: abstract-mfc_pipe
 $(addprefix early-,$(BLOCKS)): early-%: $(BUILD)/%/placed.odb
 	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/placed.def -j $(SIGNOFF_JOBS)
+
+# Feed points of both levels' IR runs, taken from the routed layouts: the chip's M9 bumps
+# at the top, and at the pipe the crossings of the top's M7 straps over its M6 pins. The
+# generated files are committed, since the sign-off configurations include them.
+.PHONY: power-sources
+power-sources: $(BUILD)/mfc_top/final.def $(BUILD)/mfc_pipe/final.def
+	$(PYTHON) scripts/power_sources.py --top-def $(BUILD)/mfc_top/final.def --pipe-def $(BUILD)/mfc_pipe/final.def \
+	  --top-out signoff/mfc_top.sources.toml --pipe-out signoff/mfc_pipe.sources.toml
+
+# Gate-level checks of the routed netlists: a scan shift through every chain, and a four-state
+# run through reset in which every control output must stay known. The top runs with the
+# routed pipe netlist in its four copies.
+GATESIM_DIR := $(BUILD)/gatesim
+CELL_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v))
+OWN_MODELS := tb/models/fakeram_256x128.sv
+GATESIM_NETLISTS_mfc_pipe := $(BUILD)/mfc_pipe/final.v
+GATESIM_NETLISTS_mfc_top := $(BUILD)/mfc_pipe/final.v $(BUILD)/mfc_top/final.v
+gatesim_common = --level $(1) --pipe-netlist $(BUILD)/mfc_pipe/final.v \
+  $(if $(filter mfc_top,$(1)),--top-netlist $(BUILD)/mfc_top/final.v) \
+  --cell-models $(CELL_MODELS) --own-models $(OWN_MODELS) --sim "$(GATESIM_RUN)" \
+  --timeout $(GATESIM_TIMEOUT) $(if $(GATESIM_QUIET),--quiet $(GATESIM_QUIET))
+scan_shift_inputs = $(call gatesim_common,$(1)) --pipe-chains $(BUILD)/mfc_pipe/reports/scan_chains.txt \
+  $(if $(filter mfc_top,$(1)),--top-chains $(BUILD)/mfc_top/reports/scan_chains.txt) \
+  --harness tb/gate/$(1)_scan_tb.sv
+reset_states_inputs = $(call gatesim_common,$(1)) --harness tb/gate/$(1)_reset_tb.sv
+
+# Each self-test damages a copy of the level's netlist and must see its check fail on exactly
+# that chain or output: one flop left out of a chain, or the flop behind an output without reset.
+SCAN_SHIFT_DAMAGE_mfc_pipe := 3
+SCAN_SHIFT_DAMAGE_mfc_top := 39
+RESET_STATES_DAMAGE_mfc_pipe := res_valid
+RESET_STATES_DAMAGE_mfc_top := axi_bvalid
+
+GATESIM_TARGETS := $(foreach check,scan_shift reset_states,$(foreach b,$(BLOCKS),$(check)-$(b) $(check)_selftest-$(b)))
+.PHONY: $(GATESIM_TARGETS) gatesim gatesim_selftest
+gatesim: $(foreach b,$(BLOCKS),scan_shift-$(b) reset_states-$(b))
+gatesim_selftest: $(foreach b,$(BLOCKS),scan_shift_selftest-$(b) reset_states_selftest-$(b))
+
+$(addprefix scan_shift-,$(BLOCKS)): scan_shift-%: $$(GATESIM_NETLISTS_$$*)
+	$(PYTHON) scripts/check_scan_shift.py $(call scan_shift_inputs,$*) --work $(GATESIM_DIR)/$*/scan_shift
+
+$(addprefix reset_states-,$(BLOCKS)): reset_states-%: $$(GATESIM_NETLISTS_$$*)
+	$(PYTHON) scripts/check_reset_states.py $(call reset_states_inputs,$*) --work $(GATESIM_DIR)/$*/reset_states
+
+$(addprefix scan_shift_selftest-,$(BLOCKS)): scan_shift_selftest-%: $$(GATESIM_NETLISTS_$$*)
+	@mkdir -p $(GATESIM_DIR)/$*/scan_shift_damaged
+	! $(PYTHON) scripts/check_scan_shift.py $(call scan_shift_inputs,$*) --work $(GATESIM_DIR)/$*/scan_shift_damaged \
+	  --damage $(SCAN_SHIFT_DAMAGE_$*) > $(GATESIM_DIR)/$*/scan_shift_damaged/result.txt
+	cat $(GATESIM_DIR)/$*/scan_shift_damaged/result.txt
+	grep -qx 'scan shift $*: FAIL in chains $(SCAN_SHIFT_DAMAGE_$*)' $(GATESIM_DIR)/$*/scan_shift_damaged/result.txt
+
+$(addprefix reset_states_selftest-,$(BLOCKS)): reset_states_selftest-%: $$(GATESIM_NETLISTS_$$*)
+	@mkdir -p $(GATESIM_DIR)/$*/reset_states_damaged
+	! $(PYTHON) scripts/check_reset_states.py $(call reset_states_inputs,$*) --work $(GATESIM_DIR)/$*/reset_states_damaged \
+	  --damage $(RESET_STATES_DAMAGE_$*) > $(GATESIM_DIR)/$*/reset_states_damaged/result.txt
+	cat $(GATESIM_DIR)/$*/reset_states_damaged/result.txt
+	grep -q '^reset states $*: FAIL in .*\b$(RESET_STATES_DAMAGE_$*)\b' $(GATESIM_DIR)/$*/reset_states_damaged/result.txt
 
 # the README's test command, which CI runs
 test: function-mfc_pipe function-mfc_top ci place-mfc_top check-mfc_top early-mfc_pipe early-mfc_top
