@@ -1,5 +1,5 @@
 # Sevillanas-MFC pipe partition, mfc_pipe
-include = "signoff/mfc_pipe.limits.toml"
+include = ["signoff/mfc_pipe.limits.toml", "signoff/mfc_pipe.sources.toml"]
 design = "designs/mfc_pipe.json"
 
 [files]

@@ -1,5 +1,5 @@
 # Sevillanas-MFC subsystem top, mfc_top
-include = "signoff/mfc_top.limits.toml"
+include = ["signoff/mfc_top.limits.toml", "signoff/mfc_top.sources.toml"]
 design = "designs/mfc_top.json"
 
 # The pipe's views as the flow writes them; an early run can point elsewhere with -D
