@@ -311,6 +311,65 @@ power-sources: $(BUILD)/mfc_top/final.def $(BUILD)/mfc_pipe/final.def
 	$(PYTHON) scripts/power_sources.py --top-def $(BUILD)/mfc_top/final.def --pipe-def $(BUILD)/mfc_pipe/final.def \
 	  --top-out signoff/mfc_top.sources.toml --pipe-out signoff/mfc_pipe.sources.toml
 
+# Flat timing of the top with its four routed pipe copies, on the parasitics of both levels, one
+# mode and corner a session: func at SS (setup and hold) and FF (hold), shift at FF (hold)
+FLAT_DIR := $(BUILD)/flat
+FLAT_RUNS := func_SS func_FF shift_FF
+FLAT_LEVELS := $(BUILD)/mfc_top/final.odb $(BUILD)/mfc_pipe/final.odb
+FLAT_FILES := $(foreach level,mfc_top mfc_pipe,$(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef)
+
+# flat_run MODE, CORNER, RESULTS_DIR, SDC[, VARIABLES]: one session, whose log lies beside its
+# folder, which the session empties first; VARIABLES can replace any of the inputs. A session
+# takes under a minute, so one that runs for ten is stopped.
+FLAT_TIME_LIMIT := 600
+flat_run = BLOCK=mfc_top MODE=$(1) CORNERS=$(2) RESULTS_DIR=$(3) SDC_FILE=$(4) \
+  LIB_FILES_$(2)="$(call corner_libs,$(2)) $(MACRO_LIBS)" \
+  TOP_NETLIST=$(BUILD)/mfc_top/final.v TOP_SPEF=$(BUILD)/mfc_top/final.spef \
+  PIPE_NETLIST=$(BUILD)/mfc_pipe/final.v PIPE_SPEF=$(BUILD)/mfc_pipe/final.spef $(5) \
+  timeout $(FLAT_TIME_LIMIT) $(PNR_RUN) -log $(3)/$(1)_$(2).log flow/stages/flat_timing.tcl > /dev/null
+
+define flat_timing_run
+$$(FLAT_DIR)/$(1)_$(2).stamp: $$(FLAT_LEVELS) FORCE
+	$$(call stamp,$$(TOOL_VERSIONS), $$(FLAT_FILES) constraints/mfc_top.$(1).sdc $$(SDC_mfc_top) \
+	  $$(SDC_HELPERS)/sdc.tcl $$(FLOW_LIB) flow/mfc_top/setup.tcl flow/stages/flat_timing.tcl \
+	  $$(call corner_libs,$(2)) $$(MACRO_LIBS))
+
+$$(FLAT_DIR)/$(1)_$(2)/summary.txt: $$(FLAT_DIR)/$(1)_$(2).stamp
+	$$(call flat_run,$(1),$(2),$$(FLAT_DIR),constraints/mfc_top.$(1).sdc) \
+	  || { tail -20 $$(FLAT_DIR)/$(1)_$(2).log; exit 1; }
+endef
+$(foreach run,$(FLAT_RUNS),$(eval $(call flat_timing_run,$(word 1,$(subst _, ,$(run))),$(word 2,$(subst _, ,$(run))))))
+
+# the check of every run against the pipe's own routed figures
+FLAT_PIPE_SUMMARIES := $(foreach corner,$(REPORT_CORNERS),$(BUILD)/mfc_pipe/reports/final_$(corner)_summary.txt)
+$(FLAT_DIR)/check.txt: $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run)/summary.txt) $(FLAT_PIPE_SUMMARIES) \
+  scripts/check_flat_timing.py
+	$(PYTHON) scripts/check_flat_timing.py --pipe-reports $(BUILD)/mfc_pipe/reports \
+	  $(addprefix $(FLAT_DIR)/,$(FLAT_RUNS)) > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+	cat $@
+
+.PHONY: flat_timing flat_timing_selftest
+flat_timing: $(FLAT_DIR)/check.txt
+
+# The check must fail on constraints that leave setup short, and the session must stop on a
+# pipe SPEF that does not fit the copies (here the top's own).
+FLAT_SELFTEST_DIR := $(FLAT_DIR)/selftest
+flat_timing_selftest: $(FLAT_LEVELS) $(FLAT_PIPE_SUMMARIES) tests/cases/flat_timing/short_period.sdc
+	rm -rf $(FLAT_SELFTEST_DIR)
+	mkdir -p $(FLAT_SELFTEST_DIR)
+	$(call flat_run,short,SS,$(FLAT_SELFTEST_DIR),tests/cases/flat_timing/short_period.sdc)
+	if $(PYTHON) scripts/check_flat_timing.py --pipe-reports $(BUILD)/mfc_pipe/reports \
+	  $(FLAT_SELFTEST_DIR)/short_SS > $(FLAT_SELFTEST_DIR)/short_check.txt; then \
+	  echo "flat timing self-test: the check passed a run that fails setup"; exit 1; fi
+	grep -q '^FAIL short_SS: setup WNS -' $(FLAT_SELFTEST_DIR)/short_check.txt
+	if $(call flat_run,func,SS,$(FLAT_SELFTEST_DIR),constraints/mfc_top.func.sdc, \
+	  PIPE_SPEF=$(BUILD)/mfc_top/final.spef); then \
+	  echo "flat timing self-test: the session read a pipe SPEF that does not fit"; exit 1; fi
+	grep -q 'parasitics: STA-' $(FLAT_SELFTEST_DIR)/func_SS.log
+	echo "flat timing self-test: both bad inputs fail" > $(FLAT_SELFTEST_DIR)/result.txt
+	cat $(FLAT_SELFTEST_DIR)/result.txt
+
 # Gate-level checks of the routed netlists: a scan shift through every chain, and a four-state
 # run through reset in which every control output must stay known. The top runs with the
 # routed pipe netlist in its four copies.
@@ -359,6 +418,52 @@ $(addprefix reset_states_selftest-,$(BLOCKS)): reset_states_selftest-%: $$(GATES
 	  --damage $(RESET_STATES_DAMAGE_$*) > $(GATESIM_DIR)/$*/reset_states_damaged/result.txt
 	cat $(GATESIM_DIR)/$*/reset_states_damaged/result.txt
 	grep -q '^reset states $*: FAIL in .*\b$(RESET_STATES_DAMAGE_$*)\b' $(GATESIM_DIR)/$*/reset_states_damaged/result.txt
+
+# Sign-off, outside CI: both levels from the committed files to GDS and views, the feed
+# points held to the routed layouts, the sign-off command on the pipe and then on the top
+# (one whole run at a time, since the top reads the pipe's), and the project's own checks.
+# Every step runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_STEPS := sources_check signoff-mfc_pipe signoff-mfc_top flat_timing flat_timing_selftest \
+  gatesim gatesim_selftest targets targets_selftest
+.PHONY: signoff sources_check $(addprefix signoff-,$(BLOCKS))
+signoff: mfc_pipe mfc_top
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sign-off steps failed:$$failed"; exit 1; fi
+
+sources_check: $(BUILD)/mfc_top/final.def $(BUILD)/mfc_pipe/final.def
+	@mkdir -p $(BUILD)/sources
+	$(PYTHON) scripts/power_sources.py --top-def $(BUILD)/mfc_top/final.def --pipe-def $(BUILD)/mfc_pipe/final.def \
+	  --top-out $(BUILD)/sources/mfc_top.sources.toml --pipe-out $(BUILD)/sources/mfc_pipe.sources.toml
+	cmp signoff/mfc_top.sources.toml $(BUILD)/sources/mfc_top.sources.toml
+	cmp signoff/mfc_pipe.sources.toml $(BUILD)/sources/mfc_pipe.sources.toml
+
+# whole runs, in the command's default folders, where the top's run finds the pipe's
+signoff-mfc_top: abstract-mfc_pipe
+$(addprefix signoff-,$(BLOCKS)): signoff-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
+
+# The targets that sign-off leaves to the project, on the routed layouts and both levels'
+# sign-off reports: pipe utilization, top channels, SLVT share, pin sides and order, and the
+# IR drop summed over both levels
+TARGETS_DIR := $(BUILD)/targets
+TARGET_INPUTS := $(BUILD)/mfc_pipe/final.def $(BUILD)/mfc_top/final.def $(PIPE_VIEWS_DIR)/mfc_pipe.lef \
+  $(BUILD)/signoff/mfc_pipe/report.json $(BUILD)/signoff/mfc_top/report.json \
+  flow/mfc_pipe/setup.tcl flow/mfc_top/setup.tcl scripts/check_targets.py scripts/check_floorplan.py
+check_targets = $(PYTHON) scripts/check_targets.py --pipe-def $(BUILD)/mfc_pipe/final.def \
+  --top-def $(BUILD)/mfc_top/final.def --pipe-setup flow/mfc_pipe/setup.tcl --top-setup flow/mfc_top/setup.tcl \
+  --pipe-report $(BUILD)/signoff/mfc_pipe/report.json --top-report $(BUILD)/signoff/mfc_top/report.json \
+  --lef $(SC_LEFS) $(MACRO_LEFS) $(PIPE_VIEWS_DIR)/mfc_pipe.lef
+.PHONY: targets targets_selftest
+targets: $(TARGETS_DIR)/targets.txt
+$(TARGETS_DIR)/targets.txt: $(TARGET_INPUTS)
+	@mkdir -p $(@D)
+	$(check_targets) --json $(@D)/targets.json > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+	cat $@
+targets_selftest: $(TARGET_INPUTS)
+	$(check_targets) --self-test $(TARGETS_DIR)/selftest
 
 # the README's test command, which CI runs
 test: function-mfc_pipe function-mfc_top ci place-mfc_top check-mfc_top early-mfc_pipe early-mfc_top
