@@ -1443,9 +1443,29 @@ class mfc_pipe_bench;
       end
       wait_drained();
     end
+    disabled_framing();
     reg_write(INDEX_CONTROL, 32'd1);
     latency_probe();
     check_counters();
+  endtask
+
+  // Headers that start while the pipe is disabled, in each way the window
+  // can start them: a single beat on a free slot, a header ended by a start
+  // on a free slot, and one ended by a start while the slot is still taken,
+  // which waits for the slot while the new header fills the window. Each is
+  // DISABLED with its own timestamp, also when a start ends it.
+  task automatic disabled_framing();
+    wait_drained();
+    reg_write(INDEX_CONTROL, 32'd0);
+    for (int round = 0; round < 4; round++) begin
+      send_raw(1'b1, 1'b1, 6'(random_range(0, 63)), {8{random_word()}}, 3 * SLOT, CLASS_DISABLED);
+      send_raw(1'b1, 1'b0, 6'd0, {8{random_word()}}, 3 * SLOT, CLASS_DISABLED);
+      send_raw(1'b1, 1'b1, 6'(random_range(1, 32)), {8{random_word()}}, 3 * SLOT, CLASS_DISABLED);
+      send_raw(1'b1, 1'b0, 6'd0, {8{random_word()}}, 0, CLASS_DISABLED);
+      send_raw(1'b1, 1'b0, 6'd0, {8{random_word()}}, 0, CLASS_DISABLED);
+      send_raw(1'b1, 1'b1, 6'(random_range(1, 32)), {8{random_word()}}, 0, CLASS_DISABLED);
+    end
+    wait_drained();
   endtask
 
   // the pipe page: reset values, masks, read-only and unnamed words, the

@@ -1344,6 +1344,30 @@ class mfc_top_bench;
     end
   endtask
 
+  // Headers cut inside the outer header under one or two VLAN tags, on
+  // every port. NOT_MPLS needs the first 14 + 4v bytes, so a shorter header
+  // is TRUNCATED, whether its ethertype is MPLS or not.
+  task automatic outer_lengths();
+    header_spec spec;
+    for (int vlans = 1; vlans <= 2; vlans++) begin
+      for (int length = 14; length <= 14 + 4 * vlans; length++) begin
+        for (int mpls = 0; mpls < 2; mpls++) begin
+          for (int p = 0; p < 4; p++) begin
+            spec = random_flow(KIND_NOT_MPLS, pw_low_now[p], pw_high_now[p]);
+            spec.vlan_type = {};
+            repeat (vlans) spec.vlan_type.push_back(chance(50) ? 16'h8100 : 16'h88A8);
+            if (mpls == 1) begin
+              spec.ethertype = chance(50) ? 16'h8847 : 16'h8848;
+            end
+            spec.length = length;
+            send(p, spec, next_tag++, mpls == 1 ? CLASS_TRUNCATED : 8, 0, 0, -1, chance(50));
+          end
+        end
+      end
+    end
+    wait_drained();
+  endtask
+
   // Two cases that span a wrap of the 12-bit stamp, on two ports each.
   // Sweep ports: eight bucket pairs are filled less than a timeout before
   // the wrap, expire and are never looked up again, while traffic in other
@@ -1936,6 +1960,7 @@ class mfc_top_bench;
     signature_collisions(solver);
     victim_order(solver);
     label_cases();
+    outer_lengths();
     configure_all();
     expired_entries(solver);
     wrap_cases(solver, 1'b0);
