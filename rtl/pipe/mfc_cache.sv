@@ -130,9 +130,7 @@ module mfc_cache
   logic have_previous;
   logic [63:0] previous_ticks;
   logic [63:0] previous_end;
-  logic previous_wraps;
   logic [63:0] end_next;
-  logic end_wraps_next;
 
   assign request_aging_on = |request_timeout;
   assign request_stamp = request_ticks[STAMP_BITS-1:0];
@@ -141,7 +139,7 @@ module mfc_cache
   // live stamps lie in low .. stamp, modulo 4096
   assign {request_wraps, request_low} = {1'b0, request_stamp} + 13'd1 - {1'b0, request_timeout};
 
-  // ticks within previous .. previous + T, end excluded, modulo 2^64
+  // ticks within previous .. previous + T, end excluded
   mfc_compare #(.WIDTH(64)) u_after_previous (
     .left(previous_ticks),
     .right(request_ticks),
@@ -155,10 +153,13 @@ module mfc_cache
   );
 
   assign before_end = ~past_end;
-  assign within_timeout = previous_wraps ? (after_previous | before_end) : (after_previous & before_end);
+  assign within_timeout = after_previous & before_end;
   assign jump = request_aging_on & have_previous & ~within_timeout;
   assign epoch_next = epoch + EPOCH_BITS'(request_change | jump);
-  assign {end_wraps_next, end_next} = {1'b0, request_ticks} + {53'd0, request_timeout};
+
+  // A timeout needs a stamp shift of 2 or more, so ticks stay below 2^62 and the end never
+  // wraps.
+  assign end_next = request_ticks + {52'd0, request_timeout};
 
   // the last lookup's view, also the sweeper's reference
   logic [STAMP_BITS-1:0] view_now;
@@ -192,7 +193,6 @@ module mfc_cache
     view_wraps <= request_wraps;
     previous_ticks <= request_ticks;
     previous_end <= end_next;
-    previous_wraps <= end_wraps_next;
   end
 
   logic compare_valid;
