@@ -4,7 +4,10 @@
 # twin's size, plus what the clock tree and repair will add, the taps and the SRAMs
 set utilization 0.54
 set aspect_ratio 2.0
-set cell_growth 0.15
+
+# The cells grew 18.5% from synthesis, counted with the scan twins, to the routed block
+# (4,164 to 4,935 um2), mostly hold buffers for the -30 ps port budgets.
+set cell_growth 0.185
 set core_space 1.08
 set row_height 0.27
 set site_width 0.054

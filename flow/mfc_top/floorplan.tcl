@@ -154,6 +154,28 @@ set pitch [place_pin_row $north_pins north $span_west $span_east $header_layers]
 puts [format "floorplan: %d pins on the north edge between x %.3f and %.3f at %.3f um" \
   [llength $north_pins] $span_west $span_east $pitch]
 
+# A pin that finds its track taken moves to the next free one, so the row can run past its
+# end. Every header pin must still stand over the spine, between the pipes' inner edges.
+set spine_west 0
+set spine_east [[$block getDieArea] xMax]
+foreach inst [macros] {
+  if { [[$inst getMaster] getName] eq $pipe_master } {
+    set box [$inst getBBox]
+    if { [$box xMax] < [ord::microns_to_dbu $middle] } {
+      set spine_west [expr { max($spine_west, [$box xMax]) }]
+    } else {
+      set spine_east [expr { min($spine_east, [$box xMin]) }]
+    }
+  }
+}
+foreach port $north_pins {
+  set box [[$block findBTerm $port] getBBox]
+  if { [$box xMin] < $spine_west || [$box xMax] > $spine_east } {
+    error [format "floorplan: pin %s at x %.3f lies beyond the spine (%.3f to %.3f um)" $port \
+      [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns $spine_west] [ord::dbu_to_microns $spine_east]]
+  }
+}
+
 # scan inputs west of the header buses, scan outputs east of them
 set scan_in [ordered_ports $north_ports_west]
 place_pin_row $scan_in north [expr { $span_west - 1.0 }] \

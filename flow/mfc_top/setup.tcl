@@ -24,7 +24,9 @@ set tap_distance 25
 # pins: the header buses enter on the north edge within the span over the spine, ordered so
 # that each bus turns into its pipe without crossing another; results, events and AXI leave
 # on the south edge; clock, reset and scan sit on the north edge beside the headers
-set header_span 60.0
+# The header row is planned a little inside the spine's 60 um, since pins that find their
+# track taken move on and ended 0.34 um past a 60 um row.
+set header_span 59.0
 set header_groups {hdr0 hdr2 hdr3 hdr1}
 set header_fields {valid ready sop eop bytes ts data}
 set header_layers {M5 M7 M3}
