@@ -24,6 +24,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after global placement"
 
+# reserved fields at the pipe port
+[[allow]]
+what = "constant_output"
+names = [
+  "res_data[89]", "res_data[90]", "res_data[91]", "res_data[92]", "res_data[93]",
+  "res_data[94]", "res_data[95]", "evt_data[110]", "evt_data[111]", "evt_data[112]",
+  "evt_data[113]", "evt_data[114]", "evt_data[115]", "evt_data[116]", "evt_data[117]",
+  "evt_data[118]", "evt_data[119]", "evt_data[120]", "evt_data[121]", "evt_data[122]",
+  "evt_data[123]", "evt_data[124]", "evt_data[125]", "evt_data[126]", "evt_data[127]",
+]
+reason = "reserved and pipe-number fields of the result and event entries are zero at the pipe port by the interface's formats"
+
+# register data above bit 21
+[[allow]]
+what = "unread_input"
+names = [
+  "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]",
+  "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]",
+]
+reason = "no pipe register has a writable bit above 21; the register bus carries the full 32-bit AXI4-Lite word"
+
 # The top gets 60% of the period at every pipe port, 600 ps in func and 3 ns in
 # shift, where its own scan ports take 2 ns. Both sides of the boundary are
 # flops, so the -30 ps minimum delays keep hold margin there.

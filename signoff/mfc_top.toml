@@ -34,3 +34,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after global placement"
+
+# reserved result and event fields
+[[allow]]
+what = "constant_output"
+names = [
+  "res_data[89]", "res_data[90]", "res_data[91]", "res_data[92]", "res_data[93]",
+  "evt_data[110]", "evt_data[111]", "evt_data[112]", "evt_data[113]", "evt_data[114]",
+  "evt_data[115]", "evt_data[116]", "evt_data[117]", "evt_data[118]", "evt_data[119]",
+  "evt_data[120]", "evt_data[121]", "evt_data[122]", "evt_data[123]", "evt_data[124]",
+  "evt_data[125]",
+]
+reason = "reserved fields of the result and event entries are zero by the interface's formats"
+
+# ignored AXI4-Lite inputs
+[[allow]]
+what = "unread_input"
+names = ["axi_awprot", "axi_arprot", "axi_wstrb", "axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "the register slave ignores the protection bits and the write strobes, and addresses are word addresses, as the interface states"
