@@ -186,6 +186,21 @@ $(BUILD)/%/final.stamp: $(BUILD)/%/routed.odb FORCE
 $(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.stamp
 	$(call run_stage,$*,final)
 
+# Setup slack at SS into the pipe's key and hash registers, which the ECO's key change
+# reaches; the plan keeps 70 ps there
+MARGIN_GROUPS_mfc_pipe := key_register u_front.u_select.key_field*/D hash_register u_front.u_hash.lookup*/D
+$(BUILD)/mfc_pipe/margins.stamp: $(BUILD)/mfc_pipe/final.odb FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(MARGIN_GROUPS_mfc_pipe), $< $(BUILD)/mfc_pipe/final.spef \
+	  $(call stage_inputs,mfc_pipe) $(SS_LIBS) flow/stages/margins.tcl)
+
+$(BUILD)/mfc_pipe/reports/margins_SS.txt: $(BUILD)/mfc_pipe/margins.stamp
+	$(call run_stage,mfc_pipe,margins,margins_SS,CORNERS=SS LIB_FILES_SS="$(SS_LIBS) $(MACRO_LIBS)" \
+	  MARGINS_FILE=$@ MARGIN_GROUPS="$(MARGIN_GROUPS_mfc_pipe)")
+
+.PHONY: margins-mfc_pipe
+margins-mfc_pipe: $(BUILD)/mfc_pipe/reports/margins_SS.txt
+	@cat $<
+
 # timing of the routed layout, one corner a session: setup at SS, hold at SS and FF
 define corner_report
 $$(BUILD)/%/report_$(1).stamp: $$(BUILD)/%/final.odb FORCE
