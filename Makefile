@@ -316,7 +316,7 @@ $(addprefix function-,$(BLOCKS)): function-%:
 # pipe's views at every corner
 early-mfc_top: abstract-mfc_pipe
 $(addprefix early-,$(BLOCKS)): early-%: $(BUILD)/%/placed.odb
-	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/placed.def -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/placed.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*.early
 
 # Feed points of both levels' IR runs, taken from the routed layouts: the chip's M9 bumps
 # at the top, and at the pipe the crossings of the top's M7 straps over its M6 pins. The

@@ -13,7 +13,8 @@ Pipe
 
 Utilization is the area of standard cells, taps and macros over the core area,
 the measure that ``report_design_area`` uses. The floorplan sizes the core from
-the synthesized netlist, so the outline follows the RTL:
+the synthesized netlist, so the outline follows the RTL. For the frozen RTL
+the floorplan's figures are:
 
 .. list-table::
    :header-rows: 1
@@ -21,22 +22,24 @@ the synthesized netlist, so the outline follows the RTL:
    * - term
      - um2
    * - standard cells, each flop at its scan flop's size
-     - 4,136
-   * - growth for the clock tree and repair, 15%
-     - 620
+     - 4,157
+   * - growth for the clock tree, hold buffers and repair, 18.5%
+     - 769
    * - taps
-     - 106
+     - 107
    * - four SRAMs of 16.72 x 84.0 um
      - 5,618
    * - total
-     - 10,480
+     - 10,651
 
-At 54% that is a core of about 19,400 um2, which at 2:1 gives about 98.5 x
-197 um. The table's figures follow the netlist, so the outline moves slightly
-with the RTL: the routed pipe of the latest run has a core of 98.604 x 197.37
-um and a die of 100.764 x 199.53 um with a 1.08 um margin, and its routed
-utilization is 54.7%. The plan's 96 x 192 um assumed 4,300 um2 of cells, so
-the outline grew by about 3% in each direction.
+At 54% that is a core of 19,724 um2, which at 2:1 gives 736 rows of 0.27 um
+and 1,838 sites of 0.054 um, a core of 99.252 x 198.72 um. With a margin of
+1.08 um on each side the frozen pipe die is 101.412 x 200.88 um. The growth
+was measured: with the 15% first assumed, the routed cells came to 4,935 um2
+against 4,164 um2 in synthesis, 18.5% more, most of it hold buffers for the
+-30 ps port budgets, and the routed utilization was 54.75%. The plan's
+96 x 192 um assumed 4,300 um2 of cells after scan, the tree and repair, so the
+outline grew by about 4% in each direction.
 
 The four SRAMs stand in two columns of two against the west edge. The outer
 column is flipped (``u_sram0`` MY, ``u_sram2`` R180) and the inner column is
@@ -60,13 +63,13 @@ pipe routes signals on M2 to M6.
 Top
 ---
 
-The die is 277.56 x 427.14 um: two pipes of 100.76 um plus a 60 um spine plus
-two edge gaps of about 8 um across, and two pipes of 199.53 um plus the
+The die is 278.856 x 429.84 um: two pipes of 101.412 um plus a 60 um spine
+plus two edge gaps of about 8 um across, and two pipes of 200.88 um plus the
 north-south channel plus two edge gaps of about 8 um down. The router moves a
 pipe until its pins lie on the top's tracks, whose common period on the pin
 layers is 0.192 um, so the floorplan places the south pipes first and raises
 each north pipe by the largest whole number of periods that keeps the channel
-within 12 um. The channel is 11.862 um. West pipes are R0 and east pipes MY, so both
+within 12 um. The channel is 11.856 um. West pipes are R0 and east pipes MY, so both
 interfaces face the spine with their bits in the same order.
 
 .. list-table::
@@ -95,8 +98,11 @@ interfaces face the spine with their bits in the same order.
 
 The spine width follows from the header wires. The north half of the spine
 carries four buses of 330 wires, about 1,320 vertical wires, on M3, M5 and M7.
-The 1,320 header pins sit on the north edge within the spine's 60 um span, so
-no header bus turns through a 12 um channel. The spine also holds the spine
+The 1,320 header pins sit on the north edge in a row planned 59 um wide over
+the spine's 60 um, so no header bus turns through a 12 um channel. A pin whose
+track is taken moves to the next free one, which once ran the row 0.34 um past
+the spine, so the floorplan stops if a header pin lies beyond the pipes'
+inner edges. The spine also holds the spine
 registers, the in-flight timestamp FIFOs and the merge at its south end, next
 to the result, event and AXI pins on the south edge.
 
@@ -107,7 +113,11 @@ the pipe's centre, so the R0 and MY copies are fed at the same points. Power
 enters at feed points on M9 on a 50 um grid for each rail, which the
 integration notes state as the chip's obligation. The static drop is split as
 0.5% in the pipe and 2.5% in the top. The pipe's own run takes its feed points
-where the top's M7 straps cross its M6 pins.
+where the top's M7 straps cross its M6 pins, 333 for VDD and 370 for VSS.
+``make power-sources`` writes both levels' points from the routed layouts into
+``signoff/mfc_pipe.sources.toml`` and ``signoff/mfc_top.sources.toml``, which
+the sign-off configurations include, and ``make signoff`` holds the committed
+files to the layouts.
 
 Clocking
 --------

@@ -60,14 +60,17 @@ Power
 -----
 
 The chip feeds VDD and VSS on M9 at points on a 50 um grid for each rail. The
-subsystem's static drop budget of 3% is split as 0.5% in the pipe and 2.5% in
-the top. Each SRAM is assumed to draw 2 mW.
+sign-off runs place the VDD points at x = 25 + 50i and y = 25 + 50j um from
+the die's corner and the VSS points 25 um further in x and y, each on the
+nearest M9 strap of its rail (54 VDD and 40 VSS points on the frozen die).
+The subsystem's static drop budget of 3% is split as 0.5% in the pipe and 2.5%
+in the top. Each SRAM is assumed to draw 2 mW.
 
 Scan
 ----
 
 Scan chains 8p to 8p+7 run through pipe p, and chains 32 to 39 are the top's
-own, with the ``clk_reg`` flops alone in chain 39. Every chain has an even
-length, so a chain returns its input unchanged although ASAP7's scan flop has
-only an inverted output. ``scan_en`` is also the test enable of every clock
+own, with the ``clk_reg`` flops alone in chain 39. Every chain returns its
+input unchanged although ASAP7's scan flop has only an inverted output: a
+chain of an odd length ends on an inverter. ``scan_en`` is also the test enable of every clock
 gate.
