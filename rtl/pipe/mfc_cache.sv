@@ -452,20 +452,32 @@ module mfc_cache
   end
 
 `ifndef SYNTHESIS
-  // lookups keep their slots
-  for (genvar distance = 1; distance < SLOT_CYCLES; distance++) begin : g_spacing
-    lookup_spacing: assert property (@(posedge clk) disable iff (!rst_n) lookup_valid |-> !$past(lookup_valid, distance));
+  // Nothing is judged until a reset has acted: at the top the pipe's reset arrives through
+  // a register, so the first edge can find it high with the state at its power-up value.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
   end
 
-  lookup_after_clear: assert property (@(posedge clk) disable iff (!rst_n) lookup_valid |-> cache_ready);
+  // lookups keep their slots
+  for (genvar distance = 1; distance < SLOT_CYCLES; distance++) begin : g_spacing
+    lookup_spacing: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) lookup_valid |-> !$past(lookup_valid, distance));
+  end
+
+  lookup_after_clear: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) lookup_valid |-> cache_ready);
 
   // one access an edge on every SRAM
   for (genvar sram_index = 0; sram_index < 4; sram_index++) begin : g_single_access
-    single_access: assert property (@(posedge clk) disable iff (!rst_n)
+    single_access: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       $onehot0({lookup_read, lookup_write[sram_index], sweep_read[sram_index], sweep_write[sram_index], clear_write}));
   end
 
-  clear_zero: assert property (@(posedge clk) disable iff (!rst_n) clear_write |-> sweep_write_data == '0);
+  clear_zero: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) clear_write |-> sweep_write_data == '0);
 `endif
 
 endmodule

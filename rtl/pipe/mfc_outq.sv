@@ -238,9 +238,21 @@ module mfc_outq
   assign evt_data = {2'd0, 16'd0, event_class, event_marker, event_evicted, event_evicted_id, event_flow_id, event_ts};
 
 `ifndef SYNTHESIS
+  // Nothing is judged until a reset has acted: at the top the pipe's reset arrives through
+  // a register, so the first edge can find it high with the state at its power-up value.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the front's credits keep the store from overflowing
-  result_room: assert property (@(posedge clk) disable iff (!rst_n) push |-> (result_waiting < 3'(STORE_DEPTH)) || result_load);
-  event_room: assert property (@(posedge clk) disable iff (!rst_n) push |-> (event_waiting < 3'(STORE_DEPTH)) || event_load);
+  result_room: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) push |-> (result_waiting < 3'(STORE_DEPTH)) || result_load);
+  event_room: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) push |-> (event_waiting < 3'(STORE_DEPTH)) || event_load);
 `endif
 
 endmodule

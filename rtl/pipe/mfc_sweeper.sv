@@ -155,6 +155,17 @@ module mfc_sweeper
 `ifndef SYNTHESIS
   logic [15:0] pass_cycles;
   logic pass_end;
+  logic reset_seen;
+
+  // Nothing is judged until a reset has acted: at the top the pipe's reset arrives through
+  // a register, so the first edge can find it high with the count at its power-up value.
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   assign pass_end = advance & ({sram_index, address} == 10'h3FF);
 
@@ -166,7 +177,7 @@ module mfc_sweeper
     end
   end
 
-  pass_bounded: assert property (@(posedge clk) disable iff (!rst_n) pass_cycles < 16'(SWEEP_PASS_CYCLES));
+  pass_bounded: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) pass_cycles < 16'(SWEEP_PASS_CYCLES));
 `endif
 
 endmodule
