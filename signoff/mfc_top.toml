@@ -2,6 +2,9 @@
 include = ["signoff/mfc_top.limits.toml", "signoff/mfc_top.sources.toml"]
 design = "designs/mfc_top.json"
 
+# the top reads four copies of a 24,000-cell pipe in its GDS and flat checks
+patience = 2
+
 # The pipe's views as the flow writes them; an early run can point elsewhere with -D
 [vars]
 pipe_views = "build/mfc_pipe/views"

@@ -115,12 +115,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 {*}[strap_options $m5_strap]
 add_pdn_stripe -grid core -layer M6 {*}[strap_options $m6_strap]
 add_pdn_stripe -grid core -layer M7 {*}[strap_options $m7]
 add_pdn_stripe -grid core -layer M8 {*}[strap_options $m8_strap]
 add_pdn_stripe -grid core -layer M9 {*}[strap_options $m9_strap]
-add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}

@@ -45,15 +45,24 @@ set south_ports {
 set south_span 60.0
 set south_layers {M5 M7 M3}
 
-# power grid: M1 rails, M5 and M6 straps for the spine's cells, M7 straps over the whole die
-# that drop to the pipes' M6 pins, and M8 and M9 above; the M7 pitch is a target that the
-# floorplan fits to the pipes, and VDD and VSS alternate at half of it
+# power grid: M1 rails doubled by M2 rails as in the pipe, M5 and M6 straps for the spine's
+# cells, M7 straps over the whole die that drop to the pipes' M6 pins, and M8 and M9 above;
+# the M7 pitch is a target that the floorplan fits to the pipes, and VDD and VSS alternate at
+# half of it.
+#
+# With M1 rails alone the router left V1 pairs diagonal to each other without an M2
+# end-cap in the crowded spine (186 markers of V1.S.3 in a fifth of the die's windows);
+# the pipe, with M2 rails, had none.
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set m7_strap {width 0.544 pitch 10.8}
-set m8_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
-set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+
+# With a strap of each rail every 21.6 um on M8 and M9, VSS dropped 2.61% at the north
+# spine from the bumps of a 50 um grid, most of it on the way down to the M7 straps, so
+# both layers carry a pair every 10.8 um.
+set m8_strap {width 1.6 spacing 1.6 pitch 10.8 offset 4.0}
+set m9_strap {width 1.6 spacing 1.6 pitch 10.8 offset 4.0}
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
