@@ -739,8 +739,10 @@ def self_test_cases(arguments, work):
         ("top header bits swapped", "top_def", path("top_header_order.def"),
          lambda target: edit_text(arguments.top_def, target, swap_pins("hdr1_data[3]", "hdr1_data[4]")),
          {"header_pins": ("FAIL", "hdr1 pins order")}),
+        # 0.8 um takes the first header pin past the spine's edge, about 0.5 um west of it,
+        # and stops short of the scan inputs' row
         ("top header bit west of the spine", "top_def", path("top_header_span.def"),
-         lambda target: edit_text(arguments.top_def, target, move_pin("hdr0_valid", lambda x, y: (x - 200, y))),
+         lambda target: edit_text(arguments.top_def, target, move_pin("hdr0_valid", lambda x, y: (x - 800, y))),
          {"header_pins": ("FAIL", "hdr0 within the spine")}),
         ("top scan_out pin away from the headers", "top_def", path("top_scan_out.def"),
          lambda target: edit_text(arguments.top_def, target, move_pin("scan_out[0]", lambda x, y: (20000, y))),
