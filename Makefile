@@ -307,7 +307,7 @@ FORCE:
 # each level in its own folder, since a run empties its folder first
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: $(addprefix function-,$(BLOCKS)) $(addprefix early-,$(BLOCKS)) test
 $(addprefix function-,$(BLOCKS)): function-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*.function
@@ -480,5 +480,10 @@ $(TARGETS_DIR)/targets.txt: $(TARGET_INPUTS)
 targets_selftest: $(TARGET_INPUTS)
 	$(check_targets) --self-test $(TARGETS_DIR)/selftest
 
-# the README's test command, which CI runs
-test: function-mfc_pipe function-mfc_top ci place-mfc_top check-mfc_top early-mfc_pipe early-mfc_top
+# The README's test command, which CI runs: the function checks of both levels beside the
+# layout checks, three jobs at a time, since each alone leaves most of the cores idle for long
+.PHONY: test-layout
+test:
+	$(MAKE) -j 3 function-mfc_pipe function-mfc_top test-layout
+
+test-layout: ci place-mfc_top check-mfc_top early-mfc_pipe early-mfc_top
