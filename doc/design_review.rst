@@ -103,7 +103,7 @@ is still to come.
      - The pipe budgets carry minimum input and output delays of -30 ps.
        Views are written one corner a session from an SDC without a driving
        cell, and flat hold at SS and FF with all four copies gates the top.
-     - the flat timing run across both levels, still to come with routing
+     - ``make flat_timing`` on the routed levels with all four copies: no negative slack; hold at FF across the pipe boundary +46.7 ps at the least (``scan_in`` into ``u_pipe0``), pipe to top +48.0 ps; hold inside a copy equal to the pipe alone
    * - DR-9
      - minor
      - One XOR2 level at SS takes 45 to 59 ps with derate, more than the 40 ps
@@ -111,7 +111,7 @@ is still to come.
      - 70 ps of setup slack is kept at SS into the key and hash registers,
        with placement room and spare XOR and mux cells near the walker and key
        builder.
-     - placed slack of 263.8 ps into the key register and 113.6 ps into the hash register (runs/pipe-trial-place); the routed figure and the ECO run are still to come
+     - routed slack at SS of +137.8 ps into the key register and +107.7 ps into the hash register (``make margins-mfc_pipe``, runs/pipe-signoff); the ECO run is still to come
    * - DR-10
      - minor
      - Two pipes of 192 um plus a 12 um channel in a 430 um die leave gaps of
@@ -119,7 +119,7 @@ is still to come.
        north edge would push about 510 wires a side through a 12 um gap.
      - The die is about 270 x 416 um and the header pins lie inside the
        spine's north span.
-     - the floorplan check, ``make check-mfc_top``: a channel of 11.862 um and header pins within the spine's span
+     - the floorplan check, ``make check-mfc_top``, and the target check, ``make targets``: a channel of 11.856 um and every header pin over the spine
    * - DR-11
      - minor
      - The pipe's own run was fed along whole M6 straps, while the top feeds
@@ -128,7 +128,7 @@ is still to come.
      - The drop is split 0.5% pipe and 2.5% top. The pipe's run is fed where
        the top's M7 straps cross it, placed symmetrically for R0 and MY, and
        the SRAM clocks are gated to their access edges.
-     - the sign-off IR runs at both levels (pipe 0.248%, top 1.127%, runs/pipe-routed and runs/top-routed); the planned feed points are still to be set, so these figures are optimistic
+     - the whole sign-off runs at the planned feed points: pipe 0.239%, top 1.446%, 1.686% together (runs/pipe-signoff, runs/top-signoff, ``make targets``)
    * - DR-12
      - minor
      - With per-pipe enables as global registers on ``rst_reg_n``, a register
@@ -140,7 +140,7 @@ is still to come.
      - Three top chains of about 2,000 flops set the shift time, against pipe
        chains of about 700.
      - Eight top chains, about 1,000 flops at most each.
-     - the chains are stitched (pipe 684 to 686 flops, top 1,260 to 1,262 and 183 in chain 39, more than the 1,000 planned); the scan shift simulation is still to come
+     - ``make gatesim``: every chain of both levels shifts at its stitched length (pipe 684 to 686 flops, top 1,260 to 1,262 and 183 in chain 39, more than the 1,000 planned)
    * - DR-14
      - serious
      - With one tick of 1 us a pass takes about 9 ticks, so a timeout of

@@ -108,3 +108,30 @@ SRAM figure rests on the macro's typical-only view.
      - 0
      - 0 (router)
      - 73.9% utilization with the pipes
+   * - pipe-signoff, whole run on the frozen outline
+     - pipe
+     - GDS and SIGNOFF PASS
+     - +29.7 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - 0
+     - 0 beyond the stock rules (a fifth of the windows)
+     - 4,885 (53.77% utilization)
+   * - top-signoff, first whole run
+     - top
+     - GDS; SIGNOFF FAIL (gatesim, ir, drc, levels)
+     - +52.6 (sign-off)
+     - 0
+     - +2.9 (sign-off)
+     - 0
+     - 186 of V1.S.3 (a fifth of the windows)
+     - 5,590
+   * - top-signoff, M2 rails and twice the M8 and M9 straps
+     - top
+     - GDS and SIGNOFF PASS
+     - +40.4 (sign-off)
+     - 0
+     - +3.0 (sign-off)
+     - 0
+     - 0 beyond the stock rules (a fifth of the windows)
+     - 5,590 (73.9% utilization with the pipes)

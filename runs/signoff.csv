@@ -13,3 +13,17 @@ mfc_pipe,setup_slack_ns,0.029693
 mfc_pipe,synth_cells,23991
 mfc_pipe,timed_endpoints,23556
 mfc_pipe,wire_length_um,271706
+mfc_top,bench_header_cycles,3.999
+mfc_top,bench_latency_cycles,16
+mfc_top,cell_area_um2,5589.83
+mfc_top,core_area_um2,118337
+mfc_top,die_area_um2,119863
+mfc_top,excepted_endpoints,0
+mfc_top,exceptions,2
+mfc_top,hold_slack_ns,0.002988
+mfc_top,period_ns,1
+mfc_top,power_mw,99.0291
+mfc_top,setup_slack_ns,0.040388
+mfc_top,synth_cells,18888
+mfc_top,timed_endpoints,39760
+mfc_top,wire_length_um,510918
