@@ -100,3 +100,7 @@ at SS, hold +3.6 ps at FF, +47.0 ps at the least across a pipe boundary),
 ``make gatesim`` (all 40 chains shift at their lengths, every control output
 known from the second edge after reset), and ``make targets`` (all ten
 targets met), each with its self-test failing on bad inputs as it should.
+
+The floorplan's guard on the header pins was seen to stop the flow: with the
+row planned 61 um wide in a scratch copy, the floorplan stage ended with
+``pin hdr0_valid at x 108.960 lies beyond the spine (109.428 to 169.476 um)``.
