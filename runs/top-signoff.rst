@@ -104,3 +104,10 @@ targets met), each with its self-test failing on bad inputs as it should.
 The floorplan's guard on the header pins was seen to stop the flow: with the
 row planned 61 um wide in a scratch copy, the floorplan stage ended with
 ``pin hdr0_valid at x 108.960 lies beyond the spine (109.428 to 169.476 um)``.
+
+Finally ``make signoff`` ran end to end on the files of commit 3b154e0 in 92
+minutes. No stage was rebuilt, the committed feed points equalled the ones
+written from the layouts, both whole runs passed with their figures within
+the recorded ones (``SIGNOFF PASS mfc_pipe: 29 passed``, ``SIGNOFF PASS
+mfc_top: 30 passed``, the record check included), and flat timing, the
+gate-level checks, the target check and their self-tests passed.
