@@ -33,7 +33,12 @@ uncertainty_ns = [0.008, 0.030]
 figure = "bench_max_latency_cycles"
 max = 13
 
-# Cycles between accepted headers at full load; 96 to 160 byte windows give 3 to 5
+# Cycles between accepted headers at full load, one header every 4 cycles with the 128-byte window
 [[goal]]
 figure = "bench_header_cycles"
-max = 5.0
+max = 4.0
+
+# Frozen outline, 101.412 x 200.88 um, sized for 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 20372

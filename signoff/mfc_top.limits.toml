@@ -87,4 +87,9 @@ max = 19
 # Cycles between accepted headers of one pipe with all four loaded
 [[goal]]
 figure = "bench_header_cycles"
-max = 5.0
+max = 4.0
+
+# Frozen outline, 278.856 x 429.84 um: four pipes, the spine and channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 119864
