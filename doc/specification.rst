@@ -236,7 +236,8 @@ So two customers whose stacks are 16/1001/1500 and 16/1002/1500, with a range
 of 1000 to 1999, keep 1001 and 1002 as their service labels. In 16/7/1500 over
 IPv4 the entropy label 1500 is removed before the range test, and the header
 is plain IP. The top label is slot 0's label, whatever it is. The frozen
-design parses past the flow label and leaves it out of the key.
+design parses past the flow label and leaves it out of the key. The flow-label
+ECO puts it in (see `Flow label in the key`_).
 
 Inner parse
 -----------
@@ -322,6 +323,57 @@ compute them. Over the ASCII bytes "123456789" they give 0xE3069283 and
 0xCBF43926. Bits 7:0 of hash one index table 0 and bits 7:0 of hash two index
 table 1. The signature is bits 31:8 of hash one above bits 31:24 of hash two;
 a signature of zero is stored as one.
+
+Flow label in the key
+^^^^^^^^^^^^^^^^^^^^^
+
+The flow-label ECO lengthens the key to 47 bytes. Bytes 0 to 43 keep their
+fields, and bytes 44 to 46 hold the flow label, right-aligned and big-endian
+like the other labels. Bit 3 of the key type is set when the header has a flow
+label, so a flow label of zero and no flow label give different keys. Without
+a flow label, bytes 44 to 46 are zero and the key type is the class code
+alone, as before.
+
+The flow label is found by the walker's rule above and by nothing else. Only a
+header whose k2 is in the pseudowire range has one, and it is k1, the last kept
+slot, after the entropy label indicators, entropy labels and GAL are removed.
+Some examples with a range of 1000 to 1999:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stack, top first
+     - service label
+     - flow label
+     - key type
+   * - 16/1001/1500
+     - 1001
+     - 1500
+     - class code + 8
+   * - 16/1001/7/1500/2000
+     - 1001
+     - 2000 (7 and 1500 are removed)
+     - class code + 8
+   * - 16/1001/2000/13
+     - 1001
+     - 2000 (the GAL is removed)
+     - class code + 8
+   * - 16/1001
+     - 1001
+     - none
+     - class code
+   * - 16/1001/1002
+     - 1001
+     - 1002 (k2 is in range, so k1 is the flow label)
+     - class code + 8
+
+Both hashes run over all 47 bytes, with the same polynomials, initial value
+and final XOR, so the indices and signatures of every flow differ from the
+frozen design's. Two flows that differ only in their flow label get two
+entries and two flow IDs after the ECO, where the frozen design gives them
+one. Results, events, ports, latency and throughput do not change. The event
+does not carry the key, so the host computes the 47-byte key itself when it
+needs one.
 
 Flow cache
 ----------
