@@ -1,7 +1,7 @@
 # The four tools of the flow and their options, included by the Makefile
 
 # every run is pinned to this many threads
-THREADS := 8
+override THREADS := 8
 
 # synthesis
 SYNTH = gatesyn
