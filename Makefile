@@ -79,7 +79,7 @@ VIEWS := $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(SS_LIBS) $(MACRO_LIBS)
 
 # run_stage LEVEL, STAGE[, LOG, VARIABLES]: a layout stage with the variables that it reads;
 # a failure shows the end of its log
-run_stage = BLOCK=$(1) RESULTS_DIR=$(BUILD)/$(1) SDC_FILE=$(SDC_$(1)) NETLIST=$(BUILD)/$(1)/synth.v \
+run_stage = BLOCK=$(or $(TOP_$(1)),$(1)) RESULTS_DIR=$(BUILD)/$(1) SDC_FILE=$(SDC_$(1)) NETLIST=$(BUILD)/$(1)/synth.v \
   LIB_FILES="$(SS_LIBS) $(MACRO_LIBS) $(BLOCK_LIBS_$(1))" \
   SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(MACRO_LEFS) $(BLOCK_LEFS_$(1))" \
   DONT_USE_CELLS="$(LAYOUT_DONT_USE)" $(4) \
@@ -92,7 +92,7 @@ both_corners = CORNERS="SS FF" LIB_FILES_SS="$(SS_LIBS) $(MACRO_LIBS) $(BLOCK_LI
   LIB_FILES_FF="$(FF_LIBS) $(MACRO_LIBS) $(BLOCK_LIBS_$(1)_FF)"
 
 # what every layout stage of a level reads besides the database of the stage before
-stage_inputs = $(SDC_$(1)) $(SDC_HELPERS)/sdc.tcl $(FLOW_LIB) flow/$(1)/setup.tcl $(VIEWS) \
+stage_inputs = $(SDC_$(1)) $(SDC_HELPERS)/sdc.tcl $(FLOW_LIB) flow/$(or $(TOP_$(1)),$(1))/setup.tcl $(VIEWS) \
   $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)) $(BLOCK_LIBS_$(1)_FF)
 
 # 1 synthesis
@@ -103,7 +103,7 @@ $(BUILD)/%/synth.stamp: $$(BLOCK_LIBS_$$*) $$(BLOCK_LIBS_$$*_FF) $$(BLOCK_ARRIVA
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	@mkdir -p $(@D)/reports
 	printf '%s\n' $(RTL_$*) > $(@D)/files.f
-	DESIGN=$* REPORTS_DIR=$(@D)/reports FILE_LIST=$(@D)/files.f SDC=$(SDC_$*) SDC_HELPERS=$(SDC_HELPERS) \
+	DESIGN=$(or $(TOP_$*),$*) REPORTS_DIR=$(@D)/reports FILE_LIST=$(@D)/files.f SDC=$(SDC_$*) SDC_HELPERS=$(SDC_HELPERS) \
 	  LIB_FILES="$(SS_LIBS) $(MACRO_LIBS) $(BLOCK_LIBS_$*)" DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
 	  SC_LEFS="$(SC_LEFS) $(MACRO_LEFS)" BLACKBOXES="$(BLACKBOXES_$*)" \
 	  SYNTH_EFFORT=$(SYNTH_EFFORT) NETLIST=$@.tmp \
@@ -286,11 +286,11 @@ STAGE_FILES := synth:synth.v floorplan:floorplan.odb scan:scan.odb place:placed.
   picture:placed.png check:check_floorplan.txt chains:chains.odb check_chains:check_chains.txt \
   tree:tree.odb repair:repaired.odb global_route:global_route.odb route:routed.odb final:final.odb \
   gds:final.gds final_picture:final.png
-$(foreach b,$(BLOCKS),$(foreach f,$(STAGE_FILES), \
+$(foreach b,$(BLOCKS) mfc_pipe_eco,$(foreach f,$(STAGE_FILES), \
   $(eval .PHONY: $(word 1,$(subst :, ,$(f)))-$(b)) \
   $(eval $(word 1,$(subst :, ,$(f)))-$(b): $(BUILD)/$(b)/$(word 2,$(subst :, ,$(f))))))
 abstract-mfc_pipe: $(PIPE_VIEWS) ;
-TIMING_TARGETS := $(addprefix timing-,$(BLOCKS))
+TIMING_TARGETS := $(addprefix timing-,$(BLOCKS) mfc_pipe_eco)
 .PHONY: $(TIMING_TARGETS)
 $(TIMING_TARGETS): timing-%: $(foreach corner,$(REPORT_CORNERS),$(BUILD)/%/reports/final_$(corner)_summary.txt)
 	@for corner in $(REPORT_CORNERS); do echo "$$corner:"; grep '_ps ' $(BUILD)/$*/reports/final_$${corner}_summary.txt; done
@@ -433,6 +433,115 @@ $(addprefix reset_states_selftest-,$(BLOCKS)): reset_states_selftest-%: $$(GATES
 	  --damage $(RESET_STATES_DAMAGE_$*) > $(GATESIM_DIR)/$*/reset_states_damaged/result.txt
 	cat $(GATESIM_DIR)/$*/reset_states_damaged/result.txt
 	grep -q '^reset states $*: FAIL in .*\b$(RESET_STATES_DAMAGE_$*)\b' $(GATESIM_DIR)/$*/reset_states_damaged/result.txt
+
+# Flow-label ECO. The frozen sources stay as they are: the patch in eco/ is applied to a copy
+# of the RTL, benches and design descriptions, which synthesis and the ECO's sign-off read.
+ECO_PATCH := eco/flow_label.patch
+ECO_SRC := $(BUILD)/eco/src
+ECO_COPIED := $(shell git ls-files rtl tb designs 2>/dev/null)
+$(ECO_SRC)/source.stamp: FORCE
+	$(call stamp,, $(ECO_PATCH) $(ECO_COPIED))
+
+$(ECO_SRC)/patched: $(ECO_SRC)/source.stamp
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/designs
+	tar -cf - $(ECO_COPIED) | tar -xf - -C $(ECO_SRC)
+	patch -d $(ECO_SRC) -p1 -F 0 --no-backup-if-mismatch < $(ECO_PATCH) > $(ECO_SRC)/patch.log \
+	  || { cat $(ECO_SRC)/patch.log; exit 1; }
+	touch $@
+
+.PHONY: eco-source
+eco-source: $(ECO_SRC)/patched
+
+# design descriptions whose sources and benches are the patched copy's
+ECO_DESIGNS := $(ECO_SRC)/mfc_pipe_eco.json $(ECO_SRC)/mfc_top_eco.json
+$(ECO_SRC)/%_eco.json: $(ECO_SRC)/patched scripts/eco_design.py
+	$(PYTHON) scripts/eco_design.py $(ECO_SRC)/designs/$*.json $@ --prefix $(ECO_SRC)
+eco-source: $(ECO_DESIGNS)
+
+# the patched pipe, synthesized like the frozen one
+RTL_mfc_pipe_eco := $(addprefix $(ECO_SRC)/,$(RTL_mfc_pipe))
+SDC_mfc_pipe_eco := $(SDC_mfc_pipe)
+TOP_mfc_pipe_eco := mfc_pipe
+$(BUILD)/mfc_pipe_eco/synth.stamp: $(ECO_SRC)/patched
+
+# the changed registers and their cones, by simulating the frozen layout's netlist and the patched
+# one on the same values
+ECO_LEFS := $(SC_LEFS) $(MACRO_LEFS)
+$(BUILD)/mfc_pipe_eco/cones.json: $(BUILD)/mfc_pipe_eco/synth.v $(BUILD)/mfc_pipe/final.v scripts/eco_cones.py
+	$(PYTHON) scripts/eco_cones.py --frozen $(BUILD)/mfc_pipe/final.v --patched $< --lef $(ECO_LEFS) \
+	  --ignore-ports 'scan_out*' \
+	  --lib $(SS_LIBS) $(MACRO_LIBS) --out $@.tmp --tcl $(@D)/cones.tcl > $(@D)/reports/cones.txt \
+	  || { cat $(@D)/reports/cones.txt; exit 1; }
+	mv $@.tmp $@
+	cat $(@D)/reports/cones.txt
+
+# The ECO on the frozen routed pipe: cones in, dead logic out, new cells placed and chained,
+# repaired and routed. Its database then goes through the frozen flow's final stages.
+$(BUILD)/mfc_pipe_eco/eco.stamp: $(BUILD)/mfc_pipe/final.odb $(BUILD)/mfc_pipe_eco/cones.json FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(LAYOUT_DONT_USE), $(BUILD)/mfc_pipe/final.def \
+	  $(BUILD)/mfc_pipe/reports/scan_chains.txt $(BUILD)/mfc_pipe_eco/cones.json $(call stage_inputs,mfc_pipe) \
+	  $(FF_LIBS) flow/stages/eco.tcl flow/mfc_pipe/eco.tcl $(PLATFORM_DIR)/rcx_patterns.rules)
+
+$(BUILD)/mfc_pipe_eco/routed.odb: $(BUILD)/mfc_pipe_eco/eco.stamp
+	@mkdir -p $(@D)/reports
+	$(call run_stage,mfc_pipe_eco,eco,,$(call both_corners,mfc_pipe) FROZEN_DB=$(BUILD)/mfc_pipe/final.odb \
+	  FROZEN_CHAINS=$(BUILD)/mfc_pipe/reports/scan_chains.txt CONES=$(BUILD)/mfc_pipe_eco/cones.tcl)
+
+# The frozen cells that the ECO takes out, for the ECO's sign-off, which must match the run
+.PHONY: eco-frozen eco_frozen_check
+eco-frozen: $(BUILD)/mfc_pipe_eco/routed.odb
+	$(PYTHON) scripts/eco_frozen.py $(BUILD)/mfc_pipe_eco/reports/eco_removed.txt signoff/mfc_pipe_eco.cones.toml
+eco_frozen_check: $(BUILD)/mfc_pipe_eco/routed.odb
+	$(PYTHON) scripts/eco_frozen.py $(BUILD)/mfc_pipe_eco/reports/eco_removed.txt $(BUILD)/mfc_pipe_eco/cones.toml
+	cmp signoff/mfc_pipe_eco.cones.toml $(BUILD)/mfc_pipe_eco/cones.toml
+
+# The ECO'd pipe's views for the top, and the top's GDS with the ECO'd pipe in its four places;
+# the top's own layout is the frozen one
+ECO_VIEWS_DIR := $(BUILD)/mfc_pipe_eco/views
+ECO_VIEWS := $(ECO_VIEWS_DIR)/mfc_pipe.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/mfc_pipe_$(corner).lib \
+  $(ECO_VIEWS_DIR)/mfc_pipe_$(corner).clock)
+$(BUILD)/mfc_pipe_eco/abstract.stamp: $(BUILD)/mfc_pipe_eco/final.odb FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(LAYOUT_DONT_USE), $< $(BUILD)/mfc_pipe_eco/final.spef \
+	  $(call stage_inputs,mfc_pipe) flow/stages/abstract.tcl $(call corner_libs,TT) $(FF_LIBS))
+
+$(ECO_VIEWS_DIR)/mfc_pipe.lef: $(BUILD)/mfc_pipe_eco/abstract.stamp
+	@mkdir -p $(@D)
+	$(call run_stage,mfc_pipe_eco,abstract,abstract_lef,VIEW=lef VIEWS_DIR=$(@D))
+
+$(ECO_VIEWS_DIR)/mfc_pipe_%.lib $(ECO_VIEWS_DIR)/mfc_pipe_%.clock: $(BUILD)/mfc_pipe_eco/abstract.stamp
+	@mkdir -p $(@D)
+	$(call run_stage,mfc_pipe_eco,abstract,abstract_$*,VIEW=$* VIEWS_DIR=$(@D) \
+	  CORNERS=$* LIB_FILES_$*="$(call corner_libs,$*) $(MACRO_LIBS)")
+
+$(BUILD)/mfc_top_eco/gds.stamp: $(BUILD)/mfc_top/final.odb $(BUILD)/mfc_pipe_eco/final.gds $(ECO_VIEWS_DIR)/mfc_pipe.lef FORCE
+	$(call stamp,$(shell $(KLAYOUT) -v) $(GDS_EMPTY_CELLS), $(BUILD)/mfc_top/final.def flow/stages/gds.py \
+	  $(KLAYOUT_TECH) $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(ECO_VIEWS_DIR)/mfc_pipe.lef $(CELL_GDS) $(MACRO_GDS) \
+	  $(BUILD)/mfc_pipe_eco/final.gds)
+
+$(BUILD)/mfc_top_eco/final.gds: $(BUILD)/mfc_top_eco/gds.stamp
+	@mkdir -p $(@D)/reports
+	$(KLAYOUT) -zz -r flow/stages/gds.py -rd def_file=$(BUILD)/mfc_top/final.def -rd gds_file=$(@D)/final.tmp.gds \
+	  -rd tech_file=$(KLAYOUT_TECH) -rd lef_files="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(ECO_VIEWS_DIR)/mfc_pipe.lef" \
+	  -rd cell_gds_files="$(CELL_GDS) $(MACRO_GDS) $(BUILD)/mfc_pipe_eco/final.gds" \
+	  -rd empty_cells="$(or $(GDS_EMPTY_CELLS),none)" > $(@D)/reports/gds.log 2>&1 || { tail -20 $(@D)/reports/gds.log; exit 1; }
+	mv $(@D)/final.tmp.gds $@
+
+# setup slack into the key and hash registers after the ECO, beside the frozen figures
+$(BUILD)/mfc_pipe_eco/margins.stamp: $(BUILD)/mfc_pipe_eco/final.odb FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(MARGIN_GROUPS_mfc_pipe), $< $(BUILD)/mfc_pipe_eco/final.spef \
+	  $(call stage_inputs,mfc_pipe) $(SS_LIBS) flow/stages/margins.tcl)
+
+$(BUILD)/mfc_pipe_eco/reports/margins_SS.txt: $(BUILD)/mfc_pipe_eco/margins.stamp
+	$(call run_stage,mfc_pipe_eco,margins,margins_SS,CORNERS=SS LIB_FILES_SS="$(SS_LIBS) $(MACRO_LIBS)" \
+	  MARGINS_FILE=$@ MARGIN_GROUPS="$(MARGIN_GROUPS_mfc_pipe)")
+
+.PHONY: eco margins-mfc_pipe_eco
+margins-mfc_pipe_eco: $(BUILD)/mfc_pipe_eco/reports/margins_SS.txt
+	@cat $<
+
+# the ECO from the patched sources to both levels' GDS, views and figures
+eco: eco-source final-mfc_pipe_eco timing-mfc_pipe_eco gds-mfc_pipe_eco $(ECO_VIEWS) \
+  $(BUILD)/mfc_top_eco/final.gds margins-mfc_pipe_eco final_picture-mfc_pipe_eco
 
 # Sign-off, outside CI: both levels from the committed files to GDS and views, the feed
 # points held to the routed layouts, the sign-off command on the pipe and then on the top

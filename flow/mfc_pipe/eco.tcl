@@ -1,0 +1,19 @@
+# Pipe ECO settings
+
+# new cells and nets
+set eco_prefix eco_
+
+# A new cell starts at the mean place of the cells it connects to, and legalization may take
+# it this far (um) to a free site. The cones come with the dead logic that they replace, whose
+# sites are then free in the same part of the die.
+set eco_placement_rounds 30
+set eco_max_displacement 40
+
+# density that the placer aims at as it spreads the new cells among the frozen ones
+set eco_density 0.65
+
+# New flops join the chains two at a time, so that every chain keeps its parity.
+set eco_chain_group 2
+
+# rounds of repair on extracted wires after the first route
+set eco_repair_rounds 2
