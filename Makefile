@@ -327,9 +327,9 @@ power-sources: $(BUILD)/mfc_top/final.def $(BUILD)/mfc_pipe/final.def
 	  --top-out signoff/mfc_top.sources.toml --pipe-out signoff/mfc_pipe.sources.toml
 
 # Flat timing of the top with its four routed pipe copies, on the parasitics of both levels, one
-# mode and corner a session: func at SS (setup and hold) and FF (hold), shift at FF (hold)
+# mode and corner a session: each mode at SS (setup and hold) and FF (hold)
 FLAT_DIR := $(BUILD)/flat
-FLAT_RUNS := func_SS func_FF shift_FF
+FLAT_RUNS := func_SS func_FF shift_SS shift_FF
 FLAT_LEVELS := $(BUILD)/mfc_top/final.odb $(BUILD)/mfc_pipe/final.odb
 FLAT_FILES := $(foreach level,mfc_top mfc_pipe,$(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef)
 
@@ -364,13 +364,28 @@ $(FLAT_DIR)/check.txt: $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run)/summary.txt
 	mv $@.tmp $@
 	cat $@
 
-.PHONY: flat_timing flat_timing_selftest
-flat_timing: $(FLAT_DIR)/check.txt
+# The pipe's port budgets by mode beside the worst setup slack at SS and hold slack at FF of each
+# port group in each copy; pipe-budgets copies the table into the integration notes.
+FLAT_MODES := func shift
+$(FLAT_DIR)/pipe_budgets.inc: $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run)/summary.txt) signoff/mfc_pipe.toml \
+  scripts/pipe_budgets.py
+	$(PYTHON) scripts/pipe_budgets.py --config signoff/mfc_pipe.toml --out $@.tmp \
+	  $(foreach mode,$(FLAT_MODES),--setup $(mode)=$(FLAT_DIR)/$(mode)_SS --hold $(mode)=$(FLAT_DIR)/$(mode)_FF) \
+	  > $(FLAT_DIR)/pipe_budgets.txt || { cat $(FLAT_DIR)/pipe_budgets.txt; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+	cat $(FLAT_DIR)/pipe_budgets.txt
 
-# The check must fail on constraints that leave setup short, and the session must stop on a
-# pipe SPEF that does not fit the copies (here the top's own).
+.PHONY: flat_timing flat_timing_selftest pipe-budgets
+flat_timing: $(FLAT_DIR)/check.txt $(FLAT_DIR)/pipe_budgets.inc
+
+pipe-budgets: $(FLAT_DIR)/pipe_budgets.inc
+	cp $< doc/pipe_budgets.inc
+
+# The check and the budget table must fail on constraints that leave setup short, and the
+# session must stop on a pipe SPEF that does not fit the copies (here the top's own).
 FLAT_SELFTEST_DIR := $(FLAT_DIR)/selftest
-flat_timing_selftest: $(FLAT_LEVELS) $(FLAT_PIPE_SUMMARIES) tests/cases/flat_timing/short_period.sdc
+flat_timing_selftest: $(FLAT_LEVELS) $(FLAT_PIPE_SUMMARIES) tests/cases/flat_timing/short_period.sdc \
+  $(foreach run,func_FF shift_SS shift_FF,$(FLAT_DIR)/$(run)/summary.txt)
 	rm -rf $(FLAT_SELFTEST_DIR)
 	mkdir -p $(FLAT_SELFTEST_DIR)
 	$(call flat_run,short,SS,$(FLAT_SELFTEST_DIR),tests/cases/flat_timing/short_period.sdc)
@@ -378,11 +393,16 @@ flat_timing_selftest: $(FLAT_LEVELS) $(FLAT_PIPE_SUMMARIES) tests/cases/flat_tim
 	  $(FLAT_SELFTEST_DIR)/short_SS > $(FLAT_SELFTEST_DIR)/short_check.txt; then \
 	  echo "flat timing self-test: the check passed a run that fails setup"; exit 1; fi
 	grep -q '^FAIL short_SS: setup WNS -' $(FLAT_SELFTEST_DIR)/short_check.txt
+	if $(PYTHON) scripts/pipe_budgets.py --config signoff/mfc_pipe.toml --out $(FLAT_SELFTEST_DIR)/short_budgets.inc \
+	  --setup func=$(FLAT_SELFTEST_DIR)/short_SS --hold func=$(FLAT_DIR)/func_FF \
+	  --setup shift=$(FLAT_DIR)/shift_SS --hold shift=$(FLAT_DIR)/shift_FF > $(FLAT_SELFTEST_DIR)/short_budgets.txt; then \
+	  echo "flat timing self-test: the budget table passed a run that fails setup"; exit 1; fi
+	grep -q '^FAIL func hdr input: setup -' $(FLAT_SELFTEST_DIR)/short_budgets.txt
 	if $(call flat_run,func,SS,$(FLAT_SELFTEST_DIR),constraints/mfc_top.func.sdc, \
 	  PIPE_SPEF=$(BUILD)/mfc_top/final.spef); then \
 	  echo "flat timing self-test: the session read a pipe SPEF that does not fit"; exit 1; fi
 	grep -q 'parasitics: STA-' $(FLAT_SELFTEST_DIR)/func_SS.log
-	echo "flat timing self-test: both bad inputs fail" > $(FLAT_SELFTEST_DIR)/result.txt
+	echo "flat timing self-test: both bad inputs fail, the budget table too" > $(FLAT_SELFTEST_DIR)/result.txt
 	cat $(FLAT_SELFTEST_DIR)/result.txt
 
 # Gate-level checks of the routed netlists: a scan shift through every chain, and a four-state

@@ -217,6 +217,83 @@ dict for { name classes } $boundary_worst {
   }
 }
 
+# The worst path through each port group of each copy, for the pipe's port budgets in their four
+# placed contexts. A group holds the pins of one direction whose names share the part before
+# the first underscore (hdr, reg, evt, res, scan); the clock and reset pins belong to none.
+set first_copy [lindex $copies 0]
+set group_ports [dict create]
+foreach copy $copies {
+  foreach pin [get_pins $copy/*] {
+    set name [get_property $pin name]
+    if { ![regexp {^([a-z]+)_} $name -> prefix] || $prefix eq "rst" } {
+      continue
+    }
+    set group "$prefix [get_property $pin direction]"
+    lappend group_pins($group,$copy) $pin
+    if { $copy eq $first_copy } {
+      dict set group_ports $group [regsub {\[\d+\]$} $name ""] 1
+    }
+  }
+}
+set groups_file [open $run_dir/port_groups.txt w]
+puts $groups_file "group direction pins ports"
+dict for { group ports } $group_ports {
+  set counts [lmap copy $copies {
+    expr { [info exists group_pins($group,$copy)] ? [llength $group_pins($group,$copy)] : 0 } }]
+  if { [llength [lsort -unique $counts]] != 1 } {
+    error "port group $group has {$counts} pins in the copies {$copies}"
+  }
+  puts $groups_file "$group [lindex $counts 0] [join [lsort [dict keys $ports]] ,]"
+}
+close $groups_file
+
+set port_report [open $run_dir/ports.txt w]
+puts $port_report "side group direction copy slack_ps startpoint endpoint"
+foreach { side name } { max setup min hold } {
+  foreach group [dict keys $group_ports] {
+    foreach copy $copies {
+      set worst ""
+      foreach path [find_timing_paths -through $group_pins($group,$copy) -path_delay $side \
+        -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] {
+        if { $worst eq "" || [get_property $path slack] < [get_property $worst slack] } {
+          set worst $path
+        }
+      }
+      if { $worst eq "" } {
+        puts $port_report "$name $group $copy none - -"
+        continue
+      }
+      puts $port_report [format "%s %s %s %.1f %s %s" $name $group $copy [get_property $worst slack] \
+        [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+    }
+  }
+}
+close $port_report
+
+# The worst path between each pair of clocks, which bounds the skew that the chip may leave
+# between the clock ports
+set crossing_report [open $run_dir/clocks.txt w]
+puts $crossing_report "side from to slack_ps startpoint endpoint"
+foreach { side name } { max setup min hold } {
+  foreach from [all_clocks] {
+    foreach to [all_clocks] {
+      if { $from eq $to } {
+        continue
+      }
+      set paths [find_timing_paths -from $from -to $to -path_delay $side -group_path_count 1 -sort_by_slack]
+      if { [llength $paths] == 0 } {
+        puts $crossing_report "$name [get_name $from] [get_name $to] none - -"
+        continue
+      }
+      set path [lindex $paths 0]
+      puts $crossing_report [format "%s %s %s %.1f %s %s" $name [get_name $from] [get_name $to] \
+        [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]]
+    }
+  }
+}
+close $crossing_report
+
 # The worst path inside each copy, for comparison with the pipe's own routed timing; a path
 # that leaves the copy and comes back is left out.
 set inside [open $run_dir/pipes.txt w]
