@@ -434,9 +434,32 @@ in ticks, or if T is 0. Otherwise ``AGING`` keeps its old value (the
 response is still OKAY), so software reads it back to see what is in force. A
 taken write that changes either field empties the flow cache.
 
-A write changes ``CONTROL``, ``PW_LOW``, ``PW_HIGH`` and ``AGING`` for every
-header whose first beat is accepted after the write's ``reg_ack``. A header
-in flight at that moment may see either value.
+A write to ``CONTROL``, ``PW_LOW``, ``PW_HIGH`` or ``AGING`` takes effect on
+the edge that raises its ``reg_ack``. Every header whose first beat the pipe
+takes on or after the edge that takes that ``reg_ack`` sees the new value. At
+the top, that is every header whose first beat enters the subsystem on or
+after the edge that raises the write's ``axi_bvalid``. A header already in the
+pipe reads each setting once, at the point that the table below gives, and so
+sees either the old or the new value of each setting on its own. Software that
+changes the pseudowire range writes two registers, and a header between the
+two writes sees the new bound with the old one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - read by a header
+   * - ``CONTROL`` enable
+     - when its first beat moves from the pipe's input register into the window, on the edge after the port takes it or later if the beat waits there; the header keeps this value for all its beats, also when a start ends it
+   * - ``PW_LOW``, ``PW_HIGH``
+     - when its labels are walked (pipeline cycle 2)
+   * - ``AGING``
+     - when its lookup reads the SRAMs (pipeline cycle 6); a taken write that changes either field empties the cache at the first looked-up header that reads the new value
+
+A counter read takes in every header whose result entered the pipe's result
+FIFO before the edge that takes its ``reg_req``, and no later one. During
+traffic it can therefore count up to 8 results that have not yet been taken
+from ``res_data``. It is exact once the pipe has drained.
 
 Where requests meet
 -------------------
@@ -449,17 +472,29 @@ Where requests meet
    * - a header's write and the sweeper's on one SRAM word
      - the header's write stands; the sweeper drops its own write of that word, since the header's write has already emptied the expired entries. Results and events never depend on when the sweeper ran.
    * - a header's write and the sweeper's on one SRAM, other words
-     - the header writes first and the sweeper writes on the next edge that no header uses
+     - the header writes first and the sweeper writes on the next edge on which no lookup reads or writes that SRAM
    * - a lookup reading a word that the sweeper is about to write
      - the lookup sees the entries as expired or stale and treats them as empty, exactly as after the sweep
-   * - AXI read and write pending together while the slave is idle
-     - the write is performed first, then the read, which returns the written value
-   * - AXI write and read of the same pipe register from one master
-     - performed in the order the slave takes them; the slave has one access in progress at a time
+   * - a write to ``PW_LOW``, ``PW_HIGH`` or ``AGING`` while a header that reads it is in the pipe
+     - the header sees the old or the new value; every header that the pipe starts after the write's ``reg_ack`` sees the new one (see above)
+   * - a write to ``CONTROL`` while a header is open
+     - the header keeps the enable that it took with its first beat; the new value applies from a later header
+   * - a complete AXI write (address and data taken) and a read held together while the slave is idle (no access running and no response waiting), also when the write's address and data and the read's address are taken on one edge
+     - the write goes first. The read starts once the write's response has been taken, and returns the register as the write left it.
+   * - an AXI read whose address is taken while the slave is idle, on an edge before the one that completes a write
+     - the read goes first and returns the value before the write
+   * - AXI accesses that arrive while another one runs
+     - the slave holds at most one write address, one write data and one read address, and takes none while a pipe-page access crosses the bridge. It starts held accesses one at a time, a complete write before a read.
    * - pipe-page access while ``rst_n`` is low
-     - SLVERR; a read returns zero. A pipe-page access pending when ``rst_n`` falls also ends with SLVERR, and a write may or may not have been made before the reset cleared the page
+     - SLVERR; a read returns zero. The global page answers as usual.
+   * - ``rst_n`` falls while a pipe-page access is pending or running
+     - the access ends with SLVERR and a read returns zero, unless the pipe answered it in the cycle before the reset reached the bridge (one ``clk`` cycle after the port), which gives the usual response. A write may or may not have been made, and the reset returns the page to its reset values either way.
+   * - ``reg_req`` at the pipe port while ``rst_n`` is low, or with ``rst_n`` low at the edge that would raise its ``reg_ack``
+     - no ``reg_ack`` and no write
    * - any access while ``rst_reg_n`` is low
-     - not accepted: ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low. After ``rst_reg_n`` rises they stay low until the ``clk`` half of the bridge is idle
+     - not accepted: ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low. After ``rst_reg_n`` rises they stay low until the ``clk`` half of the bridge is idle.
+   * - ``rst_reg_n`` falls while an AXI access is pending or running
+     - the access gets no response, and the global page returns to its reset values. A pipe-page access that the slave had already started still runs in the pipe, so such a write is made although no response comes. One still held in the slave never reaches the pipe.
    * - a register reset while a pipe access waits for ``reg_ack``
      - the ``clk`` half finishes the pipe access, discards its acknowledge and becomes idle; no later AXI access sees it
    * - two merge lanes with equal timestamps
