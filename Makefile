@@ -338,7 +338,7 @@ FLAT_FILES := $(foreach level,mfc_top mfc_pipe,$(BUILD)/$(level)/final.v $(BUILD
 # takes under a minute, so one that runs for ten is stopped.
 FLAT_TIME_LIMIT := 600
 flat_run = BLOCK=mfc_top MODE=$(1) CORNERS=$(2) RESULTS_DIR=$(3) SDC_FILE=$(4) \
-  LIB_FILES_$(2)="$(call corner_libs,$(2)) $(MACRO_LIBS)" \
+  LIB_FILES_$(2)="$(call corner_libs,$(2)) $(MACRO_LIBS)" SRAM_MASTER=$(SRAM) \
   TOP_NETLIST=$(BUILD)/mfc_top/final.v TOP_SPEF=$(BUILD)/mfc_top/final.spef \
   PIPE_NETLIST=$(BUILD)/mfc_pipe/final.v PIPE_SPEF=$(BUILD)/mfc_pipe/final.spef $(5) \
   timeout $(FLAT_TIME_LIMIT) $(PNR_RUN) -log $(3)/$(1)_$(2).log flow/stages/flat_timing.tcl > /dev/null

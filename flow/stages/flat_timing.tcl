@@ -294,6 +294,27 @@ foreach { side name } { max setup min hold } {
 }
 close $crossing_report
 
+# The worst paths into and out of the SRAMs, whose figures rest on the macro's typical view
+set sram_master [setting SRAM_MASTER]
+set srams [get_cells -hierarchical -filter "ref_name == $sram_master"]
+if { [llength $srams] == 0 } {
+  error "no $sram_master instance in the design"
+}
+set sram_report [open $run_dir/srams.txt w]
+puts $sram_report "side direction slack_ps startpoint endpoint"
+foreach { side name } { max setup min hold } {
+  foreach { direction ends } [list into [list -to $srams] out_of [list -from $srams]] {
+    set paths [find_timing_paths {*}$ends -path_delay $side -group_path_count 1 -sort_by_slack]
+    if { [llength $paths] == 0 } {
+      error "no $name path $direction an SRAM"
+    }
+    set path [lindex $paths 0]
+    puts $sram_report [format "%s %s %.1f %s %s" $name $direction [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+close $sram_report
+
 # The worst path inside each copy, for comparison with the pipe's own routed timing; a path
 # that leaves the copy and comes back is left out.
 set inside [open $run_dir/pipes.txt w]
