@@ -450,11 +450,11 @@ two writes sees the new bound with the old one.
    * - setting
      - read by a header
    * - ``CONTROL`` enable
-     - when its first beat moves from the pipe's input register into the window, on the edge after the port takes it or later if the beat waits there; the header keeps this value for all its beats, also when a start ends it
+     - when its first beat moves from the pipe's input register into the window, on the edge after the port takes it or later if the beat waits there. The header keeps this value for all its beats, also when a start ends it.
    * - ``PW_LOW``, ``PW_HIGH``
      - when its labels are walked (pipeline cycle 2)
    * - ``AGING``
-     - when its lookup reads the SRAMs (pipeline cycle 6); a taken write that changes either field empties the cache at the first looked-up header that reads the new value
+     - when its lookup reads the SRAMs (pipeline cycle 6). A taken write that changes either field empties the cache at the first looked-up header that reads the new value.
 
 A counter read takes in every header whose result entered the pipe's result
 FIFO before the edge that takes its ``reg_req``, and no later one. During
@@ -476,9 +476,9 @@ Where requests meet
    * - a lookup reading a word that the sweeper is about to write
      - the lookup sees the entries as expired or stale and treats them as empty, exactly as after the sweep
    * - a write to ``PW_LOW``, ``PW_HIGH`` or ``AGING`` while a header that reads it is in the pipe
-     - the header sees the old or the new value; every header that the pipe starts after the write's ``reg_ack`` sees the new one (see above)
+     - the header sees the old or the new value, and every header that the pipe starts after the write's ``reg_ack`` sees the new one (see above)
    * - a write to ``CONTROL`` while a header is open
-     - the header keeps the enable that it took with its first beat; the new value applies from a later header
+     - the header keeps the enable that it took with its first beat, and the new value applies from a later header
    * - a complete AXI write (address and data taken) and a read held together while the slave is idle (no access running and no response waiting), also when the write's address and data and the read's address are taken on one edge
      - the write goes first. The read starts once the write's response has been taken, and returns the register as the write left it.
    * - an AXI read whose address is taken while the slave is idle, on an edge before the one that completes a write
