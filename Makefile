@@ -480,6 +480,26 @@ $(TARGETS_DIR)/targets.txt: $(TARGET_INPUTS)
 targets_selftest: $(TARGET_INPUTS)
 	$(check_targets) --self-test $(TARGETS_DIR)/selftest
 
+# Cells of both levels' routed layouts by kind, held to the placed and logic cell counts of
+# both sign-off reports
+CELL_COUNT_DIR := $(BUILD)/cell_count
+CELL_COUNT_INPUTS := $(BUILD)/mfc_pipe/final.def $(BUILD)/mfc_top/final.def $(BUILD)/mfc_pipe/synth.v \
+  $(BUILD)/mfc_top/synth.v $(PIPE_VIEWS_DIR)/mfc_pipe.lef $(BUILD)/signoff/mfc_pipe/report.json \
+  $(BUILD)/signoff/mfc_top/report.json scripts/count_cells.py scripts/check_targets.py scripts/check_floorplan.py
+count_cells = $(PYTHON) scripts/count_cells.py --pipe-def $(BUILD)/mfc_pipe/final.def \
+  --top-def $(BUILD)/mfc_top/final.def --pipe-netlist $(BUILD)/mfc_pipe/synth.v --top-netlist $(BUILD)/mfc_top/synth.v \
+  --pipe-report $(BUILD)/signoff/mfc_pipe/report.json --top-report $(BUILD)/signoff/mfc_top/report.json \
+  --lef $(SC_LEFS) $(MACRO_LEFS) $(PIPE_VIEWS_DIR)/mfc_pipe.lef
+.PHONY: cell_count cell_count_selftest
+cell_count: $(CELL_COUNT_DIR)/cells.txt
+$(CELL_COUNT_DIR)/cells.txt: $(CELL_COUNT_INPUTS)
+	@mkdir -p $(@D)
+	$(count_cells) --json $(@D)/cells.json > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+	cat $@
+cell_count_selftest: $(CELL_COUNT_INPUTS)
+	$(count_cells) --self-test $(CELL_COUNT_DIR)/selftest
+
 # The README's test command, which CI runs: the function checks of both levels beside the
 # layout checks, three jobs at a time, since each alone leaves most of the cores idle for long
 .PHONY: test-layout
