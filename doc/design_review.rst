@@ -109,8 +109,8 @@ is still to come.
      - One XOR2 level at SS takes 45 to 59 ps with derate, more than the 40 ps
        first kept for the ECO.
      - 70 ps of setup slack is kept at SS into the key and hash registers,
-       with placement room and spare XOR and mux cells near the walker and key
-       builder.
+       with placement room near the walker and key builder. The frozen layout
+       holds no spare cells, so the ECO places its new cells in free sites.
      - routed slack at SS of +137.8 ps into the key register and +107.7 ps into the hash register (``make margins-mfc_pipe``, runs/pipe-signoff); the ECO run is still to come
    * - DR-10
      - minor
@@ -139,8 +139,10 @@ is still to come.
      - note
      - Three top chains of about 2,000 flops set the shift time, against pipe
        chains of about 700.
-     - Eight top chains, about 1,000 flops at most each.
-     - ``make gatesim``: every chain of both levels shifts at its stitched length (pipe 684 to 686 flops, top 1,260 to 1,262 and 183 in chain 39, more than the 1,000 planned)
+     - Eight top chains, first planned at about 1,000 flops each and now at
+       about 1,260 for the seven ``clk`` chains, from the measured 8,825
+       ``clk`` flops.
+     - ``make gatesim``: every chain of both levels shifts at its stitched length (pipe 684 to 686 flops, top 1,260 to 1,262 and 183 in chain 39)
    * - DR-14
      - serious
      - With one tick of 1 us a pass takes about 9 ticks, so a timeout of

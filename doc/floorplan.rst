@@ -144,8 +144,9 @@ Every flop is an ASAP7 scan flop, swapped in after the floorplan. Chains are
 stitched by location after the first global placement: 8 chains a pipe of 684
 to 686 flops, and 8 at the top (chains 32 to 39), of which chains 32 to 38
 hold 1,260 to 1,262 ``clk`` flops each and chain 39 the 183 ``clk_reg`` flops
-alone. The top's own ``clk`` chains are thus about a quarter over the plan's
-1,000, since the top has about 8,800 ``clk`` flops. Chains have an even
+alone. The plan first put the top's chains at about 1,000 flops. The measured
+design has 8,825 ``clk`` flops for seven chains, so the plan now gives about
+1,260 each (see `Sizes and margins`_). Chains have an even
 length, so each returns its input unchanged although the scan flop has only
 an inverted output. Clock gates are ICGx1 behind the ``clock_gate`` wrapper with
 their test enable on ``scan_en``. SRAMs are black boxes to scan.
@@ -183,3 +184,9 @@ Sizes and margins
    * - key and hash registers
      - 70 ps setup slack at SS
      - kept for one more XOR level in the flow-label change
+   * - top's own cells
+     - about 19,000 (first estimate 16,000)
+     - 9,008 registers (header spine 4,026, merges 1,930, in-flight timestamp FIFOs 1,860, result and event spines 918, register slave and bridge 265, resets and clears 9) and about 1.1 gates a register for the FIFO read muxes, the merge compares and the spine's load enables; 18,859 synthesized
+   * - top's ``clk`` chains 32 to 38
+     - about 1,260 flops each (first estimate 1,000)
+     - 8,825 ``clk`` flops over seven chains; ``clk_reg``'s 183 flops have chain 39 alone
