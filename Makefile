@@ -326,12 +326,17 @@ power-sources: $(BUILD)/mfc_top/final.def $(BUILD)/mfc_pipe/final.def
 	$(PYTHON) scripts/power_sources.py --top-def $(BUILD)/mfc_top/final.def --pipe-def $(BUILD)/mfc_pipe/final.def \
 	  --top-out signoff/mfc_top.sources.toml --pipe-out signoff/mfc_pipe.sources.toml
 
+# The project's own checks read the frozen pipe unless PIPE_LEVEL names the ECO'd one, and the
+# top's sign-off report of TOP_LEVEL
+PIPE_LEVEL ?= mfc_pipe
+TOP_LEVEL ?= mfc_top
+
 # Flat timing of the top with its four routed pipe copies, on the parasitics of both levels, one
 # mode and corner a session: each mode at SS (setup and hold) and FF (hold)
 FLAT_DIR := $(BUILD)/flat
 FLAT_RUNS := func_SS func_FF shift_SS shift_FF
-FLAT_LEVELS := $(BUILD)/mfc_top/final.odb $(BUILD)/mfc_pipe/final.odb
-FLAT_FILES := $(foreach level,mfc_top mfc_pipe,$(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef)
+FLAT_LEVELS := $(BUILD)/mfc_top/final.odb $(BUILD)/$(PIPE_LEVEL)/final.odb
+FLAT_FILES := $(foreach level,mfc_top $(PIPE_LEVEL),$(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef)
 
 # flat_run MODE, CORNER, RESULTS_DIR, SDC[, VARIABLES]: one session, whose log lies beside its
 # folder, which the session empties first; VARIABLES can replace any of the inputs. A session
@@ -340,7 +345,7 @@ FLAT_TIME_LIMIT := 600
 flat_run = BLOCK=mfc_top MODE=$(1) CORNERS=$(2) RESULTS_DIR=$(3) SDC_FILE=$(4) \
   LIB_FILES_$(2)="$(call corner_libs,$(2)) $(MACRO_LIBS)" SRAM_MASTER=$(SRAM) \
   TOP_NETLIST=$(BUILD)/mfc_top/final.v TOP_SPEF=$(BUILD)/mfc_top/final.spef \
-  PIPE_NETLIST=$(BUILD)/mfc_pipe/final.v PIPE_SPEF=$(BUILD)/mfc_pipe/final.spef $(5) \
+  PIPE_NETLIST=$(BUILD)/$(PIPE_LEVEL)/final.v PIPE_SPEF=$(BUILD)/$(PIPE_LEVEL)/final.spef $(5) \
   timeout $(FLAT_TIME_LIMIT) $(PNR_RUN) -log $(3)/$(1)_$(2).log flow/stages/flat_timing.tcl > /dev/null
 
 define flat_timing_run
@@ -356,10 +361,10 @@ endef
 $(foreach run,$(FLAT_RUNS),$(eval $(call flat_timing_run,$(word 1,$(subst _, ,$(run))),$(word 2,$(subst _, ,$(run))))))
 
 # the check of every run against the pipe's own routed figures
-FLAT_PIPE_SUMMARIES := $(foreach corner,$(REPORT_CORNERS),$(BUILD)/mfc_pipe/reports/final_$(corner)_summary.txt)
+FLAT_PIPE_SUMMARIES := $(foreach corner,$(REPORT_CORNERS),$(BUILD)/$(PIPE_LEVEL)/reports/final_$(corner)_summary.txt)
 $(FLAT_DIR)/check.txt: $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run)/summary.txt) $(FLAT_PIPE_SUMMARIES) \
   scripts/check_flat_timing.py
-	$(PYTHON) scripts/check_flat_timing.py --pipe-reports $(BUILD)/mfc_pipe/reports \
+	$(PYTHON) scripts/check_flat_timing.py --pipe-reports $(BUILD)/$(PIPE_LEVEL)/reports \
 	  $(addprefix $(FLAT_DIR)/,$(FLAT_RUNS)) > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
 	cat $@
@@ -389,7 +394,7 @@ flat_timing_selftest: $(FLAT_LEVELS) $(FLAT_PIPE_SUMMARIES) tests/cases/flat_tim
 	rm -rf $(FLAT_SELFTEST_DIR)
 	mkdir -p $(FLAT_SELFTEST_DIR)
 	$(call flat_run,short,SS,$(FLAT_SELFTEST_DIR),tests/cases/flat_timing/short_period.sdc)
-	if $(PYTHON) scripts/check_flat_timing.py --pipe-reports $(BUILD)/mfc_pipe/reports \
+	if $(PYTHON) scripts/check_flat_timing.py --pipe-reports $(BUILD)/$(PIPE_LEVEL)/reports \
 	  $(FLAT_SELFTEST_DIR)/short_SS > $(FLAT_SELFTEST_DIR)/short_check.txt; then \
 	  echo "flat timing self-test: the check passed a run that fails setup"; exit 1; fi
 	grep -q '^FAIL short_SS: setup WNS -' $(FLAT_SELFTEST_DIR)/short_check.txt
@@ -411,13 +416,13 @@ flat_timing_selftest: $(FLAT_LEVELS) $(FLAT_PIPE_SUMMARIES) tests/cases/flat_tim
 GATESIM_DIR := $(BUILD)/gatesim
 CELL_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v))
 OWN_MODELS := tb/models/fakeram_256x128.sv
-GATESIM_NETLISTS_mfc_pipe := $(BUILD)/mfc_pipe/final.v
-GATESIM_NETLISTS_mfc_top := $(BUILD)/mfc_pipe/final.v $(BUILD)/mfc_top/final.v
-gatesim_common = --level $(1) --pipe-netlist $(BUILD)/mfc_pipe/final.v \
+GATESIM_NETLISTS_mfc_pipe := $(BUILD)/$(PIPE_LEVEL)/final.v
+GATESIM_NETLISTS_mfc_top := $(BUILD)/$(PIPE_LEVEL)/final.v $(BUILD)/mfc_top/final.v
+gatesim_common = --level $(1) --pipe-netlist $(BUILD)/$(PIPE_LEVEL)/final.v \
   $(if $(filter mfc_top,$(1)),--top-netlist $(BUILD)/mfc_top/final.v) \
   --cell-models $(CELL_MODELS) --own-models $(OWN_MODELS) --sim "$(GATESIM_RUN)" \
   --timeout $(GATESIM_TIMEOUT) $(if $(GATESIM_QUIET),--quiet $(GATESIM_QUIET))
-scan_shift_inputs = $(call gatesim_common,$(1)) --pipe-chains $(BUILD)/mfc_pipe/reports/scan_chains.txt \
+scan_shift_inputs = $(call gatesim_common,$(1)) --pipe-chains $(BUILD)/$(PIPE_LEVEL)/reports/scan_chains.txt \
   $(if $(filter mfc_top,$(1)),--top-chains $(BUILD)/mfc_top/reports/scan_chains.txt) \
   --harness tb/gate/$(1)_scan_tb.sv
 reset_states_inputs = $(call gatesim_common,$(1)) --harness tb/gate/$(1)_reset_tb.sv
@@ -487,8 +492,8 @@ $(BUILD)/mfc_pipe_eco/synth.stamp: $(ECO_SRC)/patched
 # the changed registers and their cones, by simulating the frozen layout's netlist and the patched
 # one on the same values
 ECO_LEFS := $(SC_LEFS) $(MACRO_LEFS)
-$(BUILD)/mfc_pipe_eco/cones.json: $(BUILD)/mfc_pipe_eco/synth.v $(BUILD)/mfc_pipe/final.v scripts/eco_cones.py
-	$(PYTHON) scripts/eco_cones.py --frozen $(BUILD)/mfc_pipe/final.v --patched $< --lef $(ECO_LEFS) \
+$(BUILD)/mfc_pipe_eco/cones.json: $(BUILD)/mfc_pipe_eco/synth.v $(BUILD)/$(PIPE_LEVEL)/final.v scripts/eco_cones.py
+	$(PYTHON) scripts/eco_cones.py --frozen $(BUILD)/$(PIPE_LEVEL)/final.v --patched $< --lef $(ECO_LEFS) \
 	  --ignore-ports 'scan_out*' \
 	  --lib $(SS_LIBS) $(MACRO_LIBS) --out $@.tmp --tcl $(@D)/cones.tcl > $(@D)/reports/cones.txt \
 	  || { cat $(@D)/reports/cones.txt; exit 1; }
@@ -497,15 +502,15 @@ $(BUILD)/mfc_pipe_eco/cones.json: $(BUILD)/mfc_pipe_eco/synth.v $(BUILD)/mfc_pip
 
 # The ECO on the frozen routed pipe: cones in, dead logic out, new cells placed and chained,
 # repaired and routed. Its database then goes through the frozen flow's final stages.
-$(BUILD)/mfc_pipe_eco/eco.stamp: $(BUILD)/mfc_pipe/final.odb $(BUILD)/mfc_pipe_eco/cones.json FORCE
-	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(LAYOUT_DONT_USE), $(BUILD)/mfc_pipe/final.def \
-	  $(BUILD)/mfc_pipe/reports/scan_chains.txt $(BUILD)/mfc_pipe_eco/cones.json $(call stage_inputs,mfc_pipe) \
+$(BUILD)/mfc_pipe_eco/eco.stamp: $(BUILD)/$(PIPE_LEVEL)/final.odb $(BUILD)/mfc_pipe_eco/cones.json FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(LAYOUT_DONT_USE), $(BUILD)/$(PIPE_LEVEL)/final.def \
+	  $(BUILD)/$(PIPE_LEVEL)/reports/scan_chains.txt $(BUILD)/mfc_pipe_eco/cones.json $(call stage_inputs,mfc_pipe) \
 	  $(FF_LIBS) flow/stages/eco.tcl flow/mfc_pipe/eco.tcl $(PLATFORM_DIR)/rcx_patterns.rules)
 
 $(BUILD)/mfc_pipe_eco/routed.odb: $(BUILD)/mfc_pipe_eco/eco.stamp
 	@mkdir -p $(@D)/reports
-	$(call run_stage,mfc_pipe_eco,eco,,$(call both_corners,mfc_pipe) FROZEN_DB=$(BUILD)/mfc_pipe/final.odb \
-	  FROZEN_CHAINS=$(BUILD)/mfc_pipe/reports/scan_chains.txt CONES=$(BUILD)/mfc_pipe_eco/cones.tcl)
+	$(call run_stage,mfc_pipe_eco,eco,,$(call both_corners,mfc_pipe) FROZEN_DB=$(BUILD)/$(PIPE_LEVEL)/final.odb \
+	  FROZEN_CHAINS=$(BUILD)/$(PIPE_LEVEL)/reports/scan_chains.txt CONES=$(BUILD)/mfc_pipe_eco/cones.tcl)
 
 # The frozen cells that the ECO takes out, for the ECO's sign-off, which must match the run
 .PHONY: eco-frozen eco_frozen_check
@@ -592,13 +597,13 @@ $(addprefix signoff-,$(BLOCKS)): signoff-%:
 # sign-off reports: pipe utilization, top channels, SLVT share, pin sides and order, and the
 # IR drop summed over both levels
 TARGETS_DIR := $(BUILD)/targets
-TARGET_INPUTS := $(BUILD)/mfc_pipe/final.def $(BUILD)/mfc_top/final.def $(PIPE_VIEWS_DIR)/mfc_pipe.lef \
-  $(BUILD)/signoff/mfc_pipe/report.json $(BUILD)/signoff/mfc_top/report.json \
+TARGET_INPUTS := $(BUILD)/$(PIPE_LEVEL)/final.def $(BUILD)/mfc_top/final.def $(BUILD)/$(PIPE_LEVEL)/views/mfc_pipe.lef \
+  $(BUILD)/signoff/$(PIPE_LEVEL)/report.json $(BUILD)/signoff/$(TOP_LEVEL)/report.json \
   flow/mfc_pipe/setup.tcl flow/mfc_top/setup.tcl scripts/check_targets.py scripts/check_floorplan.py
-check_targets = $(PYTHON) scripts/check_targets.py --pipe-def $(BUILD)/mfc_pipe/final.def \
+check_targets = $(PYTHON) scripts/check_targets.py --pipe-def $(BUILD)/$(PIPE_LEVEL)/final.def \
   --top-def $(BUILD)/mfc_top/final.def --pipe-setup flow/mfc_pipe/setup.tcl --top-setup flow/mfc_top/setup.tcl \
-  --pipe-report $(BUILD)/signoff/mfc_pipe/report.json --top-report $(BUILD)/signoff/mfc_top/report.json \
-  --lef $(SC_LEFS) $(MACRO_LEFS) $(PIPE_VIEWS_DIR)/mfc_pipe.lef
+  --pipe-report $(BUILD)/signoff/$(PIPE_LEVEL)/report.json --top-report $(BUILD)/signoff/$(TOP_LEVEL)/report.json \
+  --lef $(SC_LEFS) $(MACRO_LEFS) $(BUILD)/$(PIPE_LEVEL)/views/mfc_pipe.lef
 .PHONY: targets targets_selftest
 targets: $(TARGETS_DIR)/targets.txt
 $(TARGETS_DIR)/targets.txt: $(TARGET_INPUTS)
@@ -612,13 +617,13 @@ targets_selftest: $(TARGET_INPUTS)
 # Cells of both levels' routed layouts by kind, held to the placed and logic cell counts of
 # both sign-off reports
 CELL_COUNT_DIR := $(BUILD)/cell_count
-CELL_COUNT_INPUTS := $(BUILD)/mfc_pipe/final.def $(BUILD)/mfc_top/final.def $(BUILD)/mfc_pipe/synth.v \
-  $(BUILD)/mfc_top/synth.v $(PIPE_VIEWS_DIR)/mfc_pipe.lef $(BUILD)/signoff/mfc_pipe/report.json \
-  $(BUILD)/signoff/mfc_top/report.json scripts/count_cells.py scripts/check_targets.py scripts/check_floorplan.py
-count_cells = $(PYTHON) scripts/count_cells.py --pipe-def $(BUILD)/mfc_pipe/final.def \
-  --top-def $(BUILD)/mfc_top/final.def --pipe-netlist $(BUILD)/mfc_pipe/synth.v --top-netlist $(BUILD)/mfc_top/synth.v \
-  --pipe-report $(BUILD)/signoff/mfc_pipe/report.json --top-report $(BUILD)/signoff/mfc_top/report.json \
-  --lef $(SC_LEFS) $(MACRO_LEFS) $(PIPE_VIEWS_DIR)/mfc_pipe.lef
+CELL_COUNT_INPUTS := $(BUILD)/$(PIPE_LEVEL)/final.def $(BUILD)/mfc_top/final.def $(BUILD)/$(PIPE_LEVEL)/synth.v \
+  $(BUILD)/mfc_top/synth.v $(BUILD)/$(PIPE_LEVEL)/views/mfc_pipe.lef $(BUILD)/signoff/$(PIPE_LEVEL)/report.json \
+  $(BUILD)/signoff/$(TOP_LEVEL)/report.json scripts/count_cells.py scripts/check_targets.py scripts/check_floorplan.py
+count_cells = $(PYTHON) scripts/count_cells.py --pipe-def $(BUILD)/$(PIPE_LEVEL)/final.def \
+  --top-def $(BUILD)/mfc_top/final.def --pipe-netlist $(BUILD)/$(PIPE_LEVEL)/synth.v --top-netlist $(BUILD)/mfc_top/synth.v \
+  --pipe-report $(BUILD)/signoff/$(PIPE_LEVEL)/report.json --top-report $(BUILD)/signoff/$(TOP_LEVEL)/report.json \
+  --lef $(SC_LEFS) $(MACRO_LEFS) $(BUILD)/$(PIPE_LEVEL)/views/mfc_pipe.lef
 .PHONY: cell_count cell_count_selftest
 cell_count: $(CELL_COUNT_DIR)/cells.txt
 $(CELL_COUNT_DIR)/cells.txt: $(CELL_COUNT_INPUTS)

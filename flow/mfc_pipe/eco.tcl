@@ -10,7 +10,10 @@ set eco_placement_rounds 30
 set eco_max_displacement 40
 
 # density that the placer aims at as it spreads the new cells among the frozen ones
-set eco_density 0.65
+set eco_density 0.6
+
+# Signal nets with a pin within one bin (um) of a new cell's bin are routed again too.
+set eco_reroute_bin 4
 
 # New flops join the chains two at a time, so that every chain keeps its parity.
 set eco_chain_group 2
