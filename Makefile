@@ -252,12 +252,12 @@ $(BUILD)/mfc_pipe/abstract.stamp: $(BUILD)/mfc_pipe/final.odb FORCE
 
 $(PIPE_VIEWS_DIR)/mfc_pipe.lef: $(BUILD)/mfc_pipe/abstract.stamp
 	@mkdir -p $(@D)
-	$(call run_stage,mfc_pipe,abstract,abstract_lef,VIEW=lef VIEWS_DIR=$(@D))
+	$(call run_stage,mfc_pipe,abstract,abstract_lef,VIEW=lef VIEWS_DIR=$(@D) DATABASE=$(BUILD)/mfc_pipe/final.odb)
 
 $(PIPE_VIEWS_DIR)/mfc_pipe_%.lib $(PIPE_VIEWS_DIR)/mfc_pipe_%.clock: $(BUILD)/mfc_pipe/abstract.stamp
 	@mkdir -p $(@D)
-	$(call run_stage,mfc_pipe,abstract,abstract_$*,VIEW=$* VIEWS_DIR=$(@D) \
-	  CORNERS=$* LIB_FILES_$*="$(call corner_libs,$*) $(MACRO_LIBS)")
+	$(call run_stage,mfc_pipe,abstract,abstract_$*,VIEW=$* VIEWS_DIR=$(@D) DATABASE=$(BUILD)/mfc_pipe/final.odb \
+	  SPEF_FILE=$(BUILD)/mfc_pipe/final.spef CORNERS=$* LIB_FILES_$*="$(call corner_libs,$*) $(MACRO_LIBS)")
 
 # the placed layout held to the floorplan and scan targets
 $(BUILD)/%/check_floorplan.txt: $(BUILD)/%/placed.odb scripts/check_floorplan.py flow/%/setup.tcl
