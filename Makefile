@@ -487,3 +487,23 @@ test:
 	$(MAKE) -j 3 function-mfc_pipe function-mfc_top test-layout
 
 test-layout: ci place-mfc_top check-mfc_top early-mfc_pipe early-mfc_top
+
+# Pin order of both levels, as their routed layouts place the pins, in doc/pin_order.rst. The
+# targets read the layouts as they stand and never rebuild them. The check compares the page
+# with a fresh one; its self-test swaps two header pins of the pipe and must see it fail.
+PIN_ORDER_LAYOUTS ?= $(foreach level,$(BLOCKS),$(level)=$(BUILD)/$(level)/final.def)
+PIN_ORDER_DIR := $(BUILD)/pin_order
+pin_order_run = $(PYTHON) scripts/pin_order.py $(addprefix --layout ,$(PIN_ORDER_LAYOUTS))
+.PHONY: pin_order pin_order_check pin_order_selftest
+pin_order:
+	$(pin_order_run) --output doc/pin_order.rst
+
+pin_order_check:
+	$(pin_order_run) --check doc/pin_order.rst
+
+pin_order_selftest:
+	@mkdir -p $(PIN_ORDER_DIR)
+	! $(pin_order_run) --check doc/pin_order.rst --swap mfc_pipe 'hdr_data[0]' 'hdr_data[1]' > $(PIN_ORDER_DIR)/selftest.txt
+	cat $(PIN_ORDER_DIR)/selftest.txt
+	grep -q '^pin order: doc/pin_order.rst differs from the layouts in 4 lines$$' $(PIN_ORDER_DIR)/selftest.txt
+	grep -q 'hdr_data\[0\]' $(PIN_ORDER_DIR)/selftest.txt
