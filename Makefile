@@ -507,3 +507,127 @@ pin_order_selftest:
 	cat $(PIN_ORDER_DIR)/selftest.txt
 	grep -q '^pin order: doc/pin_order.rst differs from the layouts in 4 lines$$' $(PIN_ORDER_DIR)/selftest.txt
 	grep -q 'hdr_data\[0\]' $(PIN_ORDER_DIR)/selftest.txt
+
+# Hand-off views for chip integration, a folder for each level in build/handoff: the routed
+# layout's GDS and netlist, its LEF, Liberty and SPEF at each corner with the mean clock arrival
+# beside each Liberty view, and the SDC of each mode. An ECO level (LEVEL_eco) is its design's
+# ECO layout in build/LEVEL_eco. The hand-off reads each layout as it stands and never rebuilds
+# it, so a level without one fails; make handoff HANDOFF_LEVELS="mfc_pipe mfc_top" writes the
+# frozen levels alone.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_LEVELS ?= $(BLOCKS) $(addsuffix _eco,$(BLOCKS))
+HANDOFF_MODES := func shift
+HANDOFF_LAYOUT := final.odb final.def final.gds final.v
+BLOCKS_IN_mfc_top := mfc_pipe
+
+# a level's design, the levels of its blocks, and one file of each block's hand-off views
+handoff_design = $(patsubst %_eco,%,$(1))
+handoff_blocks = $(addsuffix $(patsubst $(call handoff_design,$(1))%,%,$(1)),$(BLOCKS_IN_$(call handoff_design,$(1))))
+handoff_block_views = $(foreach block,$(call handoff_blocks,$(1)),$(HANDOFF_DIR)/$(block)/$(call handoff_design,$(block))$(2))
+handoff_corner_libs = $(call corner_libs,$(2)) $(MACRO_LIBS) $(call handoff_block_views,$(1),_$(2).lib)
+
+# handoff_run LEVEL, STAGE, LOG[, VARIABLES]: a session on the level's routed database, whose
+# log goes to the level's work folder
+handoff_run = BLOCK=$(call handoff_design,$(1)) DATABASE=$(BUILD)/$(1)/final.odb \
+  SDC_FILE=constraints/$(call handoff_design,$(1)).sdc LIB_FILES="$(call handoff_corner_libs,$(1),SS)" \
+  SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(MACRO_LEFS) $(call handoff_block_views,$(1),.lef)" \
+  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" $(4) \
+  $(PNR_RUN) -log $(HANDOFF_DIR)/work/$(1)/$(3).log flow/stages/$(2).tcl > /dev/null \
+  || { tail -20 $(HANDOFF_DIR)/work/$(1)/$(3).log; exit 1; }
+
+# Thread counts leave the results alone, so the hand-off's stamps hold the router's name and
+# version but not its command line.
+define handoff_level
+HANDOFF_FILES_$(1) := $(addprefix $(HANDOFF_DIR)/$(1)/$(2),.gds .v .lef \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner).lib _$(corner).clock) \
+  $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
+HANDOFF_SPEF_$(1) := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(1)/$(2)_$(corner).spef)
+HANDOFF_BLOCK_VIEWS_$(1) := $(call handoff_block_views,$(1),.lef) \
+  $(foreach corner,$(VIEW_CORNERS),$(call handoff_block_views,$(1),_$(corner).lib))
+HANDOFF_LIBS_$(1) := $(MACRO_LIBS) $(foreach corner,$(VIEW_CORNERS),$(call corner_libs,$(corner)))
+
+$(HANDOFF_DIR)/work/$(1)/layout.stamp: FORCE
+	@for file in $(addprefix $(BUILD)/$(1)/,$(HANDOFF_LAYOUT)); do test -f $$$$file \
+	  || { echo "hand-off of $(1): $$$$file is missing; route the level first, or leave it out of HANDOFF_LEVELS"; \
+	  exit 1; }; done
+	$$(call stamp,$(1), $(addprefix $(BUILD)/$(1)/,$(HANDOFF_LAYOUT)))
+
+$(HANDOFF_DIR)/$(1)/$(2).gds $(HANDOFF_DIR)/$(1)/$(2).v: $(HANDOFF_DIR)/$(1)/$(2).%: $(HANDOFF_DIR)/work/$(1)/layout.stamp
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/final.$$* $$@.tmp
+	mv $$@.tmp $$@
+
+# the level's pins held to the committed pin order, which an ECO keeps
+$(HANDOFF_DIR)/work/$(1)/pin_order.txt: $(HANDOFF_DIR)/work/$(1)/layout.stamp doc/pin_order.rst scripts/pin_order.py
+	$$(PYTHON) scripts/pin_order.py --layout $(2)=$(BUILD)/$(1)/final.def --check doc/pin_order.rst > $$@.tmp \
+	  || { cat $$@.tmp; rm -f $$@.tmp; exit 1; }
+	mv $$@.tmp $$@
+
+# parasitics
+$(HANDOFF_DIR)/work/$(1)/parasitics.stamp: $(HANDOFF_DIR)/work/$(1)/layout.stamp $$(HANDOFF_BLOCK_VIEWS_$(1)) FORCE
+	$$(call stamp,$$(TOOL_VERSIONS) $$(PNR), $$< $$(HANDOFF_BLOCK_VIEWS_$(1)) $$(FLOW_LIB) flow/stages/parasitics.tcl \
+	  $$(PLATFORM_DIR)/rcx_patterns.rules $$(TECH_LEF) $$(SC_LEFS) $$(MACRO_LEFS) $$(SS_LIBS) $$(MACRO_LIBS))
+
+$$(HANDOFF_SPEF_$(1)) &: $(HANDOFF_DIR)/work/$(1)/parasitics.stamp
+	@mkdir -p $(HANDOFF_DIR)/$(1)
+	$$(call handoff_run,$(1),parasitics,parasitics,SPEF_FILES="$$(HANDOFF_SPEF_$(1))")
+
+# LEF, and Liberty with the mean clock arrival, each in a session of its own
+$(HANDOFF_DIR)/work/$(1)/views.stamp: $(HANDOFF_DIR)/work/$(1)/layout.stamp $$(HANDOFF_SPEF_$(1)) \
+  $$(HANDOFF_BLOCK_VIEWS_$(1)) FORCE
+	$$(call stamp,$$(TOOL_VERSIONS) $$(PNR) $$(LAYOUT_DONT_USE), $$< $$(HANDOFF_SPEF_$(1)) $$(HANDOFF_BLOCK_VIEWS_$(1)) \
+	  constraints/$(2).sdc $$(SDC_HELPERS)/sdc.tcl $$(FLOW_LIB) flow/$(2)/setup.tcl flow/stages/abstract.tcl \
+	  $$(TECH_LEF) $$(SC_LEFS) $$(MACRO_LEFS) $$(HANDOFF_LIBS_$(1)))
+
+$(HANDOFF_DIR)/$(1)/$(2).lef: $(HANDOFF_DIR)/work/$(1)/views.stamp
+	$$(call handoff_run,$(1),abstract,abstract_lef,VIEW=lef VIEWS_DIR=$$(@D))
+
+$(HANDOFF_DIR)/$(1)/$(2)_%.lib $(HANDOFF_DIR)/$(1)/$(2)_%.clock: $(HANDOFF_DIR)/work/$(1)/views.stamp
+	$$(call handoff_run,$(1),abstract,abstract_$$*,VIEW=$$* VIEWS_DIR=$$(@D) CORNERS=$$* \
+	  LIB_FILES_$$*="$$(call handoff_corner_libs,$(1),$$*)" SPEF_FILE=$$(@D)/$(2)_$$*.spef)
+
+# Constraints of each mode, resolved by OpenSTA as sign-off runs it, on the handed-off netlist
+# and parasitics with every corner loaded. The router's timer clocks the registers behind a
+# clock gate whose test enable is held, as in shift, and took one of them as the reference of
+# the port budgets, where OpenSTA clocks none of them and so left every port path untimed.
+$(HANDOFF_DIR)/work/$(1)/constraints.stamp: $(HANDOFF_DIR)/$(1)/$(2).v $$(HANDOFF_SPEF_$(1)) \
+  $$(HANDOFF_BLOCK_VIEWS_$(1)) FORCE
+	$$(call stamp,$$(shell $$(OPENROAD) -version) $$(LAYOUT_DONT_USE), $$< $$(HANDOFF_SPEF_$(1)) $$(HANDOFF_BLOCK_VIEWS_$(1)) \
+	  constraints/$(2).sdc $$(foreach mode,$$(HANDOFF_MODES),constraints/$(2).$$(mode).sdc) $$(SDC_HELPERS)/sdc.tcl \
+	  $$(FLOW_LIB) flow/stages/constraints.tcl $$(TECH_LEF) $$(SC_LEFS) $$(MACRO_LEFS) $$(HANDOFF_LIBS_$(1)))
+
+$(HANDOFF_DIR)/$(1)/$(2).%.sdc: $(HANDOFF_DIR)/work/$(1)/constraints.stamp
+	BLOCK=$(2) NETLIST=$$(@D)/$(2).v MODE_SDC=constraints/$(2).$$*.sdc SDC_OUTPUT=$$@ \
+	  SC_LEFS="$$(SC_LEFS)" MACRO_LEFS="$$(MACRO_LEFS) $(call handoff_block_views,$(1),.lef)" \
+	  DONT_USE_CELLS="$$(LAYOUT_DONT_USE)" CORNERS="$$(VIEW_CORNERS)" $$(foreach corner,$$(VIEW_CORNERS), \
+	  LIB_FILES_$$(corner)="$$(call handoff_corner_libs,$(1),$$(corner))" SPEF_FILE_$$(corner)=$$(@D)/$(2)_$$(corner).spef) \
+	  $$(OPENROAD) -threads $$(THREADS) -no_init -no_splash -exit -log $(HANDOFF_DIR)/work/$(1)/constraints_$$*.log \
+	  flow/stages/constraints.tcl > /dev/null || { tail -20 $(HANDOFF_DIR)/work/$(1)/constraints_$$*.log; exit 1; }
+endef
+HANDOFF_ALL_LEVELS := $(HANDOFF_LEVELS) \
+  $(sort $(filter-out $(HANDOFF_LEVELS),$(foreach level,$(HANDOFF_LEVELS),$(call handoff_blocks,$(level)))))
+$(foreach level,$(HANDOFF_ALL_LEVELS),$(eval $(call handoff_level,$(level),$(call handoff_design,$(level)))))
+
+# The manifest lists every file with its size and hash, the layouts read, and the commit that
+# the rules and scripts came from; it fails on a missing file and on any that no rule wrote.
+HANDOFF_FILES := $(foreach level,$(HANDOFF_ALL_LEVELS),$(HANDOFF_FILES_$(level)))
+.PHONY: handoff
+handoff: $(HANDOFF_DIR)/MANIFEST.txt
+
+$(HANDOFF_DIR)/README.rst: doc/handoff.rst
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the committed pin order, once every level's layout is seen to match it
+$(HANDOFF_DIR)/pin_order.rst: doc/pin_order.rst $(foreach level,$(HANDOFF_ALL_LEVELS),$(HANDOFF_DIR)/work/$(level)/pin_order.txt)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_FILES) $(HANDOFF_DIR)/README.rst $(HANDOFF_DIR)/pin_order.rst \
+  scripts/handoff_manifest.py FORCE
+	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF_DIR) --levels $(HANDOFF_ALL_LEVELS) \
+	  --layouts $(foreach level,$(HANDOFF_ALL_LEVELS),$(addprefix $(BUILD)/$(level)/,$(HANDOFF_LAYOUT))) \
+	  --files README.rst pin_order.rst $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_FILES)) > $@.tmp \
+	  || { rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+	cat $@
