@@ -135,3 +135,12 @@ SRAM figure rests on the macro's typical-only view.
      - 0
      - 0 beyond the stock rules (a fifth of the windows)
      - 5,590 (73.9% utilization with the pipes)
+   * - handoff, constraints resolved by OpenSTA
+     - both
+     - hand-off views
+     - pipe +26.7, top +36.9 (OpenSTA, handed-off files)
+     - 0
+     - pipe +7.1, top +3.8 (OpenSTA, handed-off files)
+     - 
+     - 
+     - 
