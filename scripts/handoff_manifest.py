@@ -66,7 +66,7 @@ def main():
             "Sevillanas-MFC hand-off views, written by make handoff",
             "",
             f"commit {commit}",
-            "work tree clean" if not changes else f"work tree modified in {len(changes)} paths:",
+            "work tree clean" if not changes else "work tree modified, as git status lists it:",
             *(f"  {change}" for change in changes),
             f"levels {' '.join(arguments.levels)}",
             "",
