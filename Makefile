@@ -609,7 +609,8 @@ HANDOFF_ALL_LEVELS := $(HANDOFF_LEVELS) \
 $(foreach level,$(HANDOFF_ALL_LEVELS),$(eval $(call handoff_level,$(level),$(call handoff_design,$(level)))))
 
 # The manifest lists every file with its size and hash, the layouts read, and the commit that
-# the rules and scripts came from; it fails on a missing file and on any that no rule wrote.
+# the rules and scripts came from. It fails on a missing file and on any that no rule wrote,
+# and a failed hand-off keeps no manifest.
 HANDOFF_FILES := $(foreach level,$(HANDOFF_ALL_LEVELS),$(HANDOFF_FILES_$(level)))
 .PHONY: handoff
 handoff: $(HANDOFF_DIR)/MANIFEST.txt
@@ -625,6 +626,7 @@ $(HANDOFF_DIR)/pin_order.rst: doc/pin_order.rst $(foreach level,$(HANDOFF_ALL_LE
 
 $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_FILES) $(HANDOFF_DIR)/README.rst $(HANDOFF_DIR)/pin_order.rst \
   scripts/handoff_manifest.py FORCE
+	rm -f $@
 	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF_DIR) --levels $(HANDOFF_ALL_LEVELS) \
 	  --layouts $(foreach level,$(HANDOFF_ALL_LEVELS),$(addprefix $(BUILD)/$(level)/,$(HANDOFF_LAYOUT))) \
 	  --files README.rst pin_order.rst $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_FILES)) > $@.tmp \
