@@ -52,12 +52,15 @@ def pin_statements(path):
             if statement is None:
                 if words[:1] == ["PINS"]:
                     statement = ""
+                    count = int(words[1])
                 else:
                     header.append(line)
                 continue
             if words[:2] == ["END", "PINS"]:
                 if statement.strip():
                     raise InputError(f"{path}: unended pin before END PINS")
+                if len(statements) != count:
+                    raise InputError(f"{path} names {count} pins and holds {len(statements)}")
                 return header, statements
             if line.lstrip().startswith("- ") and statement.strip():
                 raise InputError(f"{path}: unended pin before {line.split()[1]}")
