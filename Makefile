@@ -492,8 +492,8 @@ $(BUILD)/mfc_pipe_eco/synth.stamp: $(ECO_SRC)/patched
 # the changed registers and their cones, by simulating the frozen layout's netlist and the patched
 # one on the same values
 ECO_LEFS := $(SC_LEFS) $(MACRO_LEFS)
-$(BUILD)/mfc_pipe_eco/cones.json: $(BUILD)/mfc_pipe_eco/synth.v $(BUILD)/$(PIPE_LEVEL)/final.v scripts/eco_cones.py
-	$(PYTHON) scripts/eco_cones.py --frozen $(BUILD)/$(PIPE_LEVEL)/final.v --patched $< --lef $(ECO_LEFS) \
+$(BUILD)/mfc_pipe_eco/cones.json: $(BUILD)/mfc_pipe_eco/synth.v $(BUILD)/mfc_pipe/final.v scripts/eco_cones.py
+	$(PYTHON) scripts/eco_cones.py --frozen $(BUILD)/mfc_pipe/final.v --patched $< --lef $(ECO_LEFS) \
 	  --ignore-ports 'scan_out*' \
 	  --lib $(SS_LIBS) $(MACRO_LIBS) --out $@.tmp --tcl $(@D)/cones.tcl > $(@D)/reports/cones.txt \
 	  || { cat $(@D)/reports/cones.txt; exit 1; }
@@ -502,21 +502,29 @@ $(BUILD)/mfc_pipe_eco/cones.json: $(BUILD)/mfc_pipe_eco/synth.v $(BUILD)/$(PIPE_
 
 # The ECO on the frozen routed pipe: cones in, dead logic out, new cells placed and chained,
 # repaired and routed. Its database then goes through the frozen flow's final stages.
-$(BUILD)/mfc_pipe_eco/eco.stamp: $(BUILD)/$(PIPE_LEVEL)/final.odb $(BUILD)/mfc_pipe_eco/cones.json FORCE
-	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(LAYOUT_DONT_USE), $(BUILD)/$(PIPE_LEVEL)/final.def \
-	  $(BUILD)/$(PIPE_LEVEL)/reports/scan_chains.txt $(BUILD)/mfc_pipe_eco/cones.json $(call stage_inputs,mfc_pipe) \
-	  $(FF_LIBS) flow/stages/eco.tcl flow/mfc_pipe/eco.tcl $(PLATFORM_DIR)/rcx_patterns.rules)
+$(BUILD)/mfc_pipe_eco/eco.stamp: $(BUILD)/mfc_pipe/final.odb $(BUILD)/mfc_pipe_eco/cones.json FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(LAYOUT_DONT_USE), $(BUILD)/mfc_pipe/final.def \
+	  $(BUILD)/mfc_pipe/reports/scan_chains.txt $(BUILD)/mfc_pipe_eco/cones.json $(call stage_inputs,mfc_pipe) \
+	  $(FF_LIBS) flow/stages/eco.tcl flow/lib/eco.tcl flow/mfc_pipe/eco.tcl $(PLATFORM_DIR)/rcx_patterns.rules)
 
-$(BUILD)/mfc_pipe_eco/routed.odb: $(BUILD)/mfc_pipe_eco/eco.stamp
+$(BUILD)/mfc_pipe_eco/eco_routed.odb: $(BUILD)/mfc_pipe_eco/eco.stamp
 	@mkdir -p $(@D)/reports
-	$(call run_stage,mfc_pipe_eco,eco,,$(call both_corners,mfc_pipe) FROZEN_DB=$(BUILD)/$(PIPE_LEVEL)/final.odb \
-	  FROZEN_CHAINS=$(BUILD)/$(PIPE_LEVEL)/reports/scan_chains.txt CONES=$(BUILD)/mfc_pipe_eco/cones.tcl)
+	$(call run_stage,mfc_pipe_eco,eco,,$(call both_corners,mfc_pipe) FROZEN_DB=$(BUILD)/mfc_pipe/final.odb \
+	  FROZEN_CHAINS=$(BUILD)/mfc_pipe/reports/scan_chains.txt CONES=$(BUILD)/mfc_pipe_eco/cones.tcl)
+
+# setup repaired on the extracted ECO layout at the slow corner, on the ECO's cells alone
+$(BUILD)/mfc_pipe_eco/eco_repair.stamp: $(BUILD)/mfc_pipe_eco/eco_routed.odb FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(LAYOUT_DONT_USE), $< $(call stage_inputs,mfc_pipe) \
+	  flow/stages/eco_repair.tcl flow/lib/eco.tcl flow/mfc_pipe/eco.tcl $(PLATFORM_DIR)/rcx_patterns.rules)
+
+$(BUILD)/mfc_pipe_eco/routed.odb: $(BUILD)/mfc_pipe_eco/eco_repair.stamp
+	$(call run_stage,mfc_pipe_eco,eco_repair,,CORNERS=SS LIB_FILES_SS="$(SS_LIBS) $(MACRO_LIBS)")
 
 # The frozen cells that the ECO takes out, for the ECO's sign-off, which must match the run
 .PHONY: eco-frozen eco_frozen_check
-eco-frozen: $(BUILD)/mfc_pipe_eco/routed.odb
+eco-frozen: $(BUILD)/mfc_pipe_eco/eco_routed.odb
 	$(PYTHON) scripts/eco_frozen.py $(BUILD)/mfc_pipe_eco/reports/eco_removed.txt signoff/mfc_pipe_eco.cones.toml
-eco_frozen_check: $(BUILD)/mfc_pipe_eco/routed.odb
+eco_frozen_check: $(BUILD)/mfc_pipe_eco/eco_routed.odb
 	$(PYTHON) scripts/eco_frozen.py $(BUILD)/mfc_pipe_eco/reports/eco_removed.txt $(BUILD)/mfc_pipe_eco/cones.toml
 	cmp signoff/mfc_pipe_eco.cones.toml $(BUILD)/mfc_pipe_eco/cones.toml
 
@@ -531,12 +539,19 @@ $(BUILD)/mfc_pipe_eco/abstract.stamp: $(BUILD)/mfc_pipe_eco/final.odb FORCE
 
 $(ECO_VIEWS_DIR)/mfc_pipe.lef: $(BUILD)/mfc_pipe_eco/abstract.stamp
 	@mkdir -p $(@D)
-	$(call run_stage,mfc_pipe_eco,abstract,abstract_lef,VIEW=lef VIEWS_DIR=$(@D))
+	$(call run_stage,mfc_pipe_eco,abstract,abstract_lef,VIEW=lef VIEWS_DIR=$(@D) DATABASE=$(BUILD)/mfc_pipe_eco/final.odb)
 
 $(ECO_VIEWS_DIR)/mfc_pipe_%.lib $(ECO_VIEWS_DIR)/mfc_pipe_%.clock: $(BUILD)/mfc_pipe_eco/abstract.stamp
 	@mkdir -p $(@D)
-	$(call run_stage,mfc_pipe_eco,abstract,abstract_$*,VIEW=$* VIEWS_DIR=$(@D) \
-	  CORNERS=$* LIB_FILES_$*="$(call corner_libs,$*) $(MACRO_LIBS)")
+	$(call run_stage,mfc_pipe_eco,abstract,abstract_$*,VIEW=$* VIEWS_DIR=$(@D) DATABASE=$(BUILD)/mfc_pipe_eco/final.odb \
+	  SPEF_FILE=$(BUILD)/mfc_pipe_eco/final.spef CORNERS=$* LIB_FILES_$*="$(call corner_libs,$*) $(MACRO_LIBS)")
+
+# the top's own layout, unchanged
+$(BUILD)/mfc_top_eco/final.odb $(BUILD)/mfc_top_eco/final.def $(BUILD)/mfc_top_eco/final.v \
+  $(BUILD)/mfc_top_eco/final.spef: $(BUILD)/mfc_top_eco/final.%: $(BUILD)/mfc_top/final.%
+	@mkdir -p $(@D)
+	cp $< $@.tmp
+	mv $@.tmp $@
 
 $(BUILD)/mfc_top_eco/gds.stamp: $(BUILD)/mfc_top/final.odb $(BUILD)/mfc_pipe_eco/final.gds $(ECO_VIEWS_DIR)/mfc_pipe.lef FORCE
 	$(call stamp,$(shell $(KLAYOUT) -v) $(GDS_EMPTY_CELLS), $(BUILD)/mfc_top/final.def flow/stages/gds.py \
@@ -566,7 +581,7 @@ margins-mfc_pipe_eco: $(BUILD)/mfc_pipe_eco/reports/margins_SS.txt
 
 # the ECO from the patched sources to both levels' GDS, views and figures
 eco: eco-source final-mfc_pipe_eco timing-mfc_pipe_eco gds-mfc_pipe_eco $(ECO_VIEWS) \
-  $(BUILD)/mfc_top_eco/final.gds margins-mfc_pipe_eco final_picture-mfc_pipe_eco
+  $(addprefix $(BUILD)/mfc_top_eco/final.,gds odb def v spef) margins-mfc_pipe_eco final_picture-mfc_pipe_eco
 
 # Sign-off, outside CI: both levels from the committed files to GDS and views, the feed
 # points held to the routed layouts, the sign-off command on the pipe and then on the top

@@ -10,13 +10,18 @@ set eco_placement_rounds 30
 set eco_max_displacement 40
 
 # density that the placer aims at as it spreads the new cells among the frozen ones
-set eco_density 0.6
+set eco_density 0.5
+
+# Sites kept free on each side of every new cone cell, for its wires. Without them the router
+# left 250 violations where the hash trees meet their registers, after 15 passes.
+set eco_padding 1
 
 # Signal nets with a pin within one bin (um) of a new cell's bin are routed again too.
-set eco_reroute_bin 4
+set eco_reroute_bin 2
 
 # New flops join the chains two at a time, so that every chain keeps its parity.
 set eco_chain_group 2
 
-# rounds of repair on extracted wires after the first route
-set eco_repair_rounds 2
+# Setup slack (ps) that repair aims for on the extracted ECO layout, above the frozen flow's 5 ps
+# at global route, since the repaired nets are routed again among crowded tracks
+set eco_route_setup_margin 15

@@ -4,6 +4,7 @@ source flow/lib/flow.tcl
 set block_name [setting BLOCK]
 source flow/$block_name/setup.tcl
 source flow/$block_name/eco.tcl
+source flow/lib/eco.tcl
 set ::clock_tree_built 1
 read_views
 read_db [setting FROZEN_DB]
@@ -42,14 +43,10 @@ proc pin_net { inst pin } {
   return $net
 }
 
-proc center { inst } {
-  set box [$inst getBBox]
-  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 }] [expr { ([$box yMin] + [$box yMax]) / 2.0 }]]
-}
-
 # Fill is laid again once the new cells stand.
 remove_fillers
 global_route -start_incremental
+
 set frozen_insts [dict create]
 foreach inst [$block getInsts] {
   dict set frozen_insts $inst 1
@@ -94,7 +91,6 @@ puts "eco: [dict size $idle] frozen cells drove nothing before the ECO and stay"
 # new registers, as scan flops, under their own names
 set touched_nets [dict create]
 set new_insts {}
-set enable_net [[$block findBTerm $scan_enable] getNet]
 foreach register [dict get $cones added_registers] {
   set master_name [dict get $register master]
   if { ![regsub {^DFFHQNx([0-9]+)(_ASAP7_75t_[A-Z]+)$} $master_name {SDFHx\1\2} twin] } {
@@ -197,7 +193,6 @@ foreach inst $new_insts {
         $iterm connect $net
       }
     }
-    [$inst findITerm SE] connect $enable_net
   }
 }
 
@@ -288,27 +283,6 @@ foreach inst $new_insts {
   $inst setPlacementStatus PLACED
 }
 
-# Placement moves only the new cells: every other cell is fixed meanwhile. The placer spreads
-# the new cones over the free sites around their start, with room for their wires, since a
-# cone left where its neighbours pull it would crowd one spot.
-proc legalize { { spread 0 } } {
-  global frozen_insts eco_max_displacement eco_density
-  set fixed {}
-  dict for { inst _ } $frozen_insts {
-    if { [$inst getPlacementStatus] eq "PLACED" } {
-      $inst setPlacementStatus FIRM
-      lappend fixed $inst
-    }
-  }
-  if { $spread } {
-    global_placement -incremental -routability_driven -density $eco_density -keep_resize_below_overflow 0
-  }
-  detailed_placement -max_displacement $eco_max_displacement
-  foreach inst $fixed {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
-}
 legalize 1
 
 # New flops take the leaf of their gate's clock tree that lies nearest.
@@ -357,6 +331,33 @@ foreach { inst root_net } $new_clocks {
   }
   [$inst findITerm CLK] connect $best
   dict set touched_nets $best 1
+}
+
+# New flops take the scan enable of the nearest frozen flop, a leaf of its buffer tree.
+set frozen_flops {}
+dict for { inst _ } $frozen_insts {
+  if { [string match SDFH* [[$inst getMaster] getName]] } {
+    lappend frozen_flops $inst
+  }
+}
+foreach inst $new_insts {
+  if { ![string match SDFH* [[$inst getMaster] getName]] } {
+    continue
+  }
+  lassign [center $inst] x y
+  set best ""
+  set best_distance 0
+  foreach flop $frozen_flops {
+    lassign [center $flop] flop_x flop_y
+    set distance [expr { abs($flop_x - $x) + abs($flop_y - $y) }]
+    if { $best eq "" || $distance < $best_distance } {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  set enable [[$best findITerm SE] getNet]
+  [$inst findITerm SE] connect $enable
+  dict set touched_nets $enable 1
 }
 
 # New flops join the chains beside their nearest chain flop, two at a time, each group
@@ -441,124 +442,22 @@ foreach head $chain_heads members $chains {
 }
 close $listing
 
-# Frozen cells are kept as they are while repair works on the new ones.
-proc hold_frozen { on } {
-  dict for { inst _ } $::frozen_insts {
-    $inst setDoNotTouch $on
-  }
-}
-
-# New cells that repair adds, and the nets that they touch
-proc note_new_cells { before } {
-  global new_insts touched_nets
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { [dict exists $before $inst] } {
-      continue
-    }
-    lappend new_insts $inst
-    foreach iterm [$inst getITerms] {
-      if { [$iterm getNet] ne "NULL" } {
-        dict set touched_nets [$iterm getNet] 1
-      }
-    }
-  }
-}
-proc all_insts { } {
-  set insts [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set insts $inst 1
-  }
-  return $insts
-}
-
-# The nets whose pins changed or moved are routed again, and with them the signal nets that
-# have a pin near a new cell. Among the frozen wires alone, the new cones' nets did not find
-# their way: the router then left about 5,000 violations in the cones' area after seven passes.
-set rerouted [dict create]
-proc route_touched { } {
-  global touched_nets rerouted new_insts reports signal_layers clock_layers decap_cells fill_cells
-  global eco_reroute_bin
-  set bin [ord::microns_to_dbu $eco_reroute_bin]
-  set near [dict create]
-  foreach inst $new_insts {
-    foreach iterm [$inst getITerms] {
-      if { [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK} } {
-        dict set touched_nets [$iterm getNet] 1
-      }
-    }
-    lassign [center $inst] x y
-    set column [expr { int($x) / $bin }]
-    set row [expr { int($y) / $bin }]
-    foreach dx {-1 0 1} {
-      foreach dy {-1 0 1} {
-        dict set near [expr { $column + $dx }],[expr { $row + $dy }] 1
-      }
-    }
-  }
-  foreach net [[ord::get_db_block] getNets] {
-    if { [$net getSigType] ne "SIGNAL" || [dict exists $touched_nets $net] } {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      lassign [center [$iterm getInst]] x y
-      if { [dict exists $near [expr { int($x) / $bin }],[expr { int($y) / $bin }]] } {
-        dict set touched_nets $net 1
-        break
-      }
-    }
-  }
-  dict for { net _ } $touched_nets {
-    if { [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-    dict set rerouted [$net getName] 1
-  }
-  set touched_nets [dict create]
-  filler_placement [concat $decap_cells $fill_cells]
-  global_connect
-  check_placement
-  global_route -end_incremental
-  set_routing_layers -signal $signal_layers -clock $clock_layers
-  lassign [split $signal_layers -] bottom_layer top_layer
-  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $reports/eco_drc.rpt -verbose 1
-}
-
-# design rules on the new nets before routing
+# Design rules and hold on the new cells before routing. Setup waits for the routed wires:
+# placement estimates read frozen paths, the scan enable's among them, below their routed
+# slack, and repair then spent itself on them (runs/eco).
 hold_frozen 1
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 set before [all_insts]
 repair_design
+repair_timing -hold -hold_margin $hold_slack_margin
 note_new_cells $before
 hold_frozen 0
 legalize
 route_touched
 
-# Setup and hold on the extracted wires, repaired on the new cells until both are met
-set rounds 0
-while { 1 } {
-  extract_parasitics -ext_model_file [setting PLATFORM_DIR]/rcx_patterns.rules
-  set setup [sta::worst_slack -max]
-  set hold [sta::worst_slack -min]
-  puts [format "eco: setup %.1f ps, hold %.1f ps after %d repair rounds" [expr { $setup * 1e12 }] \
-    [expr { $hold * 1e12 }] $rounds]
-  if { ($setup >= 0 && $hold >= 0) || $rounds == $eco_repair_rounds } {
-    break
-  }
-  incr rounds
-  global_route -start_incremental
-  remove_fillers
-  hold_frozen 1
-  set before [all_insts]
-  repair_timing -setup -setup_margin $route_setup_slack_margin -skip_buffer_removal -skip_cell_moves
-  repair_timing -hold -hold_margin $hold_slack_margin -skip_cell_moves
-  note_new_cells $before
-  hold_frozen 0
-  legalize
-  route_touched
-}
-
+# The antenna check here; setup and hold on the extracted layout, one corner a session, in the
+# report stages that follow
 set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
 if { $antennas > 0 } {
   error "eco: $antennas antenna violations"
@@ -569,7 +468,9 @@ set summary [open $reports/eco_summary.txt w]
 puts $summary "cells_added [llength $new_insts]"
 puts $summary "cells_removed [llength $removed]"
 puts $summary "nets_rerouted [dict size $rerouted]"
-puts $summary "repair_rounds $rounds"
 close $summary
 puts "eco: [llength $new_insts] cells added, [llength $removed] removed, [dict size $rerouted] nets routed again"
-save_stage routed
+set listing [open $reports/eco_new_cells.txt w]
+puts $listing [join [lsort [lmap inst $new_insts { $inst getName }]] "\n"]
+close $listing
+save_stage eco_routed

@@ -1,0 +1,97 @@
+# Sevillanas-MFC pipe partition after the flow-label ECO, mfc_pipe_eco
+include = ["signoff/mfc_pipe.limits.toml", "signoff/mfc_pipe.sources.toml", "signoff/mfc_pipe_eco.cones.toml"]
+design = "build/eco/src/mfc_pipe_eco.json"
+
+[files]
+synth = "build/mfc_pipe_eco/synth.v"
+def = "build/mfc_pipe_eco/final.def"
+gds = "build/mfc_pipe_eco/final.gds"
+
+# The ECO starts from the frozen routed pipe. The cells of the changed cones, which
+# signoff/mfc_pipe_eco.cones.toml lists, are removed, and fill is laid again around the new
+# cells; every other cell stays where it was.
+[frozen]
+start = "build/mfc_pipe/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "the flow-label ECO changes the key and hash registers' cones alone, in free sites of the frozen layout"
+
+# The plan: about 3,250 cells of the patched netlist's cones in, as many of the frozen cones
+# out, no frozen cell moved or resized, and only the nets of the changed cones, the chains and
+# the clock leaves routed again
+[[goal]]
+figure = "cells_added"
+max = 4000
+
+[[goal]]
+figure = "cells_removed"
+max = 4000
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 9000
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mfc_pipe.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mfc_pipe.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after global placement"
+
+# reserved fields at the pipe port
+[[allow]]
+what = "constant_output"
+names = [
+  "res_data[89]", "res_data[90]", "res_data[91]", "res_data[92]", "res_data[93]",
+  "res_data[94]", "res_data[95]", "evt_data[110]", "evt_data[111]", "evt_data[112]",
+  "evt_data[113]", "evt_data[114]", "evt_data[115]", "evt_data[116]", "evt_data[117]",
+  "evt_data[118]", "evt_data[119]", "evt_data[120]", "evt_data[121]", "evt_data[122]",
+  "evt_data[123]", "evt_data[124]", "evt_data[125]", "evt_data[126]", "evt_data[127]",
+]
+reason = "reserved and pipe-number fields of the result and event entries are zero at the pipe port by the interface's formats"
+
+# register data above bit 21
+[[allow]]
+what = "unread_input"
+names = [
+  "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]",
+  "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]",
+]
+reason = "no pipe register has a writable bit above 21; the register bus carries the full 32-bit AXI4-Lite word"
+
+# The top gets 60% of the period at every pipe port, 600 ps in func and 3 ns in
+# shift, where its own scan ports take 2 ns. Both sides of the boundary are
+# flops, so the -30 ps minimum delays keep hold margin there.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [-0.03, 0.6]
+output_ns = [-0.03, 0.6]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [-0.03, 3.0]
+output_ns = [-0.03, 3.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
