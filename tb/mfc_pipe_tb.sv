@@ -1268,6 +1268,105 @@ class mfc_pipe_bench;
     check_counters();
   endtask
 
+  // Flow IDs of two headers that differ only in their flow label, or in
+  // having one: one with the frozen key, two with the flow label in the key
+  localparam int FLOW_LABEL_IDS = 1;
+
+  // a header that differs from flow 'tag' only in its flow label; returns its flow
+  function int flow_label_variant(header_spec spec, int tag, int expected);
+    int variant_tag;
+    variant_tag = tag;
+    if (FLOW_LABEL_IDS == 2) begin
+      variant_tag = next_tag++;
+    end
+    send(spec, variant_tag, expected, 2, 0, FLOW_LABEL_IDS == 1 ? 1 : 0);
+    return variant_tag;
+  endfunction
+
+  task automatic run_flow_label();
+    header_spec base;
+    header_spec spec;
+    logic [19:0] deep [$];
+    int labelled;
+    int other_label;
+    int plain;
+    int entropy;
+    int deep_flow;
+    int tag;
+    configure(20'd1000, 20'd1999, 32'h000A_0000);
+    tracker.enabled = 1'b1;
+    base = random_flow(KIND_PW_IPV4, pw_low_now, pw_high_now);
+    base.source_address = 128'h0a09_0001;
+    base.destination_address = 128'h0a09_0002;
+
+    // two flows that differ only in their flow label
+    labelled = next_tag++;
+    case_send(stack({20'd16, 20'd1001, 20'd1500}, PAYLOAD_PW_IPV4, base), labelled, 3, 0);
+    other_label = flow_label_variant(stack({20'd16, 20'd1001, 20'd1600}, PAYLOAD_PW_IPV4, base), labelled, 3);
+    case_send(stack({20'd16, 20'd1001, 20'd1500}, PAYLOAD_PW_IPV4, base), labelled, 3, 1);
+    case_send(stack({20'd16, 20'd1001, 20'd1600}, PAYLOAD_PW_IPV4, base), other_label, 3, 1);
+
+    // k1 in the range too, and flow labels that differ in bits 16 and 19
+    void'(flow_label_variant(stack({20'd16, 20'd1001, 20'd1002}, PAYLOAD_PW_IPV4, base), labelled, 3));
+    void'(flow_label_variant(stack({20'd16, 20'd1001, 20'h105DC}, PAYLOAD_PW_IPV4, base), labelled, 3));
+    void'(flow_label_variant(stack({20'd16, 20'd1001, 20'h805DC}, PAYLOAD_PW_IPV4, base), labelled, 3));
+    void'(flow_label_variant(stack({20'd16, 20'd1001, 20'hFFFFF}, PAYLOAD_PW_IPV4, base), labelled, 3));
+
+    // no flow label, and a flow label of zero
+    plain = flow_label_variant(stack({20'd16, 20'd1001}, PAYLOAD_PW_IPV4, base), labelled, 3);
+    tag = flow_label_variant(stack({20'd16, 20'd1001, 20'd0}, PAYLOAD_PW_IPV4, base), plain, 3);
+    case_send(stack({20'd16, 20'd1001, 20'd0}, PAYLOAD_PW_IPV4, base), tag, 3, 1);
+
+    // stacks without a flow label: GAL, entropy labels, k2 out of the range
+    case_send(stack({20'd16, 20'd13, 20'd1001}, PAYLOAD_PW_IPV4, base), plain, 3, 1);
+    case_send(stack({20'd16, 20'd1001, 20'd13}, PAYLOAD_PW_IPV4, base), plain, 3, 1);
+    case_send(stack({20'd16, 20'd1001, 20'd7, 20'd1600}, PAYLOAD_PW_IPV4, base), plain, 3, 1);
+    case_send(stack({20'd16, 20'd1001, 20'd7}, PAYLOAD_PW_IPV4, base), plain, 3, 1);
+    case_send(stack({20'd16, 20'd2500, 20'd1001}, PAYLOAD_PW_IPV4, base), plain, 3, 1);
+
+    // flow label next to an entropy label pair and next to GAL
+    entropy = flow_label_variant(stack({20'd16, 20'd1001, 20'd7, 20'd1500, 20'd2000}, PAYLOAD_PW_IPV4, base),
+                                 labelled, 3);
+    case_send(stack({20'd16, 20'd1001, 20'd7, 20'd1600, 20'd2000}, PAYLOAD_PW_IPV4, base), entropy, 3, 1);
+    case_send(stack({20'd16, 20'd1001, 20'd2000, 20'd7, 20'd1500}, PAYLOAD_PW_IPV4, base), entropy, 3, 1);
+    case_send(stack({20'd16, 20'd1001, 20'd2000, 20'd13}, PAYLOAD_PW_IPV4, base), entropy, 3, 1);
+    case_send(stack({20'd16, 20'd1001, 20'd13, 20'd2000}, PAYLOAD_PW_IPV4, base), entropy, 3, 1);
+    case_send(stack({20'd16, 20'd1001, 20'd2000, 20'd7}, PAYLOAD_PW_IPV4, base), entropy, 3, 1);
+    tag = flow_label_variant(stack({20'd16, 20'd1001, 20'd7, 20'd1500, 20'd2100}, PAYLOAD_PW_IPV4, base),
+                             entropy, 3);
+    case_send(stack({20'd16, 20'd1001, 20'd2100, 20'd13}, PAYLOAD_PW_IPV4, base), tag, 3, 1);
+
+    // flow label in the last slot
+    deep = {20'd20, 20'd21, 20'd22, 20'd23, 20'd24, 20'd25, 20'd26, 20'd27, 20'd28, 20'd29, 20'd1005, 20'd3000};
+    deep_flow = next_tag++;
+    spec = stack(deep, PAYLOAD_PW_IPV4, base);
+    case_send(spec, deep_flow, 3, 0);
+    spec.labels[11] = 20'h80BB8;
+    void'(flow_label_variant(spec, deep_flow, 3));
+
+    // two VLAN tags ahead of the stack
+    spec = stack(deep, PAYLOAD_PW_IPV4, base);
+    spec.vlan_type = {16'h88A8, 16'h8100};
+    case_send(spec, deep_flow, 3, 1);
+    spec.labels[11] = 20'd3001;
+    void'(flow_label_variant(spec, deep_flow, 3));
+    spec = stack({20'd16, 20'd1001, 20'd1600}, PAYLOAD_PW_IPV4, base);
+    spec.vlan_type = {16'h8100, 16'h8100};
+    case_send(spec, other_label, 3, 1);
+    spec.labels = {20'd16, 20'd1001};
+    case_send(spec, plain, 3, 1);
+
+    // the other pseudowire classes
+    tag = next_tag++;
+    case_send(stack({20'd16, 20'd1003, 20'd1500}, PAYLOAD_PW_IPV6, base), tag, 4, 0);
+    void'(flow_label_variant(stack({20'd16, 20'd1003}, PAYLOAD_PW_IPV6, base), tag, 4));
+    tag = next_tag++;
+    case_send(stack({20'd16, 20'd1003, 20'd1500}, PAYLOAD_PW_ETH, base), tag, 5, 0);
+    void'(flow_label_variant(stack({20'd16, 20'd1003}, PAYLOAD_PW_ETH, base), tag, 5));
+    wait_drained();
+    check_counters();
+  endtask
+
   // Framing: beats before a start, a start inside a header, beats past the
   // window, single-beat headers, odd byte counts and gaps inside headers.
   task automatic run_framing();
@@ -1957,7 +2056,10 @@ class mfc_pipe_bench;
       "back_to_back": run_back_to_back();
       "churn": run_churn();
       "aging": run_aging();
-      "pseudowire": run_pseudowire();
+      "pseudowire": begin
+        run_flow_label();
+        run_pseudowire();
+      end
       "framing": run_framing();
       "backpressure": run_backpressure();
       "disabled": run_disabled();
