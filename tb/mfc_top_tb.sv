@@ -1137,6 +1137,35 @@ class mfc_top_bench;
     end
   endtask
 
+  // Right after reset every entry is empty and of the current epoch, so
+  // eight new flows of one bucket pair must take the eight entries in order.
+  task automatic bucket_fill(key_solver solver);
+    header_spec spec;
+    int tags [8][4];
+    logic [7:0] index_one;
+    logic [7:0] index_two;
+    logic [10:0] location;
+    header_record record;
+    index_one = fresh_bucket();
+    index_two = fresh_bucket();
+    for (int k = 0; k < 8; k++) begin
+      spec = solved(solver, key_solver::INDEX_MASK, index_one, index_two);
+      new_tags(tags[k]);
+      send_all(spec, tags[k], 0);
+    end
+    wait_drained();
+    for (int k = 0; k < 8; k++) begin
+      location = k < 4 ? {1'b0, index_one, 2'(k)} : {1'b1, index_two, 2'(k - 4)};
+      for (int p = 0; p < 4; p++) begin
+        record = tag_record[tags[k][p]];
+        if (record.result_out[74:64] !== location || record.event_out[104]) begin
+          fail($sformatf("bench: pipe %0d: flow %0d of an empty bucket pair took location %h, not %h", p, k,
+                         record.result_out[74:64], location));
+        end
+      end
+    end
+  endtask
+
   // Raw signatures 0 and 1 are the same flow; signatures that differ in one
   // bit j are two, with 0 against 1 << j, 1 << j against (1 << j) + 1 and
   // random pairs, each pair in one bucket pair.
@@ -1957,6 +1986,7 @@ class mfc_top_bench;
     key_solver solver;
     configure_all();
     solver = new(20'd1000, 20'd10999);
+    bucket_fill(solver);
     signature_collisions(solver);
     victim_order(solver);
     label_cases();
