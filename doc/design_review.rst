@@ -72,7 +72,7 @@ is still to come.
      - The walker range-checks every slot. A pseudowire is found at the last
        kept label or the one above it, in which case the last is the flow
        label. The frozen design parses past it and the ECO adds it to the key.
-     - pipe bench run ``pseudowire``, with and without FAT; the ECO bench is still to come with the ECO
+     - pipe bench run ``pseudowire``, with and without FAT, on the frozen RTL (one flow ID for two flow labels) and on the ECO's patched RTL (two flow IDs)
    * - DR-6
      - serious
      - A register reset of one ``clk_reg`` cycle hits while the ``clk`` half

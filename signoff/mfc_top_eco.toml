@@ -50,6 +50,7 @@ name = "fakeram_256x128"
 name = "mfc_pipe"
 lef = "$pipe_views/mfc_pipe.lef"
 gds = "build/mfc_pipe_eco/final.gds"
+report = "build/signoff/mfc_pipe_eco/report.json"
 lib = { SS = "$pipe_views/mfc_pipe_SS.lib", TT = "$pipe_views/mfc_pipe_TT.lib", FF = "$pipe_views/mfc_pipe_FF.lib" }
 
 [[inserted]]

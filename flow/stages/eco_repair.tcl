@@ -63,7 +63,7 @@ set summary [open $reports/eco_repair_summary.txt w]
 puts $summary "cells_added [llength $new_insts]"
 puts $summary "nets_rerouted [dict size $rerouted]"
 close $summary
-set listing [open $reports/eco_new_cells.txt w]
+set listing [open $reports/eco_repair_new_cells.txt w]
 puts $listing [join [lsort [lmap inst $new_insts { $inst getName }]] "\n"]
 close $listing
 save_stage routed
