@@ -307,10 +307,18 @@ FORCE:
 # each level in its own folder, since a run empties its folder first
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
+# --release or --record for the whole runs of make signoff
+SIGNOFF_OPTIONS ?=
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: $(addprefix function-,$(BLOCKS)) $(addprefix early-,$(BLOCKS)) test
 $(addprefix function-,$(BLOCKS)): function-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*.function
+
+# the ECO's patched RTL under the patched benches
+ECO_FUNCTION_CHECKS ?= lock,design,bench
+.PHONY: function-mfc_pipe_eco function-mfc_top_eco
+function-mfc_pipe_eco function-mfc_top_eco: function-%: eco-source
+	$(SIGNOFF) run signoff/$*.toml --only $(ECO_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*.function
 
 # constraints and taps on the placed layouts, before routing; the top's run reads the
 # pipe's views at every corner
@@ -583,14 +591,18 @@ margins-mfc_pipe_eco: $(BUILD)/mfc_pipe_eco/reports/margins_SS.txt
 eco: eco-source final-mfc_pipe_eco timing-mfc_pipe_eco gds-mfc_pipe_eco $(ECO_VIEWS) \
   $(addprefix $(BUILD)/mfc_top_eco/final.,gds odb def v spef) margins-mfc_pipe_eco final_picture-mfc_pipe_eco
 
-# Sign-off, outside CI: both levels from the committed files to GDS and views, the feed
-# points held to the routed layouts, the sign-off command on the pipe and then on the top
-# (one whole run at a time, since the top reads the pipe's), and the project's own checks.
-# Every step runs even when an earlier one fails, and the target fails if any did.
-SIGNOFF_STEPS := sources_check signoff-mfc_pipe signoff-mfc_top flat_timing flat_timing_selftest \
-  gatesim gatesim_selftest targets targets_selftest
-.PHONY: signoff sources_check $(addprefix signoff-,$(BLOCKS))
-signoff: mfc_pipe mfc_top
+# Sign-off, outside CI: both levels and the ECO from the committed files to GDS and views, the
+# feed points and the ECO's list of removed cells held to the routed layouts, the sign-off
+# command on the pipe and then on the top (one whole run at a time, since the top reads the
+# pipe's), frozen first and then ECO'd, and the project's own checks on both designs. Every
+# step runs even when an earlier one fails, and the target fails if any did.
+ECO_CHECK_LEVELS := PIPE_LEVEL=mfc_pipe_eco TOP_LEVEL=mfc_top_eco FLAT_DIR=$(BUILD)/flat_eco \
+  GATESIM_DIR=$(BUILD)/gatesim_eco TARGETS_DIR=$(BUILD)/targets_eco
+SIGNOFF_STEPS := sources_check eco_frozen_check signoff-mfc_pipe signoff-mfc_top signoff-mfc_pipe_eco \
+  signoff-mfc_top_eco flat_timing flat_timing_selftest gatesim gatesim_selftest targets targets_selftest \
+  eco_checks
+.PHONY: signoff sources_check eco_checks $(addprefix signoff-,$(BLOCKS) mfc_pipe_eco mfc_top_eco)
+signoff: mfc_pipe mfc_top eco
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
@@ -605,8 +617,13 @@ sources_check: $(BUILD)/mfc_top/final.def $(BUILD)/mfc_pipe/final.def
 
 # whole runs, in the command's default folders, where the top's run finds the pipe's
 signoff-mfc_top: abstract-mfc_pipe
-$(addprefix signoff-,$(BLOCKS)): signoff-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
+signoff-mfc_pipe_eco signoff-mfc_top_eco: eco
+$(addprefix signoff-,$(BLOCKS) mfc_pipe_eco mfc_top_eco): signoff-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
+
+# the project's own checks on the ECO'd pipe in its four places
+eco_checks: eco
+	$(MAKE) --no-print-directory flat_timing gatesim targets $(ECO_CHECK_LEVELS)
 
 # The targets that sign-off leaves to the project, on the routed layouts and both levels'
 # sign-off reports: pipe utilization, top channels, SLVT share, pin sides and order, and the
@@ -650,10 +667,12 @@ cell_count_selftest: $(CELL_COUNT_INPUTS)
 	$(count_cells) --self-test $(CELL_COUNT_DIR)/selftest
 
 # The README's test command, which CI runs: the function checks of both levels beside the
-# layout checks, three jobs at a time, since each alone leaves most of the cores idle for long
+# layout checks, three jobs at a time, since each alone leaves most of the cores idle for long,
+# and then the ECO's benches on its patched RTL
 .PHONY: test-layout
 test:
 	$(MAKE) -j 3 function-mfc_pipe function-mfc_top test-layout
+	$(MAKE) -j 2 function-mfc_pipe_eco function-mfc_top_eco
 
 test-layout: ci place-mfc_top check-mfc_top early-mfc_pipe early-mfc_top
 

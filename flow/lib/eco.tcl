@@ -81,6 +81,9 @@ proc route_touched { } {
         dict set touched_nets [$iterm getNet] 1
       }
     }
+    if { $bin == 0 } {
+      continue
+    }
     lassign [center $inst] x y
     set column [expr { int($x) / $bin }]
     set row [expr { int($y) / $bin }]
@@ -90,7 +93,11 @@ proc route_touched { } {
       }
     }
   }
-  foreach net [[ord::get_db_block] getNets] {
+  set nets {}
+  if { $bin } {
+    set nets [[ord::get_db_block] getNets]
+  }
+  foreach net $nets {
     if { [$net getSigType] ne "SIGNAL" || [dict exists $touched_nets $net] } {
       continue
     }
