@@ -66,46 +66,14 @@ proc all_insts { } {
   return $insts
 }
 
-# The nets whose pins changed or moved are routed again, and with them the signal nets that
-# have a pin near a new cell. Among the frozen wires alone, the new cones' nets did not find
-# their way: the router then left about 5,000 violations in the cones' area after seven passes.
+# The nets whose pins changed or moved are routed again, and no other.
 set rerouted [dict create]
 proc route_touched { } {
   global touched_nets rerouted new_insts reports signal_layers clock_layers decap_cells fill_cells
-  global eco_reroute_bin
-  set bin [ord::microns_to_dbu $eco_reroute_bin]
-  set near [dict create]
   foreach inst $new_insts {
     foreach iterm [$inst getITerms] {
       if { [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK} } {
         dict set touched_nets [$iterm getNet] 1
-      }
-    }
-    if { $bin == 0 } {
-      continue
-    }
-    lassign [center $inst] x y
-    set column [expr { int($x) / $bin }]
-    set row [expr { int($y) / $bin }]
-    foreach dx {-1 0 1} {
-      foreach dy {-1 0 1} {
-        dict set near [expr { $column + $dx }],[expr { $row + $dy }] 1
-      }
-    }
-  }
-  set nets {}
-  if { $bin } {
-    set nets [[ord::get_db_block] getNets]
-  }
-  foreach net $nets {
-    if { [$net getSigType] ne "SIGNAL" || [dict exists $touched_nets $net] } {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      lassign [center [$iterm getInst]] x y
-      if { [dict exists $near [expr { int($x) / $bin }],[expr { int($y) / $bin }]] } {
-        dict set touched_nets $net 1
-        break
       }
     }
   }

@@ -13,15 +13,13 @@ set eco_max_displacement 40
 set eco_density 0.5
 
 # Sites kept free on each side of every new cone cell, for its wires. Without them the router
-# left 250 violations where the hash trees meet their registers, after 15 passes.
+# left 250 violations where the hash trees meet their registers after 15 passes, even with
+# every net near a new cell routed again.
 set eco_padding 1
-
-# Signal nets with a pin within one bin (um) of a new cell's bin are routed again too.
-set eco_reroute_bin 2
 
 # New flops join the chains two at a time, so that every chain keeps its parity.
 set eco_chain_group 2
 
-# Setup slack (ps) that repair aims for on the extracted ECO layout, above the frozen flow's 5 ps
-# at global route, since the repaired nets are routed again among crowded tracks
-set eco_route_setup_margin 15
+# Setup slack (ps) that repair aims for on the extracted ECO layout. Routed again among the
+# frozen wires, the repaired nets lost 15 ps into the hash register from a margin of 15 ps.
+set eco_route_setup_margin 40

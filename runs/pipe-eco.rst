@@ -1,0 +1,69 @@
+pipe-eco: the flow-label ECO on the frozen routed pipe
+======================================================
+
+The flow-label ECO (specification, Flow label in the key) puts the pseudowire
+flow label into a 47-byte key. ``make eco`` applies ``eco/flow_label.patch``
+to a copy of the sources, synthesizes the patched pipe, and brings the changed
+cones into the frozen routed pipe (``build/mfc_pipe/final.odb``) in two
+scripted stages, ``flow/stages/eco.tcl`` and ``flow/stages/eco_repair.tcl``.
+The frozen RTL, scripts and benches are unchanged, so ``make mfc_pipe`` still
+rebuilds the frozen database.
+
+What changed
+------------
+
+``scripts/eco_cones.py`` simulates the frozen layout's netlist and the patched
+netlist on the same random values, given by name to every register, clock gate,
+SRAM and input port. The register pins whose values differ are the 48 bits of
+the hash register (``u_front.u_hash.lookup`` index bits and ``raw_signature``).
+The patched netlist also has 42 registers that synthesis had removed from the
+frozen one, since nothing read them: the walker's ``flow_label`` and
+``flow_present`` and the key builder's ``key_flow_label`` and
+``key_flow_present``. Their fan-in cones hold 3,202 cells (2,383 of them XOR2),
+cut at 339 nets whose values a frozen net already has.
+
+The ECO stage removes the fill, creates the 42 registers as scan flops and the
+cone cells, rewires the hash register's D pins, and then removes every frozen
+cell that drives nothing: 2,864 cells, the old hash trees with their repair
+buffers. The new cells are spread by the placer among the frozen cells, which
+stay fixed, at a density of 0.5 with one free site beside each. New flops take
+the nearest leaf of their clock gate's tree and of the scan enable's tree, and
+join the chains two at a time beside their nearest chain flop. Fill is laid
+again, and only the nets whose pins changed or moved are routed again. The
+repair stage then times the extracted layout
+at SS and repairs setup on the ECO's own cells alone (frozen cells and untouched
+frozen nets are held), and routes the repaired nets again.
+
+Trials
+------
+
+Each trial changed one thing, judged from the router's log and the timing of
+the finished layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - result
+     - cause and next step
+   * - new cells at the mean place of their neighbours, then legalized
+     - global route overflow of 27,907 over the hash area; detailed routing stuck near 5,000 violations
+     - the cones collapse onto the middle of their neighbours; let the placer spread them
+   * - incremental placement at a density of 0.65, only changed nets routed
+     - about 6,500 violations after seven passes, all within 25 um of the hash register
+     - the new nets find no tracks among the frozen wires; route the nets near the new cells too
+   * - as above, with nets within 4 um routed again
+     - 250 violations left after fifteen passes, in a 10 x 5 um spot
+     - the new cells sit too close; a density of 0.5 and one free site beside each
+   * - density 0.5 and padding
+     - 0 violations after eight passes; setup -86.1 ps into the hash register
+     - the cones come at synthesis sizes
+   * - setup repair on placement estimates before routing
+     - frozen scan-enable paths read -66 ps there and the repair stalled on them; -68.3 ps after routing
+     - repair setup after routing instead, on extracted wires
+   * - setup repair on the extracted layout, then routing of the repaired nets
+     - setup +22.9 ps, 0 violations, with 14,146 and 14,198 nets routed in the two stages
+     - kept; try once more routing only the changed nets, now that the new cells have room
+   * - as above, with only changed nets routed
+     - 0 violations after 8 and 17 passes, with 4,197 and 4,246 nets routed
+     - kept
