@@ -188,7 +188,8 @@ $(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.sp
 
 # Setup slack at SS into the pipe's key and hash registers, which the ECO's key change
 # reaches; the plan keeps 70 ps there
-MARGIN_GROUPS_mfc_pipe := key_register u_front.u_select.key_field*/D hash_register u_front.u_hash.lookup*/D
+MARGIN_GROUPS_mfc_pipe := key_register u_front.u_select.key_field*/D \
+  hash_register {u_front.u_hash.lookup*/D u_front.u_hash.raw_signature*/D}
 $(BUILD)/mfc_pipe/margins.stamp: $(BUILD)/mfc_pipe/final.odb FORCE
 	$(call stamp,$(TOOL_VERSIONS) $(MARGIN_GROUPS_mfc_pipe), $< $(BUILD)/mfc_pipe/final.spef \
 	  $(call stage_inputs,mfc_pipe) $(SS_LIBS) flow/stages/margins.tcl)
