@@ -111,7 +111,7 @@ is still to come.
      - 70 ps of setup slack is kept at SS into the key and hash registers,
        with placement room near the walker and key builder. The frozen layout
        holds no spare cells, so the ECO places its new cells in free sites.
-     - routed slack at SS of +137.8 ps into the key register and +107.7 ps into the hash register (``make margins-mfc_pipe``, runs/pipe-signoff); the ECO run is still to come
+     - routed slack at SS of +137.8 ps into the key register and +100.3 ps into the hash register on the frozen layout; after the ECO +137.5 ps and +17.4 ps (``make margins-mfc_pipe``, ``make margins-mfc_pipe_eco``, runs/pipe-eco). The ECO took 83 ps there, more than the 70 ps kept, since its new cones are placed and routed among fixed frozen cells and wires.
    * - DR-10
      - minor
      - Two pipes of 192 um plus a 12 um channel in a 430 um die leave gaps of

@@ -67,3 +67,67 @@ the finished layout.
    * - as above, with only changed nets routed
      - 0 violations after 8 and 17 passes, with 4,197 and 4,246 nets routed
      - kept
+
+Figures
+-------
+
+From the flow's own reports (``make eco``, ``make timing-mfc_pipe_eco``,
+``make margins-mfc_pipe_eco``) on commit c2ce224, setup at SS and hold at FF
+on the extracted layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - frozen pipe
+     - after the ECO stage
+     - after the repair stage
+   * - setup WNS
+     - +24.0 ps (scan enable to a window flop)
+     - -103.8 ps into the hash register
+     - +17.4 ps into the hash register
+   * - key register
+     - +137.8 ps
+     - 
+     - +137.5 ps
+   * - hash register, signature bits included
+     - +100.3 ps
+     - 
+     - +17.4 ps
+   * - hold WNS at FF
+     - +7.1 ps
+     - 
+     - +7.0 ps
+   * - cells added, removed
+     - 
+     - 3,272 and 2,864
+     - 3,327 and 2,864
+   * - frozen cells moved or resized
+     - 
+     - 0
+     - 0
+   * - nets routed again
+     - 
+     - 4,197
+     - 4,252 more
+   * - router violations
+     - 0
+     - 0 after 8 passes
+     - 0 after 17 passes
+   * - run time, 8 threads
+     - 
+     - 2 min
+     - 3 min
+   * - chain lengths
+     - 686, 684 x 6, 685
+     - 686, 684, 692, 708, 692, 686, 684, 685
+     - the same
+
+The ECO stage's slack is the repair stage's starting point, -118.8 ps against
+its 15 ps margin in the repair log. The repair resized 426 of the ECO's own
+cells (sizes and threshold voltages) and added 55 buffers. The change took
+83 ps of the hash register's slack, more than the 70 ps that the plan kept for
+it: the new cones sit among fixed frozen cells, and their nets are routed
+around frozen wires. The mean clock arrival at the pipe's registers moved from
+197.4 to 198.8 ps with the 42 new flops, against which the top's clock delay
+cells were set. The figures of the sign-off runs are in runs/eco-signoff.

@@ -69,5 +69,6 @@ The power and every SRAM figure rest on the SRAM's typical-only view, so they
 are estimates.
 
 Setup slack at SS into the key register is +137.8 ps and into the hash
-register +107.7 ps (``make margins-mfc_pipe``), against the 70 ps that the
-plan keeps for the ECO.
+register +100.3 ps (``make margins-mfc_pipe``), against the 70 ps that the
+plan keeps for the ECO. The first reading, +107.7 ps, left out the signature
+bits of the hash register, whose worst is ``raw_signature[4]``.
