@@ -19,8 +19,15 @@ import re
 import sys
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|fakeram)")
-PATTERNS = 512
+# Values come in blocks of 512 patterns, each with its own chance of a one at every leaf, so
+# that wide AND and OR terms also see both values. A net that takes one value in nearly every
+# pattern is never matched to a frozen net: a first trial matched such a net of the walker to
+# a frozen net of another function, which the equivalence check of the finished layout found.
+BLOCK = 512
+ONE_CHANCES = ((1, "and"), (3, "and"), (3, "or"), (6, "and"), (6, "or"))
+PATTERNS = BLOCK * len(ONE_CHANCES)
 MASK = (1 << PATTERNS) - 1
+LEAST_OF_EACH = 64
 
 
 def read_liberty_functions(paths):
@@ -50,9 +57,24 @@ def read_liberty_functions(paths):
     return functions
 
 
+def random_block(name, index):
+    return int.from_bytes(hashlib.sha512(f"{name} {index}".encode()).digest(), "big")
+
+
 def random_values(name):
-    seed = hashlib.sha512(name.encode()).digest()
-    return int.from_bytes(seed, "big") & MASK
+    values = 0
+    for block, (terms, kind) in enumerate(ONE_CHANCES):
+        part = random_block(name, (block, 0))
+        for term in range(1, terms):
+            other = random_block(name, (block, term))
+            part = part & other if kind == "and" else part | other
+        values |= part << (block * BLOCK)
+    return values
+
+
+def well_mixed(values):
+    ones = bin(values).count("1")
+    return LEAST_OF_EACH <= ones <= PATTERNS - LEAST_OF_EACH
 
 
 def read_lef_directions(paths):
@@ -237,7 +259,7 @@ def main():
         if net in ("1'b0", "1'b1"):
             continue
         values = frozen.signature(net)
-        if values in (0, MASK) or values in frozen_nets:
+        if not well_mixed(values) or values in frozen_nets:
             continue
         if net in frozen.driver:
             cell, pin = frozen.driver[net]
