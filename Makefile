@@ -593,15 +593,15 @@ eco: eco-source final-mfc_pipe_eco timing-mfc_pipe_eco gds-mfc_pipe_eco $(ECO_VI
   $(addprefix $(BUILD)/mfc_top_eco/final.,gds odb def v spef) margins-mfc_pipe_eco final_picture-mfc_pipe_eco
 
 # Sign-off, outside CI: both levels and the ECO from the committed files to GDS and views, the
-# feed points and the ECO's list of removed cells held to the routed layouts, the sign-off
-# command on the pipe and then on the top (one whole run at a time, since the top reads the
-# pipe's), frozen first and then ECO'd, and the project's own checks on both designs. Every
+# feed points and the ECO's list of removed cells held to the routed layouts, then for the
+# frozen design and after it the ECO'd one the sign-off command on the pipe and then on the top
+# (one whole run at a time, since the top reads the pipe's) and the project's own checks. Every
 # step runs even when an earlier one fails, and the target fails if any did.
 ECO_CHECK_LEVELS := PIPE_LEVEL=mfc_pipe_eco TOP_LEVEL=mfc_top_eco FLAT_DIR=$(BUILD)/flat_eco \
   GATESIM_DIR=$(BUILD)/gatesim_eco TARGETS_DIR=$(BUILD)/targets_eco
-SIGNOFF_STEPS := sources_check eco_frozen_check signoff-mfc_pipe signoff-mfc_top signoff-mfc_pipe_eco \
-  signoff-mfc_top_eco flat_timing flat_timing_selftest gatesim gatesim_selftest targets targets_selftest \
-  eco_checks
+SIGNOFF_STEPS := sources_check eco_frozen_check signoff-mfc_pipe signoff-mfc_top flat_timing \
+  flat_timing_selftest gatesim gatesim_selftest targets targets_selftest signoff-mfc_pipe_eco \
+  signoff-mfc_top_eco eco_checks
 .PHONY: signoff sources_check eco_checks $(addprefix signoff-,$(BLOCKS) mfc_pipe_eco mfc_top_eco)
 signoff: mfc_pipe mfc_top eco
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
