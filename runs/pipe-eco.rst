@@ -72,7 +72,7 @@ Figures
 -------
 
 From the flow's own reports (``make eco``, ``make timing-mfc_pipe_eco``,
-``make margins-mfc_pipe_eco``) on commit c2ce224, setup at SS and hold at FF
+``make margins-mfc_pipe_eco``) on commit 2bd4430, setup at SS and hold at FF
 on the extracted layout:
 
 .. list-table::
@@ -84,50 +84,59 @@ on the extracted layout:
      - after the repair stage
    * - setup WNS
      - +24.0 ps (scan enable to a window flop)
-     - -103.8 ps into the hash register
-     - +17.4 ps into the hash register
+     - -78.4 ps into the hash register
+     - +23.6 ps (the frozen scan enable path)
    * - key register
      - +137.8 ps
      - 
-     - +137.5 ps
+     - +137.4 ps
    * - hash register, signature bits included
      - +100.3 ps
      - 
-     - +17.4 ps
+     - +49.9 ps
    * - hold WNS at FF
      - +7.1 ps
      - 
      - +7.0 ps
    * - cells added, removed
      - 
-     - 3,272 and 2,864
-     - 3,327 and 2,864
+     - 3,296 and 2,864
+     - 3,355 and 2,864
    * - frozen cells moved or resized
      - 
      - 0
      - 0
    * - nets routed again
      - 
-     - 4,197
-     - 4,252 more
+     - 4,271
+     - 4,330
    * - router violations
      - 0
-     - 0 after 8 passes
-     - 0 after 17 passes
+     - 0
+     - 0
    * - run time, 8 threads
      - 
-     - 2 min
      - 3 min
+     - 4 min
    * - chain lengths
      - 686, 684 x 6, 685
-     - 686, 684, 692, 708, 692, 686, 684, 685
+     - 686, 684, 690, 708, 688, 692, 684, 685
      - the same
 
-The ECO stage's slack is the repair stage's starting point, -118.8 ps against
-its 15 ps margin in the repair log. The repair resized 426 of the ECO's own
-cells (sizes and threshold voltages) and added 55 buffers. The change took
-83 ps of the hash register's slack, more than the 70 ps that the plan kept for
-it: the new cones sit among fixed frozen cells, and their nets are routed
-around frozen wires. The mean clock arrival at the pipe's registers moved from
-197.4 to 198.8 ps with the 42 new flops, against which the top's clock delay
-cells were set. The figures of the sign-off runs are in runs/eco-signoff.
+The ECO stage's slack is the repair stage's start, -118.4 ps against its
+40 ps margin in the repair log. The repair resized 420 of the ECO's own cells
+(sizes and threshold voltages) and added 59 buffers. The change took 50 ps of
+the hash register's 100 ps, within the 70 ps that the plan kept for it. The
+mean clock arrival at the pipe's registers moves by about 1.4 ps with the 42
+new flops, against which the top's clock delay cells were set.
+
+The first ECO layout of this script (commit c2ce224) reused a walker net that
+takes one value in nearly every random pattern, so its flow-label registers
+got the wrong function. The sign-off command's equivalence check found the 21
+registers, and the gate-level runs of the bench failed on the result bus.
+``scripts/eco_cones.py`` now simulates five blocks of patterns with different
+chances of a one and reuses only nets that take both values often. On the
+layout above, equivalence, the frozen check and the gate-level bench pass
+(``signoff run signoff/mfc_pipe_eco.toml --only equiv,gatesim,frozen,goals``,
+build/signoff/pipe-eco-equiv). The figures of the whole sign-off runs are in
+runs/eco-signoff.
