@@ -1844,6 +1844,85 @@ class mfc_pipe_bench;
     configure(20'd1000, 20'd1999, 32'h000A_0000);
   endtask
 
+  // Ages at the timeout and one tick either side of it, for a flow X in
+  // entry 0 or 1 of its word. Flow Y shares X's bucket and is refreshed while
+  // X is live, so that lookup's write keeps X. A flow in another bucket is
+  // then the last lookup, at X's age, and the pipe idles for two sweeper
+  // passes before X comes back at that same age. X hits below the timeout,
+  // and at or past it misses into its own entry at the next generation, with
+  // no eviction. X's stamp is 63 in its block of 256 ticks, so at the timeout
+  // the low end of the stamp window crosses into the next quarter of the block.
+  task automatic expiry_boundary(key_solver solver);
+    localparam int TIMEOUT = 40;
+    localparam int SHIFT = 6;
+    localparam int IDLE_EDGES = 4400;
+    header_spec watched;
+    header_spec partner;
+    header_spec other;
+    int watched_tag;
+    int partner_tag;
+    int other_tag;
+    logic [7:0] index_one;
+    logic [7:0] index_two;
+    longint start;
+    longint back;
+    logic [63:0] last_ts;
+    logic [19:0] first_id;
+    logic [19:0] probe_id;
+    header_record probe;
+    configure(20'd1000, 20'd1999, {10'd0, 6'(SHIFT), 4'd0, 12'(TIMEOUT)});
+    tracker.enabled = 1'b0;
+    for (int entry = 0; entry < 2; entry++) begin
+      for (int age = TIMEOUT - 1; age <= TIMEOUT + 1; age++) begin
+        index_one = fresh_bucket();
+        index_two = fresh_bucket();
+        watched = solved(solver, key_solver::INDEX_MASK, index_one, index_two);
+        partner = solved(solver, key_solver::INDEX_MASK, index_one, index_two);
+        other = solved(solver, key_solver::INDEX_MASK, fresh_bucket(), fresh_bucket());
+        watched_tag = next_tag++;
+        partner_tag = next_tag++;
+        other_tag = next_tag++;
+
+        // time steps back to the stamp, which empties the cache
+        wait_drained();
+        start = next_tick() + 2;
+        back = (start - 63) % 256;
+        ts_offset -= 64'(back) << SHIFT;
+        start -= back;
+        if (entry == 0) begin
+          send_tick(watched, watched_tag, start, 0);
+          send_tick(partner, partner_tag, start, 0);
+        end else begin
+          send_tick(partner, partner_tag, start, 0);
+          send_tick(watched, watched_tag, start, 0);
+        end
+        send_tick(partner, partner_tag, start + TIMEOUT - 1, 1);
+        send_tick(other, other_tag, start + age, 0);
+        wait_drained();
+        first_id = tag_record[watched_tag].result_out[83:64];
+        last_ts = tag_record[other_tag].ts;
+
+        // idle passes with the tick held
+        wait_edges(IDLE_EDGES);
+        ts_offset = last_ts + 64'd8 - ts_base - 64'(bus.edge_count + 2);
+        send_tick(watched, watched_tag, start + age, age < TIMEOUT ? 1 : 0);
+        wait_drained();
+        probe = tag_record[watched_tag];
+        probe_id = probe.result_out[83:64];
+        if (first_id[10] || first_id[1:0] != 2'(entry)) begin
+          fail($sformatf("bench: flow X took ID %h, not entry %0d of its word", first_id, entry));
+        end
+        if (age < TIMEOUT ? probe_id != first_id
+                          : probe_id[10:0] != first_id[10:0] || probe_id[19:11] != first_id[19:11] + 9'd1
+                            || probe.event_out[104]) begin
+          fail($sformatf("bench: flow X at age %0d of %0d got ID %h after %h (event %h)", age, TIMEOUT, probe_id,
+                         first_id, probe.event_out));
+        end
+      end
+    end
+    configure(20'd1000, 20'd1999, 32'h000A_0000);
+  endtask
+
   // The gap that empties the cache is taken from the previous looked-up
   // header, on the full tick count. Flow F is written, a header that is not
   // looked up comes with a timestamp 4,046 ticks earlier, and F comes back
@@ -1894,6 +1973,7 @@ class mfc_pipe_bench;
     signature_collisions(solver);
     victim_order(solver);
     expired_entries(solver);
+    expiry_boundary(solver);
     unvisited_expiry();
     earlier_time(solver);
     latency_probe();
