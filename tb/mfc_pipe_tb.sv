@@ -1236,6 +1236,24 @@ class mfc_pipe_bench;
     end
     wait_drained();
 
+    // every candidate payload offset with each inner decode, cut at its end offset and one byte short
+    for (int vlans = 0; vlans < 3; vlans++) begin
+      for (int depth = 1; depth <= 12; depth++) begin
+        for (int variant = 0; variant < CANDIDATE_VARIANTS; variant++) begin
+          spec = candidate_flow(vlans, depth, variant, pw_low_now, pw_high_now);
+          spec.build(bytes);
+          if (spec.field_end > WINDOW) begin
+            continue;
+          end
+          spec.length = spec.field_end;
+          send(spec, next_tag, variant / 2 + 1);
+          spec.length = spec.field_end - 1;
+          send(spec, next_tag++, CLASS_TRUNCATED);
+        end
+      end
+    end
+    wait_drained();
+
     // labels of every value at every depth, with ranges that take in all
     // labels, the upper half or the lower half
     for (int range = 0; range < 3; range++) begin
