@@ -1862,6 +1862,34 @@ class mfc_pipe_bench;
     configure(20'd1000, 20'd1999, 32'h000A_0000);
   endtask
 
+  // Nine flows of one bucket pair come round in turn with aging off, so each
+  // miss evicts the oldest entry and each of the eight entries takes its next
+  // generation every eight headers. After 2,056 misses every entry has been
+  // reused at generation 256 or more, and the eight live flows then hit with
+  // IDs whose generation has its top bit set.
+  task automatic generation_wrap(key_solver solver);
+    localparam int MISSES = 8 * 256 + 8;
+    header_spec keys [9];
+    int tags [9];
+    logic [7:0] index_one;
+    logic [7:0] index_two;
+    int flow;
+    configure(20'd1000, 20'd1999, 32'h0000_0000);
+    tracker.enabled = 1'b1;
+    index_one = fresh_bucket();
+    index_two = fresh_bucket();
+    for (int k = 0; k < 9; k++) begin
+      keys[k] = solved(solver, key_solver::INDEX_MASK, index_one, index_two);
+      tags[k] = next_tag++;
+    end
+    for (int i = 0; i < MISSES + 8; i++) begin
+      flow = i < MISSES ? i % 9 : (i - 8) % 9;
+      send(keys[flow], tags[flow], 2, 0, 0, i < MISSES ? 0 : 1);
+    end
+    wait_drained(12000);
+    configure(20'd1000, 20'd1999, 32'h000A_0000);
+  endtask
+
   // Ages at the timeout and one tick either side of it, for a flow X in
   // entry 0 or 1 of its word. Flow Y shares X's bucket and is refreshed while
   // X is live, so that lookup's write keeps X. A flow in another bucket is
@@ -1990,6 +2018,7 @@ class mfc_pipe_bench;
     solver = new(pw_low_now, pw_high_now);
     signature_collisions(solver);
     victim_order(solver);
+    generation_wrap(solver);
     expired_entries(solver);
     expiry_boundary(solver);
     unvisited_expiry();
