@@ -78,6 +78,8 @@ class mfc_top_bench;
   beat_t beat_queue [4][$];
   bit beat_presented [4];
   bit beat_taken [4];
+  int idle_ts_mode [4];
+  logic [63:0] last_start_ts [4];
   logic [63:0] ts_base = 64'h0000_0456_7890_0000;
   logic [63:0] global_ts;
   logic [63:0] latest_start_ts = 64'd0;
@@ -556,6 +558,15 @@ class mfc_top_bench;
           end
         end
       end
+
+      // An idle port shows junk, its last start's timestamp or zero, which
+      // would hold back the other ports if the merge read it as a horizon.
+      if (beat_presented[q] || hdr_valid[q]) begin
+        idle_ts_mode[q] = random_range(0, 3);
+      end
+      if (beat_presented[q] && beat_queue[q][0].sop) begin
+        last_start_ts[q] = beat_queue[q][0].ts;
+      end
       hdr_valid[q] = beat_presented[q];
       if (beat_presented[q]) begin
         hdr_sop[q] = beat_queue[q][0].sop;
@@ -567,7 +578,11 @@ class mfc_top_bench;
         hdr_sop[q] = 1'($urandom);
         hdr_eop[q] = 1'($urandom);
         hdr_bytes[q] = 6'($urandom);
-        hdr_ts[q] = {random_word(), random_word()};
+        case (idle_ts_mode[q])
+          0, 1: hdr_ts[q] = {random_word(), random_word()};
+          2: hdr_ts[q] = last_start_ts[q];
+          default: hdr_ts[q] = 64'd0;
+        endcase
         hdr_data[q] = {8{random_word()}};
       end
     end
