@@ -1862,6 +1862,34 @@ class mfc_pipe_bench;
     configure(20'd1000, 20'd1999, 32'h000A_0000);
   endtask
 
+  // With a timeout of one tick, and three-beat headers a beat apart so that
+  // their starts are a tick apart, every lookup empties the cache. Every
+  // header misses into way 0 of table 0, and every word it writes is stale
+  // at the next lookup. A flow for each address fills SRAM 0, and the flows
+  // then come back at random for three sweeper passes, and once more in
+  // order. Busy on stale words, the sweeper reads each word just before the
+  // lookup of that slot writes. Where that lookup writes the same word, the
+  // sweeper must drop its own write, or that flow's next ID repeats a
+  // generation.
+  task automatic sweeper_collisions(key_solver solver);
+    localparam int RANDOM_HEADERS = 1920;
+    header_spec flows [256];
+    int tags [256];
+    int flow;
+    configure(20'd1000, 20'd1999, 32'h0002_0001);
+    tracker.enabled = 1'b0;
+    for (int a = 0; a < 256; a++) begin
+      flows[a] = solved(solver, 64'h0000_00FF_0000_0000, 8'(a), 8'd0);
+      tags[a] = next_tag++;
+    end
+    for (int i = 0; i < RANDOM_HEADERS + 512; i++) begin
+      flow = i < 256 || i >= RANDOM_HEADERS + 256 ? i % 256 : random_range(0, 255);
+      send(flows[flow], tags[flow], 2, 1, 0, 0);
+    end
+    wait_drained(4 * RANDOM_HEADERS + 4000);
+    configure(20'd1000, 20'd1999, 32'h000A_0000);
+  endtask
+
   // Nine flows of one bucket pair come round in turn with aging off, so each
   // miss evicts the oldest entry and each of the eight entries takes its next
   // generation every eight headers. After 2,056 misses every entry has been
@@ -2019,6 +2047,7 @@ class mfc_pipe_bench;
     signature_collisions(solver);
     victim_order(solver);
     generation_wrap(solver);
+    sweeper_collisions(solver);
     expired_entries(solver);
     expiry_boundary(solver);
     unvisited_expiry();
