@@ -735,6 +735,83 @@ package mfc_bench_pkg;
     return spec;
   endfunction
 
+  // Labels 7 and 13, and each of them with one of its 20 bits flipped
+  localparam int SPECIAL_LABELS = 42;
+
+  function automatic logic [19:0] special_label(int index);
+    if (index < 2) begin
+      return index == 0 ? 20'd7 : 20'd13;
+    end
+    return (index < 22 ? 20'd7 : 20'd13) ^ (20'd1 << ((index - 2) % 20));
+  endfunction
+
+  // Stacks in which removing label L in slot 'slot' decides the pseudowire
+  // or the service label: L at the bottom below a plain label (shape 0), or
+  // between a label of the range and a plain bottom label, alone (shape 1)
+  // or with one more plain label after it (shape 2). A GAL or an entropy
+  // label indicator taken for a plain label, or the reverse, changes the
+  // class or the key.
+  function automatic bit special_label_fits(int shape, int slot);
+    case (shape)
+      0: return slot < 12;
+      1: return slot >= 1 && slot <= 10;
+      default: return slot >= 1 && slot <= 9;
+    endcase
+  endfunction
+
+  function automatic header_spec special_label_flow(int shape, int slot, logic [19:0] label, logic [19:0] pw_low,
+                                                    logic [19:0] pw_high);
+    header_spec spec;
+    spec = random_flow(KIND_PW_IPV4, pw_low, pw_high);
+    spec.labels = {};
+    repeat (shape == 0 ? slot : slot - 1) spec.labels.push_back(plain_label(pw_low, pw_high));
+    if (shape != 0) begin
+      spec.labels.push_back(pw_label(pw_low, pw_high));
+    end
+    spec.labels.push_back(label);
+    if (shape == 2) begin
+      spec.labels.push_back(plain_label(pw_low, pw_high));
+    end
+    if (shape != 0) begin
+      spec.labels.push_back(plain_label(pw_low, pw_high));
+    end
+    spec.bottom = -1;
+    spec.payload = shape == 0 ? PAYLOAD_IPV4 : PAYLOAD_PW_IPV4;
+    spec.control_nibble = 4'd0;
+    spec.ihl = 4'd5;
+    spec.fragment = 16'h4000;
+    return spec;
+  endfunction
+
+  // The MPLS and VLAN ethertypes, and each of them with one bit flipped
+  localparam int SPECIAL_ETHERTYPES = 68;
+
+  function automatic logic [15:0] special_ethertype(int index);
+    logic [15:0] base;
+    case (index / 17)
+      0: base = 16'h8847;
+      1: base = 16'h8848;
+      2: base = 16'h8100;
+      default: base = 16'h88A8;
+    endcase
+    return index % 17 == 0 ? base : base ^ (16'd1 << (index % 17 - 1));
+  endfunction
+
+  // An ethertype after 'tags' VLAN tags. The first label begins with 0x8847,
+  // so an ethertype taken for a tag by mistake leads on to an MPLS stack.
+  function automatic header_spec ethertype_flow(int tags, logic [15:0] ethertype, logic [19:0] pw_low,
+                                                logic [19:0] pw_high);
+    header_spec spec;
+    spec = random_flow(KIND_IPV4, pw_low, pw_high);
+    spec.vlan_type = {};
+    repeat (tags) spec.vlan_type.push_back(chance(50) ? 16'h8100 : 16'h88A8);
+    spec.ethertype = ethertype;
+    spec.labels = {{16'h8847, 4'($urandom)}, plain_label(pw_low, pw_high)};
+    spec.bottom = -1;
+    spec.payload = PAYLOAD_IPV4;
+    return spec;
+  endfunction
+
   // The header for one candidate payload offset: 'vlans' tags, 'depth'
   // labels and one of nine inner decodes with protocols that take ports or
   // not. Pseudowire variants end in a label of the range. Headers are padded

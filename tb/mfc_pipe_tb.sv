@@ -1270,6 +1270,27 @@ class mfc_pipe_bench;
       wait_drained();
     end
 
+    // each slot's GAL and entropy label indicator tests against labels one bit
+    // away, and each ethertype test against values one bit away
+    pw_low_now = 20'd1000;
+    pw_high_now = 20'd1999;
+    configure(pw_low_now, pw_high_now, 32'h000A_0000);
+    for (int index = 0; index < SPECIAL_LABELS; index++) begin
+      for (int slot = 0; slot < 12; slot++) begin
+        for (int shape = 0; shape < 3; shape++) begin
+          if (special_label_fits(shape, slot)) begin
+            send(special_label_flow(shape, slot, special_label(index), pw_low_now, pw_high_now), next_tag++, 0);
+          end
+        end
+      end
+    end
+    for (int tags = 0; tags < 3; tags++) begin
+      for (int index = 0; index < SPECIAL_ETHERTYPES; index++) begin
+        send(ethertype_flow(tags, special_ethertype(index), pw_low_now, pw_high_now), next_tag++, 0);
+      end
+    end
+    wait_drained(8000);
+
     // random pseudowire traffic
     configure(20'd300000, 20'd300999, 32'h000A_0000);
     pw_low_now = 20'd300000;
