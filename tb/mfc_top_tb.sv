@@ -1274,6 +1274,61 @@ class mfc_top_bench;
     end
   endtask
 
+  // With a timeout of one tick nearly every lookup empties the cache, and
+  // every word a lookup writes is stale at the next. A flow for each address
+  // fills SRAM 0 of every pipe, and the flows then come back at random for
+  // three sweeper passes, and once more in order. The sweeper, busy on stale
+  // words, reads words just before lookups write them; it must then drop its
+  // own write, or that flow's next ID repeats a generation.
+  task automatic sweeper_collisions(key_solver solver);
+    localparam int RANDOM_HEADERS = 1920;
+    header_spec flows [256];
+    int tags [256][4];
+    int flow;
+    configure_aging(32'h0002_0001);
+    for (int p = 0; p < 4; p++) begin
+      tracker[p].enabled = 1'b0;
+    end
+    for (int a = 0; a < 256; a++) begin
+      flows[a] = solved(solver, 64'h0000_00FF_0000_0000, 8'(a), 8'd0);
+      new_tags(tags[a]);
+    end
+    for (int i = 0; i < RANDOM_HEADERS + 512; i++) begin
+      for (int p = 0; p < 4; p++) begin
+        flow = i < 256 || i >= RANDOM_HEADERS + 256 ? i % 256 : random_range(0, 255);
+        send(p, flows[flow], tags[flow][p], 2, 1);
+      end
+    end
+    wait_drained(4 * RANDOM_HEADERS + 4000);
+  endtask
+
+  // Nine flows of one bucket pair come round in turn on every pipe with
+  // aging off, so each miss evicts the oldest entry, until every entry has
+  // been reused at generation 256 or more; the eight live flows then hit.
+  task automatic generation_wrap(key_solver solver);
+    localparam int MISSES = 8 * 256 + 8;
+    header_spec keys [9];
+    int tags [9][4];
+    logic [7:0] index_one;
+    logic [7:0] index_two;
+    int flow;
+    configure_aging(32'h0000_0000);
+    for (int p = 0; p < 4; p++) begin
+      tracker[p].enabled = 1'b1;
+    end
+    index_one = fresh_bucket();
+    index_two = fresh_bucket();
+    for (int k = 0; k < 9; k++) begin
+      keys[k] = solved(solver, key_solver::INDEX_MASK, index_one, index_two);
+      new_tags(tags[k]);
+    end
+    for (int i = 0; i < MISSES + 8; i++) begin
+      flow = i < MISSES ? i % 9 : (i - 8) % 9;
+      send_all(keys[flow], tags[flow], i < MISSES ? 0 : 1);
+    end
+    wait_drained(4 * MISSES + 2000);
+  endtask
+
   // With aging on, eight flows fill one bucket pair, all but entry j are
   // refreshed, and entry j expires at the next lookup, which no earlier
   // lookup saw coming; its own flow or a new one must take entry j without
@@ -1330,21 +1385,53 @@ class mfc_top_bench;
     end
   endtask
 
-  // every candidate payload offset with each inner decode, and labels of
-  // every value at every depth under wide ranges
+  // every candidate payload offset with each inner decode, whole and cut at
+  // its end offset and one byte short, the GAL and entropy label indicator
+  // tests in every slot and the ethertype tests after zero to two tags
+  // against values one bit away, and labels of every value at every depth
+  // under wide ranges
   task automatic label_cases();
     header_spec spec;
+    logic [7:0] bytes [$];
     for (int vlans = 0; vlans < 3; vlans++) begin
       for (int depth = 1; depth <= 12; depth++) begin
         for (int variant = 0; variant < CANDIDATE_VARIANTS; variant++) begin
           for (int p = 0; p < 4; p++) begin
             spec = candidate_flow(vlans, depth, variant, pw_low_now[p], pw_high_now[p]);
-            send(p, spec, next_tag++, 0, 0, WINDOW);
+            send(p, spec, next_tag, 0, 0, WINDOW);
+            spec.build(bytes);
+            if (spec.field_end <= WINDOW) begin
+              spec.length = spec.field_end;
+              send(p, spec, next_tag, variant / 2 + 1);
+              spec.length = spec.field_end - 1;
+              send(p, spec, next_tag, CLASS_TRUNCATED);
+            end
+            next_tag++;
           end
         end
       end
       wait_drained();
     end
+    for (int index = 0; index < SPECIAL_LABELS; index++) begin
+      for (int slot = 0; slot < 12; slot++) begin
+        for (int shape = 0; shape < 3; shape++) begin
+          for (int p = 0; p < 4; p++) begin
+            if (special_label_fits(shape, slot)) begin
+              send(p, special_label_flow(shape, slot, special_label(index), pw_low_now[p], pw_high_now[p]),
+                   next_tag++, 0);
+            end
+          end
+        end
+      end
+    end
+    for (int tags = 0; tags < 3; tags++) begin
+      for (int index = 0; index < SPECIAL_ETHERTYPES; index++) begin
+        for (int p = 0; p < 4; p++) begin
+          send(p, ethertype_flow(tags, special_ethertype(index), pw_low_now[p], pw_high_now[p]), next_tag++, 0);
+        end
+      end
+    end
+    wait_drained(12000);
     for (int range = 0; range < 3; range++) begin
       for (int p = 0; p < 4; p++) begin
         configure(p, range == 1 ? 20'h80000 : 20'd16, range == 2 ? 20'h7FFFF : 20'hFFFFF, 32'h000A_0000);
@@ -1977,6 +2064,8 @@ class mfc_top_bench;
     label_cases();
     outer_lengths();
     configure_all();
+    generation_wrap(solver);
+    sweeper_collisions(solver);
     expired_entries(solver);
     wrap_cases(solver, 1'b0);
     restore_configuration();
