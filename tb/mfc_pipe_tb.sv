@@ -949,6 +949,62 @@ class mfc_pipe_bench;
     wait_drained();
   endtask
 
+  // Entry e of a bucket pair expires at the next lookup, by a new flow at
+  // exactly the timeout, where the low end of the stamp window is one tick
+  // past the entry's stamp. The stamp ends in j ones, so the two first differ
+  // in bit j. The new flow must take entry e without an eviction. Each trial
+  // steps time back to reach its stamp, which also empties the cache, and
+  // every entry meets every stamp bit.
+  task automatic expiry_bits();
+    localparam int TIMEOUT = 16;
+    key_solver solver;
+    header_spec keys [9];
+    int tags [9];
+    logic [7:0] index_one;
+    logic [7:0] index_two;
+    longint start;
+    longint back;
+    longint tick;
+    logic [19:0] fill_id;
+    header_record probe;
+    set_aging(TIMEOUT, 2);
+    tracker.enabled = 1'b0;
+    solver = new(pw_low_now, pw_high_now);
+    for (int bit_index = 0; bit_index < 12; bit_index++) begin
+      for (int entry = 0; entry < 8; entry++) begin
+        index_one = 8'(37 * (8 * bit_index + entry));
+        index_two = 8'(11 * (8 * bit_index + entry) + 5);
+        for (int k = 0; k < 9; k++) begin
+          keys[k] = solved(solver, key_solver::INDEX_MASK, index_one, index_two);
+          tags[k] = next_tag++;
+        end
+        wait_drained();
+        start = next_tick() + 2;
+        back = (start + entry - ((1 << bit_index) - 1)) % (2 << bit_index) + 4096;
+        ts_offset -= 64'(back) << 2;
+        start -= back;
+        for (int k = 0; k < 8; k++) begin
+          send_tick(keys[k], tags[k], start + k, 0);
+        end
+        tick = start + 8;
+        for (int k = 0; k < 8; k++) begin
+          if (k != entry) begin
+            send_tick(keys[k], tags[k], tick, 1);
+            tick++;
+          end
+        end
+        send_tick(keys[8], tags[8], start + entry + TIMEOUT, 0);
+        wait_drained();
+        fill_id = tag_record[tags[entry]].result_out[83:64];
+        probe = tag_record[tags[8]];
+        if (probe.result_out[74:64] != fill_id[10:0] || probe.event_out[104]) begin
+          fail($sformatf("bench: entry %0d expired at bit %0d was not the victim (event %h)", entry, bit_index,
+                         probe.event_out));
+        end
+      end
+    end
+  endtask
+
   task automatic run_aging();
     int flow_f;
     int flow_g;
@@ -1015,6 +1071,7 @@ class mfc_pipe_bench;
     wait_drained(20000);
 
     wrapped_return();
+    expiry_bits();
 
     // timeout changes between headers, taken or refused
     for (int change = 0; change < 7; change++) begin
