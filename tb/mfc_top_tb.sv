@@ -1385,6 +1385,62 @@ class mfc_top_bench;
     end
   endtask
 
+  // On every pipe, entry e of a bucket pair expires at the next lookup, by a
+  // new flow at exactly the timeout, where the low end of the stamp window is
+  // one tick past the entry's stamp. The stamp ends in j ones, so the two
+  // first differ in bit j. The new flow must take entry e without an
+  // eviction. Every entry meets stamp bits 0 to 7; higher bits would take far
+  // longer waits for their stamps, since time never steps back at the top.
+  task automatic expiry_bits(key_solver solver);
+    localparam int TIMEOUT = 16;
+    header_spec keys [9];
+    int tags [9][4];
+    logic [7:0] index_one;
+    logic [7:0] index_two;
+    longint start;
+    longint tick;
+    header_record fill [4];
+    header_record probe;
+    configure_aging({10'd0, 6'd2, 4'd0, 12'(TIMEOUT)});
+    for (int p = 0; p < 4; p++) begin
+      tracker[p].enabled = 1'b0;
+    end
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      for (int entry = 0; entry < 8; entry++) begin
+        index_one = fresh_bucket();
+        index_two = fresh_bucket();
+        for (int k = 0; k < 9; k++) begin
+          keys[k] = solved(solver, key_solver::INDEX_MASK, index_one, index_two);
+          new_tags(tags[k]);
+        end
+        wait_drained();
+        start = next_tick(2) + 2;
+        start += ((1 << bit_index) - 1 - (start + entry) % (2 << bit_index) + (2 << bit_index)) % (2 << bit_index);
+        for (int k = 0; k < 8; k++) begin
+          send_all_tick(keys[k], tags[k], start + k, 2, 0);
+        end
+        tick = start + 8;
+        for (int k = 0; k < 8; k++) begin
+          if (k != entry) begin
+            send_all_tick(keys[k], tags[k], tick, 2, 1);
+            tick++;
+          end
+        end
+        for (int p = 0; p < 4; p++) begin
+          fill[p] = tag_record[tags[entry][p]];
+        end
+        send_all_tick(keys[8], tags[8], start + entry + TIMEOUT, 2, 0);
+        wait_drained();
+        for (int p = 0; p < 4; p++) begin
+          probe = tag_record[tags[8][p]];
+          if (probe.result_out[74:64] != fill[p].result_out[74:64] || probe.event_out[104]) begin
+            fail($sformatf("bench: pipe %0d: entry %0d expired at bit %0d was not the victim", p, entry, bit_index));
+          end
+        end
+      end
+    end
+  endtask
+
   // every candidate payload offset with each inner decode, whole and cut at
   // its end offset and one byte short, the GAL and entropy label indicator
   // tests in every slot and the ethertype tests after zero to two tags
@@ -2067,6 +2123,7 @@ class mfc_top_bench;
     generation_wrap(solver);
     sweeper_collisions(solver);
     expired_entries(solver);
+    expiry_bits(solver);
     wrap_cases(solver, 1'b0);
     restore_configuration();
     latency_probe();
