@@ -1005,6 +1005,53 @@ class mfc_pipe_bench;
     end
   endtask
 
+  // The gap rule on full tick counts at every bit j of the 64-bit compares.
+  // Flow F is written in a tick just below one with bit j set, flow G is
+  // looked up in that tick, and F comes back one tick earlier, in its own
+  // tick: F's 12-bit age is zero, but time went back, so the cache is empty
+  // and F misses. Then a header a tick short of the timeout follows one whose
+  // end (its tick plus the timeout) first differs from the follower's tick
+  // in bit j, and must hit.
+  task automatic jump_to_tick(longint tick);
+    while (!port_free()) begin
+      step();
+    end
+    ts_offset = (64'(tick) << model.stamp_shift()) - ts_base - 64'(bus.edge_count + 2);
+  endtask
+
+  task automatic tick_bits();
+    localparam int TIMEOUT = 2;
+    key_solver solver;
+    header_spec flow;
+    header_spec other;
+    int tag;
+    longint ends;
+    logic [63:0] kept_offset;
+    kept_offset = ts_offset;
+    set_aging(TIMEOUT, 2);
+    tracker.enabled = 1'b0;
+    solver = new(pw_low_now, pw_high_now);
+    flow = solved(solver, key_solver::INDEX_MASK, 8'd200, 8'd201);
+    other = solved(solver, key_solver::INDEX_MASK, 8'd202, 8'd203);
+    for (int bit_index = 0; bit_index < 62; bit_index++) begin
+      tag = next_tag++;
+      jump_to_tick((longint'(1) << bit_index) - 1);
+      send_tick(flow, tag, (longint'(1) << bit_index) - 1, -1);
+      jump_to_tick(longint'(1) << bit_index);
+      send_tick(other, next_tag++, longint'(1) << bit_index, -1);
+      jump_to_tick((longint'(1) << bit_index) - 1);
+      send_tick(flow, tag, (longint'(1) << bit_index) - 1, 0);
+      tag = next_tag++;
+      ends = bit_index == 0 ? 3 : longint'(1) << bit_index;
+      jump_to_tick(ends - TIMEOUT);
+      send_tick(flow, tag, ends - TIMEOUT, -1);
+      jump_to_tick(ends - 1);
+      send_tick(flow, tag, ends - 1, 1);
+    end
+    wait_drained();
+    ts_offset = kept_offset;
+  endtask
+
   task automatic run_aging();
     int flow_f;
     int flow_g;
@@ -1072,6 +1119,7 @@ class mfc_pipe_bench;
 
     wrapped_return();
     expiry_bits();
+    tick_bits();
 
     // timeout changes between headers, taken or refused
     for (int change = 0; change < 7; change++) begin
