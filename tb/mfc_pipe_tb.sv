@@ -949,6 +949,109 @@ class mfc_pipe_bench;
     wait_drained();
   endtask
 
+  // Entry e of a bucket pair expires at the next lookup, by a new flow at
+  // exactly the timeout, where the low end of the stamp window is one tick
+  // past the entry's stamp. The stamp ends in j ones, so the two first differ
+  // in bit j. The new flow must take entry e without an eviction. Each trial
+  // steps time back to reach its stamp, which also empties the cache, and
+  // every entry meets every stamp bit.
+  task automatic expiry_bits();
+    localparam int TIMEOUT = 16;
+    key_solver solver;
+    header_spec keys [9];
+    int tags [9];
+    logic [7:0] index_one;
+    logic [7:0] index_two;
+    longint start;
+    longint back;
+    longint tick;
+    logic [19:0] fill_id;
+    header_record probe;
+    set_aging(TIMEOUT, 2);
+    tracker.enabled = 1'b0;
+    solver = new(pw_low_now, pw_high_now);
+    for (int bit_index = 0; bit_index < 12; bit_index++) begin
+      for (int entry = 0; entry < 8; entry++) begin
+        index_one = 8'(37 * (8 * bit_index + entry));
+        index_two = 8'(11 * (8 * bit_index + entry) + 5);
+        for (int k = 0; k < 9; k++) begin
+          keys[k] = solved(solver, key_solver::INDEX_MASK, index_one, index_two);
+          tags[k] = next_tag++;
+        end
+        wait_drained();
+        start = next_tick() + 2;
+        back = (start + entry - ((1 << bit_index) - 1)) % (2 << bit_index) + 4096;
+        ts_offset -= 64'(back) << 2;
+        start -= back;
+        for (int k = 0; k < 8; k++) begin
+          send_tick(keys[k], tags[k], start + k, 0);
+        end
+        tick = start + 8;
+        for (int k = 0; k < 8; k++) begin
+          if (k != entry) begin
+            send_tick(keys[k], tags[k], tick, 1);
+            tick++;
+          end
+        end
+        send_tick(keys[8], tags[8], start + entry + TIMEOUT, 0);
+        wait_drained();
+        fill_id = tag_record[tags[entry]].result_out[83:64];
+        probe = tag_record[tags[8]];
+        if (probe.result_out[74:64] != fill_id[10:0] || probe.event_out[104]) begin
+          fail($sformatf("bench: entry %0d expired at bit %0d was not the victim (event %h)", entry, bit_index,
+                         probe.event_out));
+        end
+      end
+    end
+  endtask
+
+  // The gap rule on full tick counts at every bit j of the 64-bit compares.
+  // Flow F is written in a tick just below one with bit j set, flow G is
+  // looked up in that tick, and F comes back one tick earlier, in its own
+  // tick: F's 12-bit age is zero, but time went back, so the cache is empty
+  // and F misses. Then a header a tick short of the timeout follows one whose
+  // end (its tick plus the timeout) first differs from the follower's tick
+  // in bit j, and must hit.
+  task automatic jump_to_tick(longint tick);
+    while (!port_free()) begin
+      step();
+    end
+    ts_offset = (64'(tick) << model.stamp_shift()) - ts_base - 64'(bus.edge_count + 2);
+  endtask
+
+  task automatic tick_bits();
+    localparam int TIMEOUT = 2;
+    key_solver solver;
+    header_spec flow;
+    header_spec other;
+    int tag;
+    longint ends;
+    logic [63:0] kept_offset;
+    kept_offset = ts_offset;
+    set_aging(TIMEOUT, 2);
+    tracker.enabled = 1'b0;
+    solver = new(pw_low_now, pw_high_now);
+    flow = solved(solver, key_solver::INDEX_MASK, 8'd200, 8'd201);
+    other = solved(solver, key_solver::INDEX_MASK, 8'd202, 8'd203);
+    for (int bit_index = 0; bit_index < 62; bit_index++) begin
+      tag = next_tag++;
+      jump_to_tick((longint'(1) << bit_index) - 1);
+      send_tick(flow, tag, (longint'(1) << bit_index) - 1, -1);
+      jump_to_tick(longint'(1) << bit_index);
+      send_tick(other, next_tag++, longint'(1) << bit_index, -1);
+      jump_to_tick((longint'(1) << bit_index) - 1);
+      send_tick(flow, tag, (longint'(1) << bit_index) - 1, 0);
+      tag = next_tag++;
+      ends = bit_index == 0 ? 3 : longint'(1) << bit_index;
+      jump_to_tick(ends - TIMEOUT);
+      send_tick(flow, tag, ends - TIMEOUT, -1);
+      jump_to_tick(ends - 1);
+      send_tick(flow, tag, ends - 1, 1);
+    end
+    wait_drained();
+    ts_offset = kept_offset;
+  endtask
+
   task automatic run_aging();
     int flow_f;
     int flow_g;
@@ -1015,6 +1118,8 @@ class mfc_pipe_bench;
     wait_drained(20000);
 
     wrapped_return();
+    expiry_bits();
+    tick_bits();
 
     // timeout changes between headers, taken or refused
     for (int change = 0; change < 7; change++) begin
@@ -1236,6 +1341,24 @@ class mfc_pipe_bench;
     end
     wait_drained();
 
+    // every candidate payload offset with each inner decode, cut at its end offset and one byte short
+    for (int vlans = 0; vlans < 3; vlans++) begin
+      for (int depth = 1; depth <= 12; depth++) begin
+        for (int variant = 0; variant < CANDIDATE_VARIANTS; variant++) begin
+          spec = candidate_flow(vlans, depth, variant, pw_low_now, pw_high_now);
+          spec.build(bytes);
+          if (spec.field_end > WINDOW) begin
+            continue;
+          end
+          spec.length = spec.field_end;
+          send(spec, next_tag, variant / 2 + 1);
+          spec.length = spec.field_end - 1;
+          send(spec, next_tag++, CLASS_TRUNCATED);
+        end
+      end
+    end
+    wait_drained();
+
     // labels of every value at every depth, with ranges that take in all
     // labels, the upper half or the lower half
     for (int range = 0; range < 3; range++) begin
@@ -1251,6 +1374,27 @@ class mfc_pipe_bench;
       end
       wait_drained();
     end
+
+    // each slot's GAL and entropy label indicator tests against labels one bit
+    // away, and each ethertype test against values one bit away
+    pw_low_now = 20'd1000;
+    pw_high_now = 20'd1999;
+    configure(pw_low_now, pw_high_now, 32'h000A_0000);
+    for (int index = 0; index < SPECIAL_LABELS; index++) begin
+      for (int slot = 0; slot < 12; slot++) begin
+        for (int shape = 0; shape < 3; shape++) begin
+          if (special_label_fits(shape, slot)) begin
+            send(special_label_flow(shape, slot, special_label(index), pw_low_now, pw_high_now), next_tag++, 0);
+          end
+        end
+      end
+    end
+    for (int tags = 0; tags < 3; tags++) begin
+      for (int index = 0; index < SPECIAL_ETHERTYPES; index++) begin
+        send(ethertype_flow(tags, special_ethertype(index), pw_low_now, pw_high_now), next_tag++, 0);
+      end
+    end
+    wait_drained(8000);
 
     // random pseudowire traffic
     configure(20'd300000, 20'd300999, 32'h000A_0000);
@@ -1943,6 +2087,141 @@ class mfc_pipe_bench;
     configure(20'd1000, 20'd1999, 32'h000A_0000);
   endtask
 
+  // With a timeout of one tick, and three-beat headers a beat apart so that
+  // their starts are a tick apart, every lookup empties the cache. Every
+  // header misses into way 0 of table 0, and every word it writes is stale
+  // at the next lookup. A flow for each address fills SRAM 0, and the flows
+  // then come back at random for three sweeper passes, and once more in
+  // order. Busy on stale words, the sweeper reads each word just before the
+  // lookup of that slot writes. Where that lookup writes the same word, the
+  // sweeper must drop its own write, or that flow's next ID repeats a
+  // generation.
+  task automatic sweeper_collisions(key_solver solver);
+    localparam int RANDOM_HEADERS = 1920;
+    header_spec flows [256];
+    int tags [256];
+    int flow;
+    configure(20'd1000, 20'd1999, 32'h0002_0001);
+    tracker.enabled = 1'b0;
+    for (int a = 0; a < 256; a++) begin
+      flows[a] = solved(solver, 64'h0000_00FF_0000_0000, 8'(a), 8'd0);
+      tags[a] = next_tag++;
+    end
+    for (int i = 0; i < RANDOM_HEADERS + 512; i++) begin
+      flow = i < 256 || i >= RANDOM_HEADERS + 256 ? i % 256 : random_range(0, 255);
+      send(flows[flow], tags[flow], 2, 1, 0, 0);
+    end
+    wait_drained(4 * RANDOM_HEADERS + 4000);
+    configure(20'd1000, 20'd1999, 32'h000A_0000);
+  endtask
+
+  // Nine flows of one bucket pair come round in turn with aging off, so each
+  // miss evicts the oldest entry and each of the eight entries takes its next
+  // generation every eight headers. After 2,056 misses every entry has been
+  // reused at generation 256 or more, and the eight live flows then hit with
+  // IDs whose generation has its top bit set.
+  task automatic generation_wrap(key_solver solver);
+    localparam int MISSES = 8 * 256 + 8;
+    header_spec keys [9];
+    int tags [9];
+    logic [7:0] index_one;
+    logic [7:0] index_two;
+    int flow;
+    configure(20'd1000, 20'd1999, 32'h0000_0000);
+    tracker.enabled = 1'b1;
+    index_one = fresh_bucket();
+    index_two = fresh_bucket();
+    for (int k = 0; k < 9; k++) begin
+      keys[k] = solved(solver, key_solver::INDEX_MASK, index_one, index_two);
+      tags[k] = next_tag++;
+    end
+    for (int i = 0; i < MISSES + 8; i++) begin
+      flow = i < MISSES ? i % 9 : (i - 8) % 9;
+      send(keys[flow], tags[flow], 2, 0, 0, i < MISSES ? 0 : 1);
+    end
+    wait_drained(12000);
+    configure(20'd1000, 20'd1999, 32'h000A_0000);
+  endtask
+
+  // Ages at the timeout and one tick either side of it, for a flow X in
+  // entry 0 or 1 of its word. Flow Y shares X's bucket and is refreshed while
+  // X is live, so that lookup's write keeps X. A flow in another bucket is
+  // then the last lookup, at X's age, and the pipe idles for two sweeper
+  // passes before X comes back at that same age. X hits below the timeout,
+  // and at or past it misses into its own entry at the next generation, with
+  // no eviction. X's stamp is 63 in its block of 256 ticks, so at the timeout
+  // the low end of the stamp window crosses into the next quarter of the block.
+  task automatic expiry_boundary(key_solver solver);
+    localparam int TIMEOUT = 40;
+    localparam int SHIFT = 6;
+    localparam int IDLE_EDGES = 4400;
+    header_spec watched;
+    header_spec partner;
+    header_spec other;
+    int watched_tag;
+    int partner_tag;
+    int other_tag;
+    logic [7:0] index_one;
+    logic [7:0] index_two;
+    longint start;
+    longint back;
+    logic [63:0] last_ts;
+    logic [19:0] first_id;
+    logic [19:0] probe_id;
+    header_record probe;
+    configure(20'd1000, 20'd1999, {10'd0, 6'(SHIFT), 4'd0, 12'(TIMEOUT)});
+    tracker.enabled = 1'b0;
+    for (int entry = 0; entry < 2; entry++) begin
+      for (int age = TIMEOUT - 1; age <= TIMEOUT + 1; age++) begin
+        index_one = fresh_bucket();
+        index_two = fresh_bucket();
+        watched = solved(solver, key_solver::INDEX_MASK, index_one, index_two);
+        partner = solved(solver, key_solver::INDEX_MASK, index_one, index_two);
+        other = solved(solver, key_solver::INDEX_MASK, fresh_bucket(), fresh_bucket());
+        watched_tag = next_tag++;
+        partner_tag = next_tag++;
+        other_tag = next_tag++;
+
+        // time steps back to the stamp, which empties the cache
+        wait_drained();
+        start = next_tick() + 2;
+        back = (start - 63) % 256;
+        ts_offset -= 64'(back) << SHIFT;
+        start -= back;
+        if (entry == 0) begin
+          send_tick(watched, watched_tag, start, 0);
+          send_tick(partner, partner_tag, start, 0);
+        end else begin
+          send_tick(partner, partner_tag, start, 0);
+          send_tick(watched, watched_tag, start, 0);
+        end
+        send_tick(partner, partner_tag, start + TIMEOUT - 1, 1);
+        send_tick(other, other_tag, start + age, 0);
+        wait_drained();
+        first_id = tag_record[watched_tag].result_out[83:64];
+        last_ts = tag_record[other_tag].ts;
+
+        // idle passes with the tick held
+        wait_edges(IDLE_EDGES);
+        ts_offset = last_ts + 64'd8 - ts_base - 64'(bus.edge_count + 2);
+        send_tick(watched, watched_tag, start + age, age < TIMEOUT ? 1 : 0);
+        wait_drained();
+        probe = tag_record[watched_tag];
+        probe_id = probe.result_out[83:64];
+        if (first_id[10] || first_id[1:0] != 2'(entry)) begin
+          fail($sformatf("bench: flow X took ID %h, not entry %0d of its word", first_id, entry));
+        end
+        if (age < TIMEOUT ? probe_id != first_id
+                          : probe_id[10:0] != first_id[10:0] || probe_id[19:11] != first_id[19:11] + 9'd1
+                            || probe.event_out[104]) begin
+          fail($sformatf("bench: flow X at age %0d of %0d got ID %h after %h (event %h)", age, TIMEOUT, probe_id,
+                         first_id, probe.event_out));
+        end
+      end
+    end
+    configure(20'd1000, 20'd1999, 32'h000A_0000);
+  endtask
+
   // The gap that empties the cache is taken from the previous looked-up
   // header, on the full tick count. Flow F is written, a header that is not
   // looked up comes with a timestamp 4,046 ticks earlier, and F comes back
@@ -1992,7 +2271,10 @@ class mfc_pipe_bench;
     solver = new(pw_low_now, pw_high_now);
     signature_collisions(solver);
     victim_order(solver);
+    generation_wrap(solver);
+    sweeper_collisions(solver);
     expired_entries(solver);
+    expiry_boundary(solver);
     unvisited_expiry();
     earlier_time(solver);
     latency_probe();

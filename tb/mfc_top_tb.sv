@@ -78,6 +78,8 @@ class mfc_top_bench;
   beat_t beat_queue [4][$];
   bit beat_presented [4];
   bit beat_taken [4];
+  int idle_ts_mode [4];
+  logic [63:0] last_start_ts [4];
   logic [63:0] ts_base = 64'h0000_0456_7890_0000;
   logic [63:0] global_ts;
   logic [63:0] latest_start_ts = 64'd0;
@@ -556,6 +558,15 @@ class mfc_top_bench;
           end
         end
       end
+
+      // An idle port shows junk, its last start's timestamp or zero, which
+      // would hold back the other ports if the merge read it as a horizon.
+      if (beat_presented[q] || hdr_valid[q]) begin
+        idle_ts_mode[q] = random_range(0, 3);
+      end
+      if (beat_presented[q] && beat_queue[q][0].sop) begin
+        last_start_ts[q] = beat_queue[q][0].ts;
+      end
       hdr_valid[q] = beat_presented[q];
       if (beat_presented[q]) begin
         hdr_sop[q] = beat_queue[q][0].sop;
@@ -567,7 +578,11 @@ class mfc_top_bench;
         hdr_sop[q] = 1'($urandom);
         hdr_eop[q] = 1'($urandom);
         hdr_bytes[q] = 6'($urandom);
-        hdr_ts[q] = {random_word(), random_word()};
+        case (idle_ts_mode[q])
+          0, 1: hdr_ts[q] = {random_word(), random_word()};
+          2: hdr_ts[q] = last_start_ts[q];
+          default: hdr_ts[q] = 64'd0;
+        endcase
         hdr_data[q] = {8{random_word()}};
       end
     end
@@ -1288,6 +1303,61 @@ class mfc_top_bench;
     end
   endtask
 
+  // With a timeout of one tick nearly every lookup empties the cache, and
+  // every word a lookup writes is stale at the next. A flow for each address
+  // fills SRAM 0 of every pipe, and the flows then come back at random for
+  // three sweeper passes, and once more in order. The sweeper, busy on stale
+  // words, reads words just before lookups write them; it must then drop its
+  // own write, or that flow's next ID repeats a generation.
+  task automatic sweeper_collisions(key_solver solver);
+    localparam int RANDOM_HEADERS = 1920;
+    header_spec flows [256];
+    int tags [256][4];
+    int flow;
+    configure_aging(32'h0002_0001);
+    for (int p = 0; p < 4; p++) begin
+      tracker[p].enabled = 1'b0;
+    end
+    for (int a = 0; a < 256; a++) begin
+      flows[a] = solved(solver, 64'h0000_00FF_0000_0000, 8'(a), 8'd0);
+      new_tags(tags[a]);
+    end
+    for (int i = 0; i < RANDOM_HEADERS + 512; i++) begin
+      for (int p = 0; p < 4; p++) begin
+        flow = i < 256 || i >= RANDOM_HEADERS + 256 ? i % 256 : random_range(0, 255);
+        send(p, flows[flow], tags[flow][p], 2, 1);
+      end
+    end
+    wait_drained(4 * RANDOM_HEADERS + 4000);
+  endtask
+
+  // Nine flows of one bucket pair come round in turn on every pipe with
+  // aging off, so each miss evicts the oldest entry, until every entry has
+  // been reused at generation 256 or more; the eight live flows then hit.
+  task automatic generation_wrap(key_solver solver);
+    localparam int MISSES = 8 * 256 + 8;
+    header_spec keys [9];
+    int tags [9][4];
+    logic [7:0] index_one;
+    logic [7:0] index_two;
+    int flow;
+    configure_aging(32'h0000_0000);
+    for (int p = 0; p < 4; p++) begin
+      tracker[p].enabled = 1'b1;
+    end
+    index_one = fresh_bucket();
+    index_two = fresh_bucket();
+    for (int k = 0; k < 9; k++) begin
+      keys[k] = solved(solver, key_solver::INDEX_MASK, index_one, index_two);
+      new_tags(tags[k]);
+    end
+    for (int i = 0; i < MISSES + 8; i++) begin
+      flow = i < MISSES ? i % 9 : (i - 8) % 9;
+      send_all(keys[flow], tags[flow], i < MISSES ? 0 : 1);
+    end
+    wait_drained(4 * MISSES + 2000);
+  endtask
+
   // With aging on, eight flows fill one bucket pair, all but entry j are
   // refreshed, and entry j expires at the next lookup, which no earlier
   // lookup saw coming; its own flow or a new one must take entry j without
@@ -1344,21 +1414,109 @@ class mfc_top_bench;
     end
   endtask
 
-  // every candidate payload offset with each inner decode, and labels of
-  // every value at every depth under wide ranges
+  // On every pipe, entry e of a bucket pair expires at the next lookup, by a
+  // new flow at exactly the timeout, where the low end of the stamp window is
+  // one tick past the entry's stamp. The stamp ends in j ones, so the two
+  // first differ in bit j. The new flow must take entry e without an
+  // eviction. Every entry meets stamp bits 0 to 7; higher bits would take far
+  // longer waits for their stamps, since time never steps back at the top.
+  task automatic expiry_bits(key_solver solver);
+    localparam int TIMEOUT = 16;
+    header_spec keys [9];
+    int tags [9][4];
+    logic [7:0] index_one;
+    logic [7:0] index_two;
+    longint start;
+    longint tick;
+    header_record fill [4];
+    header_record probe;
+    configure_aging({10'd0, 6'd2, 4'd0, 12'(TIMEOUT)});
+    for (int p = 0; p < 4; p++) begin
+      tracker[p].enabled = 1'b0;
+    end
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      for (int entry = 0; entry < 8; entry++) begin
+        index_one = fresh_bucket();
+        index_two = fresh_bucket();
+        for (int k = 0; k < 9; k++) begin
+          keys[k] = solved(solver, key_solver::INDEX_MASK, index_one, index_two);
+          new_tags(tags[k]);
+        end
+        wait_drained();
+        start = next_tick(2) + 2;
+        start += ((1 << bit_index) - 1 - (start + entry) % (2 << bit_index) + (2 << bit_index)) % (2 << bit_index);
+        for (int k = 0; k < 8; k++) begin
+          send_all_tick(keys[k], tags[k], start + k, 2, 0);
+        end
+        tick = start + 8;
+        for (int k = 0; k < 8; k++) begin
+          if (k != entry) begin
+            send_all_tick(keys[k], tags[k], tick, 2, 1);
+            tick++;
+          end
+        end
+        for (int p = 0; p < 4; p++) begin
+          fill[p] = tag_record[tags[entry][p]];
+        end
+        send_all_tick(keys[8], tags[8], start + entry + TIMEOUT, 2, 0);
+        wait_drained();
+        for (int p = 0; p < 4; p++) begin
+          probe = tag_record[tags[8][p]];
+          if (probe.result_out[74:64] != fill[p].result_out[74:64] || probe.event_out[104]) begin
+            fail($sformatf("bench: pipe %0d: entry %0d expired at bit %0d was not the victim", p, entry, bit_index));
+          end
+        end
+      end
+    end
+  endtask
+
+  // every candidate payload offset with each inner decode, whole and cut at
+  // its end offset and one byte short, the GAL and entropy label indicator
+  // tests in every slot and the ethertype tests after zero to two tags
+  // against values one bit away, and labels of every value at every depth
+  // under wide ranges
   task automatic label_cases();
     header_spec spec;
+    logic [7:0] bytes [$];
     for (int vlans = 0; vlans < 3; vlans++) begin
       for (int depth = 1; depth <= 12; depth++) begin
         for (int variant = 0; variant < CANDIDATE_VARIANTS; variant++) begin
           for (int p = 0; p < 4; p++) begin
             spec = candidate_flow(vlans, depth, variant, pw_low_now[p], pw_high_now[p]);
-            send(p, spec, next_tag++, 0, 0, WINDOW);
+            send(p, spec, next_tag, 0, 0, WINDOW);
+            spec.build(bytes);
+            if (spec.field_end <= WINDOW) begin
+              spec.length = spec.field_end;
+              send(p, spec, next_tag, variant / 2 + 1);
+              spec.length = spec.field_end - 1;
+              send(p, spec, next_tag, CLASS_TRUNCATED);
+            end
+            next_tag++;
           end
         end
       end
       wait_drained();
     end
+    for (int index = 0; index < SPECIAL_LABELS; index++) begin
+      for (int slot = 0; slot < 12; slot++) begin
+        for (int shape = 0; shape < 3; shape++) begin
+          for (int p = 0; p < 4; p++) begin
+            if (special_label_fits(shape, slot)) begin
+              send(p, special_label_flow(shape, slot, special_label(index), pw_low_now[p], pw_high_now[p]),
+                   next_tag++, 0);
+            end
+          end
+        end
+      end
+    end
+    for (int tags = 0; tags < 3; tags++) begin
+      for (int index = 0; index < SPECIAL_ETHERTYPES; index++) begin
+        for (int p = 0; p < 4; p++) begin
+          send(p, ethertype_flow(tags, special_ethertype(index), pw_low_now[p], pw_high_now[p]), next_tag++, 0);
+        end
+      end
+    end
+    wait_drained(12000);
     for (int range = 0; range < 3; range++) begin
       for (int p = 0; p < 4; p++) begin
         configure(p, range == 1 ? 20'h80000 : 20'd16, range == 2 ? 20'h7FFFF : 20'hFFFFF, 32'h000A_0000);
@@ -1992,7 +2150,10 @@ class mfc_top_bench;
     label_cases();
     outer_lengths();
     configure_all();
+    generation_wrap(solver);
+    sweeper_collisions(solver);
     expired_entries(solver);
+    expiry_bits(solver);
     wrap_cases(solver, 1'b0);
     restore_configuration();
     latency_probe();
