@@ -100,10 +100,10 @@ index ff3ada1..e34207b 100644
    end
  
 diff --git a/tb/mfc_bench_pkg.sv b/tb/mfc_bench_pkg.sv
-index 2b8abda..d0213de 100644
+index d94b0d3..030a29c 100644
 --- a/tb/mfc_bench_pkg.sv
 +++ b/tb/mfc_bench_pkg.sv
-@@ -783,7 +783,7 @@ package mfc_bench_pkg;
+@@ -860,7 +860,7 @@ package mfc_bench_pkg;
      localparam logic [63:0] SIGNATURE_MASK = 64'hFFFF_FF00_FF00_0000;
  
      header_spec base;
@@ -112,7 +112,7 @@ index 2b8abda..d0213de 100644
      logic [63:0] base_hashes;
      logic [63:0] column [FREE_BITS];
      mfc_model_pkg::mfc_pipe_model parser;
-@@ -792,27 +792,27 @@ package mfc_bench_pkg;
+@@ -869,27 +869,27 @@ package mfc_bench_pkg;
      function int key_bit(int free_index);
        int byte_index;
        byte_index = free_index / 8 < 32 ? 7 + free_index / 8 : 8 + free_index / 8;
@@ -145,7 +145,7 @@ index 2b8abda..d0213de 100644
        parser = new();
        parser.pw_low = {12'd0, pw_low};
        parser.pw_high = {12'd0, pw_high};
-@@ -834,7 +834,7 @@ package mfc_bench_pkg;
+@@ -911,7 +911,7 @@ package mfc_bench_pkg;
  
      // A key whose hash bits under the mask equal the target's, by
      // elimination to reduced row echelon form; zero if there is none.
@@ -154,7 +154,7 @@ index 2b8abda..d0213de 100644
        logic [FREE_BITS-1:0] rows [$];
        logic [FREE_BITS-1:0] row;
        logic [FREE_BITS-1:0] swap_row;
-@@ -845,7 +845,7 @@ package mfc_bench_pkg;
+@@ -922,7 +922,7 @@ package mfc_bench_pkg;
        int rank;
        int found;
        logic [63:0] wanted;
@@ -163,7 +163,7 @@ index 2b8abda..d0213de 100644
        wanted = target ^ base_hashes;
        for (int b = 0; b < 64; b++) begin
          if (mask[b]) begin
-@@ -907,13 +907,13 @@ package mfc_bench_pkg;
+@@ -984,13 +984,13 @@ package mfc_bench_pkg;
      endfunction
  
      // the header of a solved key
@@ -182,7 +182,7 @@ index 2b8abda..d0213de 100644
        return spec;
      endfunction
  
-@@ -922,7 +922,7 @@ package mfc_bench_pkg;
+@@ -999,7 +999,7 @@ package mfc_bench_pkg;
      function header_spec flow(logic [63:0] mask, logic [7:0] index_one, logic [7:0] index_two,
                                logic [31:0] signature = 32'd0);
        logic [63:0] target;
@@ -192,10 +192,10 @@ index 2b8abda..d0213de 100644
        target = {signature[31:8], index_one, signature[7:0], 16'd0, index_two};
        key = solve_key(mask, target);
 diff --git a/tb/mfc_pipe_tb.sv b/tb/mfc_pipe_tb.sv
-index 5a648cb..6e70d66 100644
+index 443d01f..14009be 100644
 --- a/tb/mfc_pipe_tb.sv
 +++ b/tb/mfc_pipe_tb.sv
-@@ -1085,10 +1085,10 @@ class mfc_pipe_bench;
+@@ -1190,10 +1190,10 @@ class mfc_pipe_bench;
      // 16/1001/1500 and 16/1002/1500 are two customers; 1500 is the flow label
      case_send(stack({20'd16, 20'd1001, 20'd1500}, PAYLOAD_PW_IPV4, base), tag_a, 3, 0);
      case_send(stack({20'd16, 20'd1002, 20'd1500}, PAYLOAD_PW_IPV4, base), tag_b, 3, 0);
@@ -210,7 +210,7 @@ index 5a648cb..6e70d66 100644
  
      // 16/7/1500 over IPv4: the entropy label is removed before the range test
      case_send(stack({20'd16, 20'd7, 20'd1500}, PAYLOAD_IPV4, base), tag_c, 1, 0);
-@@ -1099,7 +1099,7 @@ class mfc_pipe_bench;
+@@ -1204,7 +1204,7 @@ class mfc_pipe_bench;
      case_send(stack({20'd7, 20'd1500, 20'd1001}, PAYLOAD_PW_IPV4, base), next_tag++, 3, 0);
      case_send(stack({20'd1001, 20'd13}, PAYLOAD_PW_IPV4, base), tag_f, 3, 0);
      case_send(stack({20'd1001, 20'd7, 20'd1500}, PAYLOAD_PW_IPV4, base), tag_f, 3, 1);
@@ -219,7 +219,7 @@ index 5a648cb..6e70d66 100644
      case_send(stack({20'd20, 20'd7, 20'd1001, 20'd13, 20'd1700}, PAYLOAD_PW_IPV4, base), next_tag++, 3, 0);
  
      // the label above the bottom wins over the bottom
-@@ -1270,7 +1270,7 @@ class mfc_pipe_bench;
+@@ -1414,7 +1414,7 @@ class mfc_pipe_bench;
  
    // Flow IDs of two headers that differ only in their flow label, or in
    // having one: one with the frozen key, two with the flow label in the key
