@@ -228,7 +228,7 @@ view of the pipe is then rebuilt from the ECO'd layout.
    * - pipe netlist, parasitics and GDS
      - rebuilt, with every cell that the change does not touch in its place
    * - pipe scan chains
-     - the ECO's new flops join the chains, so the lengths above can change
+     - the ECO's 42 new flops join chains 2 to 5 two at a time, which then hold 690, 708, 688 and 692 flops; the other four keep their lengths
    * - top
      - its own layout stands, since the pipe's outline and pins do not change. Its GDS and flat timing are redone with the ECO'd pipe.
 
@@ -237,7 +237,9 @@ key in place of 44, so every flow gets other bucket indices and another
 signature, and two flows that differ only in their flow label become two
 flows. Ports, formats, registers, latency and throughput stay as they are. A
 host that computes keys for the table it keeps must use the 47-byte key with
-the ECO'd design.
+the ECO'd design. ``VERSION`` keeps its value, since it lies in the top's
+register slave, whose layout the ECO does not touch. Software must therefore
+learn from the chip's own revision which key the subsystem builds.
 
 Estimates
 ---------
