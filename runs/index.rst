@@ -144,3 +144,30 @@ SRAM figure rests on the macro's typical-only view.
      - 
      - 
      - 
+   * - pipe-eco, new cells at their neighbours' mean place
+     - pipe ECO
+     - detailed route, stopped
+     - not timed
+     - 
+     - not timed
+     - 27,907 (incremental)
+     - about 5,000, not falling
+     - 
+   * - pipe-eco, spread at a density of 0.5 with padding, nets near new cells routed again
+     - pipe ECO
+     - GDS
+     - +22.9 (flow; -86.1 without the repair stage)
+     - 0
+     - +6.9
+     - 376
+     - 0
+     - 
+   * - pipe-eco, only changed nets routed, 40 ps repair margin, reuse only of well-mixed nets
+     - pipe ECO
+     - GDS
+     - +23.6 (flow)
+     - 0
+     - +7.0
+     - 123
+     - 0
+     - 4,884.97 frozen + the ECO's change
