@@ -81,5 +81,9 @@ pipe's handed-off files at SS, agreed with the repository's files within 1.8 ps 
      - +3.75
 
 TT agreed as closely. The small differences come from the reference registers, which the
-handed-off files choose once for all three corners. The ECO levels were not run, since their
-layouts do not exist yet, and no commercial timer was tried on the files.
+handed-off files choose once for all three corners. No commercial timer was tried on the files.
+
+Once the ECO had been laid out, ``make handoff`` built all four levels (``mfc_pipe``,
+``mfc_top``, ``mfc_pipe_eco`` and ``mfc_top_eco``) from commit 783dee8 with a clean work tree,
+1.0 GB in ``build/handoff``. The ECO'd pipe's pins matched the committed pin order, as the
+hand-off requires. The OpenSTA comparison above was not repeated on the ECO levels.
