@@ -229,3 +229,101 @@ Weak points found
 * ``tb/run.sh`` builds into ``build/tb``, which is shared by every checkout
   of the build folder, so two checkouts running it at once overwrite each
   other's build.
+
+Re-draws on the new benches
+---------------------------
+
+The seed 2 and 3 draws were run again at both levels on the benches above
+(``build/signoff/{pipe,top}-mut2-s{2,3}``). Only the benches differ from the
+earlier draws, and every bar is met.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - counted by hand
+     - re-drawn
+   * - pipe mutants, all and control (seed 2)
+     - 28/30, 18/20
+     - 28/30, 18/20
+   * - pipe mutants, all and control (seed 3)
+     - 29/30, 20/20
+     - 29/30, 20/20
+   * - top mutants, all and control (seed 2)
+     - 29/30, 19/20
+     - 28/30, 19/20
+   * - top mutants, all and control (seed 3)
+     - 29/30, 17/20
+     - 29/30, 16/20
+
+The eight mutants killed above are all caught in the re-draws, by the cache
+and pseudowire runs, and top 16 of seed 2 by the idle ``hdr_ts`` case, first
+in register_reset_read. Every survivor but two is an earlier row that stays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw, level
+     - survivors
+     - row above
+   * - 2, pipe
+     - 15, 27, 97 and 107 (control)
+     - 2, pipe, 15 (class code 0), 2, pipe, 27, 2, pipe, 97 and 2, pipe, 107
+   * - 3, pipe
+     - 12
+     - 3, pipe, 12 (class code 0)
+   * - 2, top
+     - 8, 23 and 97 (control)
+     - 2, top, 8 and 2, top, 97, with 23 new
+   * - 3, top
+     - 1, 92, 97, 98 and 100 (control)
+     - 3, top, 1, 3, top, 97, 3, top, 98 and 3, top, 100, with 92 new
+
+The two new ones can be seen at the ports. Each was applied by hand to a
+copy of the RTL under ``build/survivors2``, in the one instance that the
+check names, and every top run passed on the copy. On the benches of the
+earlier draws the copy fails merge_order with the first error of the check's
+own run there, where both were caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw, level, number
+     - mutant
+     - what the ports show
+     - by hand
+   * - 2, top, 23
+     - entry 1 of pipe 1's first event slice loads whenever the write pointer names it, also while both entries are full
+     - With both entries full and the slice held, entry 1 is the older one and takes the event that the pipe shows behind it, so a miss event is replaced by a later event or a marker.
+     - 12 of 12 pass. The earlier bench fails with pipe 1's header 489 given another event.
+   * - 3, top, 92 (control)
+     - pipe 0's event output register loads when it is full rather than when it is empty (``~evt_valid`` inverted)
+     - While ``evt_ready`` is low, a waiting event overwrites the held one, and a push into the empty register is lost and the previous event repeated.
+     - 12 of 12 pass. The earlier bench fails with pipe 0's header 498 given another event.
+
+Mutant 23 acts only when pipe 1's first event slice is full, and 92 only
+when pipe 0's is, since that slice drives the pipe's ``evt_ready``. These
+pipes have two output stages, so the event lane and both slices, six entries
+in all, must fill with miss events while ``evt_ready`` is low. Markers leave
+the merge without room, so only merge_order's rounds with ``evt_ready`` at 15
+and 20% come near. The
+idle ``hdr_ts`` case draws one more random number per port and edge, so
+every run now sees other stimulus. On the earlier bench merge_order met the
+condition of 23 on 42 edges (41 with other data waiting) and that of 92 on
+51. On the current bench it meets that of 23 on 2 edges, each time with the
+same data waiting, and that of 92 never. The event output of pipes 0 to 2
+never meets a low ``evt_ready`` while it has an event, in any run, whereas
+the result slices of every pipe fill often in merge_order, core_reset and
+random.
+
+A case that kills both is left for a later change of the benches. It goes
+into an existing run, since the top bench has its 12. In four rounds,
+``evt_ready`` is held low for 200 cycles while every port sends 12, 13, 12
+and 13 new flows back to back, and is then raised until the run drains. The
+ports stall once their event paths are full. Each entry of every first
+slice is the older one in some round, and since every header misses, a
+replaced or lost event differs from the model's. The existing
+checks (each event against the model, and no event changed before its
+transfer) then fail. On a copy of the top bench outside the repository this
+case passed on the RTL and failed both mutants in its first round (pipe 1's
+header 5 and pipe 0's header 7 got another event).
