@@ -128,7 +128,7 @@ is still to come.
      - The drop is split 0.5% pipe and 2.5% top. The pipe's run is fed where
        the top's M7 straps cross it, placed symmetrically for R0 and MY, and
        the SRAM clocks are gated to their access edges.
-     - the whole sign-off runs at the planned feed points: pipe 0.239%, top 1.446%, 1.686% together (runs/pipe-signoff, runs/top-signoff, ``make targets``)
+     - the whole sign-off runs at the planned feed points: pipe 0.239%, top 1.435%, 1.674% together (runs/closure-signoff, ``make targets``)
    * - DR-12
      - minor
      - With per-pipe enables as global registers on ``rst_reg_n``, a register

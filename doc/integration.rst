@@ -154,7 +154,7 @@ the routed layouts into the sign-off configurations.
      - the chip's M9 bumps: VDD at x = 25 + 50i and y = 25 + 50j um from the die's corner, VSS 25 um further in x and y, each on the nearest M9 strap of its rail
      - 54, 40
      - 2.5%
-     - 1.446% (VSS)
+     - 1.435% (VSS)
    * - pipe
      - where the top's M7 straps cross the pipe's M6 pins, at the same points in all four copies
      - 333, 370
@@ -163,9 +163,9 @@ the routed layouts into the sign-off configurations.
 
 The chip must feed each rail at least at the bump points above. The drop in
 the chip's own grid above M9 is outside these figures. Sign-off takes the drop
-at the power of the benches' workload at TT, 20.5 mW a pipe and 99.0 mW for
+at the power of the benches' workload at TT, 20.5 mW a pipe and 98.8 mW for
 the subsystem, with 2 mW added to each SRAM, and the top counts each pipe at
-its own run's power. Together the two drops come to 1.686% of the 3%.
+its own run's power. Together the two drops come to 1.674% of the 3%.
 
 Scan
 ----
@@ -258,9 +258,9 @@ are estimates:
    * - hold of paths into and out of an SRAM, at FF
      - +20.8 ps (address), +179.6 ps (read data capture)
    * - power, at TT
-     - 20.5 mW a pipe, 99.0 mW for the subsystem
+     - 20.5 mW a pipe, 98.8 mW for the subsystem
    * - static IR drop
-     - 0.239% in the pipe, 1.446% in the top
+     - 0.239% in the pipe, 1.435% in the top
 
 The SRAM figures come from ``srams.txt`` of each ``make flat_timing`` run. No
 path through a port group or between the two clocks touches an SRAM, so the

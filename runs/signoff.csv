@@ -22,7 +22,7 @@ mfc_top,excepted_endpoints,0
 mfc_top,exceptions,2
 mfc_top,hold_slack_ns,0.002988
 mfc_top,period_ns,1
-mfc_top,power_mw,99.0291
+mfc_top,power_mw,98.8158
 mfc_top,setup_slack_ns,0.040388
 mfc_top,synth_cells,18888
 mfc_top,timed_endpoints,39760
