@@ -171,3 +171,21 @@ SRAM figure rests on the macro's typical-only view.
      - 123
      - 0
      - 4,884.97 frozen + the ECO's change
+   * - closure-signoff, make signoff on the frozen design
+     - both
+     - GDS and SIGNOFF PASS at both levels
+     - pipe +29.7, top +40.4, flat +29.7 (sign-off)
+     - 0
+     - pipe +6.4, top +3.0, flat +3.6 (sign-off)
+     - 0
+     - 0 beyond the stock rules
+     - pipe 4,885, top 5,590
+   * - drc-draws, seeds 2 to 4 (pipe) and 2 to 3 (top)
+     - both
+     - DRC only
+     - 
+     - 
+     - 
+     - 
+     - 0 beyond the stock rules in every draw
+     - 
