@@ -622,9 +622,31 @@ signoff-mfc_pipe_eco signoff-mfc_top_eco: eco
 $(addprefix signoff-,$(BLOCKS) mfc_pipe_eco mfc_top_eco): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 
-# the project's own checks on the ECO'd pipe in its four places
-eco_checks: eco
+# The project's own checks on the ECO'd pipe in its four places, and that the top's own layout
+# and netlist are the frozen ones byte for byte, which the sign-off command's frozen check cannot
+# judge (signoff/pending). Its self-test must see a changed copy fail.
+eco_checks: eco eco_top_kept eco_top_kept_selftest
 	$(MAKE) --no-print-directory flat_timing gatesim targets $(ECO_CHECK_LEVELS)
+
+ECO_TOP_KEPT := final.def final.v
+ECO_TOP_DIR ?= $(BUILD)/mfc_top_eco
+.PHONY: eco_top_kept eco_top_kept_selftest
+eco_top_kept: $(addprefix $(BUILD)/mfc_top_eco/,$(ECO_TOP_KEPT))
+	for file in $(ECO_TOP_KEPT); do cmp $(BUILD)/mfc_top/$$file $(ECO_TOP_DIR)/$$file || exit 1; done
+	@echo "eco top kept: the top's own layout and netlist in $(ECO_TOP_DIR) are the frozen ones"
+
+# a copy with one cell moved by one database unit must fail
+ECO_TOP_SELFTEST := $(BUILD)/mfc_top_eco/selftest
+eco_top_kept_selftest: $(addprefix $(BUILD)/mfc_top_eco/,$(ECO_TOP_KEPT))
+	rm -rf $(ECO_TOP_SELFTEST)
+	mkdir -p $(ECO_TOP_SELFTEST)
+	cp $(BUILD)/mfc_top/final.v $(ECO_TOP_SELFTEST)/final.v
+	$(PYTHON) -c "import re,sys; t=open(sys.argv[1]).read(); t=re.sub(r'(PLACED \( )(\d+)', lambda m: m.group(1)+str(int(m.group(2))+1), t, count=1); open(sys.argv[2],'w').write(t)" \
+	  $(BUILD)/mfc_top/final.def $(ECO_TOP_SELFTEST)/final.def
+	if $(MAKE) --no-print-directory eco_top_kept ECO_TOP_DIR=$(ECO_TOP_SELFTEST) > $(ECO_TOP_SELFTEST)/result.txt 2>&1; then \
+	  echo "eco top kept self-test: a moved cell passed"; exit 1; fi
+	grep -q 'final.def.*differ' $(ECO_TOP_SELFTEST)/result.txt
+	@echo "eco top kept self-test: a moved cell fails"
 
 # The targets that sign-off leaves to the project, on the routed layouts and both levels'
 # sign-off reports: pipe utilization, top channels, SLVT share, pin sides and order, and the
