@@ -13,6 +13,20 @@ mfc_pipe,setup_slack_ns,0.029693
 mfc_pipe,synth_cells,23991
 mfc_pipe,timed_endpoints,23556
 mfc_pipe,wire_length_um,271706
+mfc_pipe_eco,bench_header_cycles,4
+mfc_pipe_eco,bench_latency_cycles,10
+mfc_pipe_eco,cell_area_um2,4941.48
+mfc_pipe_eco,core_area_um2,19723.4
+mfc_pipe_eco,die_area_um2,20371.6
+mfc_pipe_eco,excepted_endpoints,0
+mfc_pipe_eco,exceptions,2
+mfc_pipe_eco,hold_slack_ns,0.006796
+mfc_pipe_eco,period_ns,1
+mfc_pipe_eco,power_mw,20.628
+mfc_pipe_eco,setup_slack_ns,0.028915
+mfc_pipe_eco,synth_cells,24388
+mfc_pipe_eco,timed_endpoints,23724
+mfc_pipe_eco,wire_length_um,290802
 mfc_top,bench_header_cycles,3.999
 mfc_top,bench_latency_cycles,16
 mfc_top,cell_area_um2,5589.83
