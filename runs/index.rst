@@ -189,3 +189,21 @@ SRAM figure rests on the macro's typical-only view.
      - 
      - 0 beyond the stock rules in every draw
      - 
+   * - eco-signoff, the ECO'd pipe
+     - pipe ECO
+     - GDS and SIGNOFF PASS
+     - +28.9 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - 
+     - 0 beyond the stock rules
+     - 4,941
+   * - eco-signoff, the top with the ECO'd pipes
+     - top ECO
+     - GDS; SIGNOFF FAIL on the goals that read the frozen check, which stops (pending, tool)
+     - +40.4 (sign-off)
+     - 0
+     - +3.0 (sign-off)
+     - 
+     - 0 beyond the stock rules
+     - 5,590

@@ -41,3 +41,17 @@ mfc_top,setup_slack_ns,0.040388
 mfc_top,synth_cells,18888
 mfc_top,timed_endpoints,39760
 mfc_top,wire_length_um,510918
+mfc_top_eco,bench_header_cycles,3.999
+mfc_top_eco,bench_latency_cycles,16
+mfc_top_eco,cell_area_um2,5589.83
+mfc_top_eco,core_area_um2,118337
+mfc_top_eco,die_area_um2,119863
+mfc_top_eco,excepted_endpoints,0
+mfc_top_eco,exceptions,2
+mfc_top_eco,hold_slack_ns,0.002988
+mfc_top_eco,period_ns,1
+mfc_top_eco,power_mw,99.4943
+mfc_top_eco,setup_slack_ns,0.040388
+mfc_top_eco,synth_cells,18888
+mfc_top_eco,timed_endpoints,39760
+mfc_top_eco,wire_length_um,510918
