@@ -316,14 +316,18 @@ never meets a low ``evt_ready`` while it has an event, in any run, whereas
 the result slices of every pipe fill often in merge_order, core_reset and
 random.
 
-A case that kills both is left for a later change of the benches. It goes
-into an existing run, since the top bench has its 12. In four rounds,
+The case that kills both now ends the top bench's merge_order run, after
+its six rounds, since the top bench has its 12 runs. In four rounds,
 ``evt_ready`` is held low for 200 cycles while every port sends 12, 13, 12
 and 13 new flows back to back, and is then raised until the run drains. The
 ports stall once their event paths are full. Each entry of every first
 slice is the older one in some round, and since every header misses, a
 replaced or lost event differs from the model's. The existing
 checks (each event against the model, and no event changed before its
-transfer) then fail. On a copy of the top bench outside the repository this
-case passed on the RTL and failed both mutants in its first round (pipe 1's
-header 5 and pipe 0's header 7 got another event).
+transfer) then fail. The six earlier rounds draw the same numbers as before,
+so the case only adds stimulus. The run was built with Verilator on the
+frozen RTL and on the two mutated copies, seed 1: the RTL passes, and
+mutant 23 fails with 8 errors from edge 15,642 (pipe 1's header 755 given
+another event, then a miss without its miss event) and mutant 92 from edge
+15,649 (pipe 0's header 751). The whole runs of the release then draw the
+mutants again on this bench (runs/release-1.0).

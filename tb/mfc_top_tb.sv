@@ -1763,6 +1763,23 @@ class mfc_top_bench;
       end
       wait_drained(20000);
     end
+    // Full event paths: the event output held low for 200 cycles while every port sends 12 or
+    // 13 new flows back to back, so that each pipe's event lane and both of its output slices
+    // fill with miss events and the ports stall; then raised until all drains. Over four rounds
+    // each entry of every slice is the older one while the slice is held, and a replaced or lost
+    // event differs from the model's.
+    res_ready_percent = 100;
+    for (int round = 0; round < 4; round++) begin
+      evt_ready_percent = 0;
+      for (int p = 0; p < 4; p++) begin
+        for (int i = 0; i < 12 + round % 2; i++) begin
+          send_flow(p, new_flow(p, random_kind(0)), 0, 64);
+        end
+      end
+      wait_edges(200);
+      evt_ready_percent = 100;
+      wait_drained(20000);
+    end
     res_ready_percent = 100;
     evt_ready_percent = 100;
     latency_probe();
