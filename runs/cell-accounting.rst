@@ -237,7 +237,7 @@ several kinds of path goes to the first row that applies.
 
 The pipe has 3,764 hold buffers, 3,007 from the repair stage and 757 from the
 global route stage. Fewer than half of them (1,798) lie on port paths, most on
-the header bus. We sampled the paths in a timing session on the routed pipe
+the header bus. The paths were sampled in a timing session on the routed pipe
 at FF, whose worst hold slack (+7.1 ps on a scan input) equals the flow's
 final report. On the path from ``hdr_data[17]`` to its window register the
 data may arrive 30 ps before the mean clock arrival, by the -30 ps minimum

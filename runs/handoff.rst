@@ -25,7 +25,7 @@ OpenSTA. The constraints are now resolved by OpenROAD on the handed-off netlist 
 all three corners loaded. It chooses registers that OpenSTA clocks in both modes, and writes
 the driving cells without a library.
 
-We then timed every level, mode and corner in OpenSTA twice, once with the handed-off file alone
+Every level, mode and corner was then timed in OpenSTA twice, once with the handed-off file alone
 and once with the repository's own mode file and the sign-off helper, on the same netlist and
 SPEF. The two agree within 1.1 ps everywhere, and they leave the same endpoints untimed (none in
 func, and the registers behind the held clock gates in shift). The router's timer, given the
