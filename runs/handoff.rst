@@ -87,3 +87,8 @@ Once the ECO had been laid out, ``make handoff`` built all four levels (``mfc_pi
 ``mfc_top``, ``mfc_pipe_eco`` and ``mfc_top_eco``) from commit 783dee8 with a clean work tree,
 1.0 GB in ``build/handoff``. The ECO'd pipe's pins matched the committed pin order, as the
 hand-off requires. The OpenSTA comparison above was not repeated on the ECO levels.
+
+For release 1.0, ``make handoff`` built all four levels again in a fresh clone of commit 5b63cb6
+after its layouts were rebuilt (runs/release-1.0); its manifest names that commit and a clean work
+tree. Every file but the four GDS files has the hash of the 783dee8 hand-off, and the GDS files
+differ only in the date fields of their library and structure records.

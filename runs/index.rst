@@ -207,3 +207,12 @@ SRAM figure rests on the macro's typical-only view.
      - 
      - 0 beyond the stock rules
      - 5,590
+   * - release-1.0, make signoff --release on commit 5b63cb6 from a clean clone
+     - all four levels
+     - GDS; SIGNOFF PASS mfc_pipe, mfc_top, mfc_pipe_eco; SIGNOFF FAIL mfc_top_eco on its frozen check and the goals that read it (pending, tool)
+     - pipe +29.7, top +40.4, ECO'd pipe +28.9, flat +29.7 and +27.0 with the ECO'd pipes (sign-off)
+     - 0
+     - pipe +6.4, top +3.0, ECO'd pipe +6.8, flat +3.6 (sign-off)
+     - 0
+     - 0 beyond the stock rules at every level
+     - pipe 4,885, ECO'd pipe 4,941, top 5,590
