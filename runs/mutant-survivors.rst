@@ -329,5 +329,9 @@ so the case only adds stimulus. The run was built with Verilator on the
 frozen RTL and on the two mutated copies, seed 1: the RTL passes, and
 mutant 23 fails with 8 errors from edge 15,642 (pipe 1's header 755 given
 another event, then a miss without its miss event) and mutant 92 from edge
-15,649 (pipe 0's header 751). The whole runs of the release then draw the
-mutants again on this bench (runs/release-1.0).
+15,649 (pipe 0's header 751). On this bench the command's own draws, ``signoff
+run signoff/mfc_top.toml --only mutants --seed 2`` and ``--seed 3`` (in
+``build/signoff-dev/top-mutants-seed2-evhold`` and ``-seed3-evhold``), catch
+both: seed 2 leaves 8 and 97 (control), 29 of 30 and 19 of 20; seed 3 leaves
+1, 97, 98 and 100 (control), 29 of 30 and 17 of 20. Every survivor left is a
+row above. The release run drew seed 1 again (runs/release-1.0).

@@ -163,8 +163,10 @@ SRAM figure rest on the SRAM's typical-only view and are estimates.
 The top's mutant survivors at seed 1 are 17, 20 and 29, rows of
 runs/mutant-survivors; the two event-path survivors of the later draws
 (seed 2 no. 23, seed 3 no. 92) are killed by the new rounds of the
-merge_order run and were not drawn at seed 1. The draws at seeds 2 and 3 were
-not run again on this bench.
+merge_order run and were not drawn at seed 1. The top's draws at seeds 2 and 3,
+run again on this bench beside the release, catch both (29 of 30 and 19 of
+20; 29 of 30 and 17 of 20; runs/mutant-survivors). The pipe's bench did not
+change, and its draws at seeds 2 and 3 were not run again.
 
 The ECO'd pipe's routed layout, the flow's picture of this run (the same
 file as the ECO run's):
