@@ -108,8 +108,10 @@ for that check in place:
 Every other check passed. The three goals of the change (cells added and
 removed, nets routed again, each at most 0) take their figures from the frozen
 check alone, so they cannot be judged either. They were added to
-``signoff/pending`` after the run, with the same 'tool:' reason, so the next
-run reads OPEN rather than FAIL; the top is not signed off.
+``signoff/pending`` after the run, with the same 'tool:' reason, so a later
+run without ``--release`` reads OPEN rather than FAIL; with ``--release``, as
+in the release run, a pending row still fails (runs/release-1.0). The top is
+not signed off.
 
 .. list-table::
    :header-rows: 1
