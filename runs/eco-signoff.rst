@@ -1,5 +1,5 @@
 eco-signoff: the flow-label ECO under the sign-off command
-=========================================================
+==========================================================
 
 ``make signoff SIGNOFF_OPTIONS=--record`` on commit 1aa8d55 went on, after
 the frozen design (runs/closure-signoff), with the ECO's levels. Their
