@@ -11,6 +11,9 @@ SYNTH_EFFORT ?= medium
 # place and route; its scripts are plain OpenROAD Tcl
 PNR = laypnr
 PNR_RUN = $(PNR) -threads $(THREADS) -no_init -no_splash -exit
+# Hold repair pads the ends that already meet its margin unless told not to: at the top that
+# took 1,401 buffers for 52 failing ends on global routes.
+PNR_HOLD_REPAIR_OPTIONS = -hold_missed_only
 
 # simulation and equivalence
 SIM = poppy
