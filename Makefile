@@ -82,7 +82,7 @@ VIEWS := $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(SS_LIBS) $(MACRO_LIBS)
 run_stage = BLOCK=$(or $(TOP_$(1)),$(1)) RESULTS_DIR=$(BUILD)/$(1) SDC_FILE=$(SDC_$(1)) NETLIST=$(BUILD)/$(1)/synth.v \
   LIB_FILES="$(SS_LIBS) $(MACRO_LIBS) $(BLOCK_LIBS_$(1))" \
   SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(MACRO_LEFS) $(BLOCK_LEFS_$(1))" \
-  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" $(4) \
+  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" HOLD_REPAIR_OPTIONS="$(PNR_HOLD_REPAIR_OPTIONS)" $(4) \
   $(PNR_RUN) -log $(BUILD)/$(1)/reports/$(or $(3),$(2)).log flow/stages/$(2).tcl > /dev/null \
   || { tail -20 $(BUILD)/$(1)/reports/$(or $(3),$(2)).log; exit 1; }
 
@@ -112,7 +112,7 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 
 # 2 floorplan: outline, macros, pins, taps and power grid
 $(BUILD)/%/floorplan.stamp: $(BUILD)/%/synth.v $$(BLOCK_LEFS_$$*) FORCE
-	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(LAYOUT_DONT_USE), \
+	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(PNR_HOLD_REPAIR_OPTIONS) $(LAYOUT_DONT_USE), \
 	  $< $(SDC_$*) $(SDC_HELPERS)/sdc.tcl $(FLOW_LIB) flow/lib/floorplan.tcl flow/stages/floorplan.tcl \
 	  flow/$*/setup.tcl flow/$*/floorplan.tcl $(VIEWS) $(BLOCK_LEFS_$*) $(BLOCK_LIBS_$*))
 
@@ -121,7 +121,7 @@ $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.stamp
 
 # 3 scan flops in place of plain ones
 $(BUILD)/%/scan.stamp: $(BUILD)/%/floorplan.odb FORCE
-	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(LAYOUT_DONT_USE), $< $(SDC_$*) $(SDC_HELPERS)/sdc.tcl $(FLOW_LIB) \
+	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(PNR_HOLD_REPAIR_OPTIONS) $(LAYOUT_DONT_USE), $< $(SDC_$*) $(SDC_HELPERS)/sdc.tcl $(FLOW_LIB) \
 	  flow/stages/scan.tcl flow/$*/setup.tcl $(VIEWS) $(BLOCK_LEFS_$*) $(BLOCK_LIBS_$*))
 
 $(BUILD)/%/scan.odb: $(BUILD)/%/scan.stamp
@@ -129,7 +129,7 @@ $(BUILD)/%/scan.odb: $(BUILD)/%/scan.stamp
 
 # 4 global placement, timing-driven, with its timing and congestion reports
 $(BUILD)/%/place.stamp: $(BUILD)/%/scan.odb FORCE
-	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(LAYOUT_DONT_USE), $< $(SDC_$*) $(SDC_HELPERS)/sdc.tcl $(FLOW_LIB) \
+	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(PNR_HOLD_REPAIR_OPTIONS) $(LAYOUT_DONT_USE), $< $(SDC_$*) $(SDC_HELPERS)/sdc.tcl $(FLOW_LIB) \
 	  flow/stages/place.tcl flow/$*/setup.tcl $(VIEWS) $(BLOCK_LEFS_$*) $(BLOCK_LIBS_$*))
 
 $(BUILD)/%/placed.odb: $(BUILD)/%/place.stamp
@@ -141,14 +141,14 @@ $(BUILD)/%/placed.v: $(BUILD)/%/placed.odb flow/stages/netlist.tcl
 
 # 5 scan chains stitched by location, port buffers, design repair and legalization
 $(BUILD)/%/chains.stamp: $(BUILD)/%/placed.odb FORCE
-	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(LAYOUT_DONT_USE), $< $(call stage_inputs,$*) flow/stages/chains.tcl)
+	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(PNR_HOLD_REPAIR_OPTIONS) $(LAYOUT_DONT_USE), $< $(call stage_inputs,$*) flow/stages/chains.tcl)
 
 $(BUILD)/%/chains.odb: $(BUILD)/%/chains.stamp
 	$(call run_stage,$*,chains)
 
 # 6 clock tree, with port budgets that follow it
 $(BUILD)/%/tree.stamp: $(BUILD)/%/chains.odb FORCE
-	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(LAYOUT_DONT_USE), $< $(call stage_inputs,$*) $(FF_LIBS) \
+	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(PNR_HOLD_REPAIR_OPTIONS) $(LAYOUT_DONT_USE), $< $(call stage_inputs,$*) $(FF_LIBS) \
 	  $(BLOCK_ARRIVALS_$*) flow/stages/tree.tcl flow/$*/clock.tcl)
 
 $(BUILD)/%/tree.odb: $(BUILD)/%/tree.stamp
@@ -156,7 +156,7 @@ $(BUILD)/%/tree.odb: $(BUILD)/%/tree.stamp
 
 # 7 setup and hold repair behind the tree
 $(BUILD)/%/repair.stamp: $(BUILD)/%/tree.odb FORCE
-	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(LAYOUT_DONT_USE), $< $(call stage_inputs,$*) $(FF_LIBS) \
+	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(PNR_HOLD_REPAIR_OPTIONS) $(LAYOUT_DONT_USE), $< $(call stage_inputs,$*) $(FF_LIBS) \
 	  flow/stages/repair.tcl)
 
 $(BUILD)/%/repaired.odb: $(BUILD)/%/repair.stamp
@@ -164,7 +164,7 @@ $(BUILD)/%/repaired.odb: $(BUILD)/%/repair.stamp
 
 # 8 global route without overflow, and repair on its parasitics
 $(BUILD)/%/global_route.stamp: $(BUILD)/%/repaired.odb FORCE
-	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(LAYOUT_DONT_USE), $< $(call stage_inputs,$*) $(FF_LIBS) \
+	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(PNR_HOLD_REPAIR_OPTIONS) $(LAYOUT_DONT_USE), $< $(call stage_inputs,$*) $(FF_LIBS) \
 	  flow/stages/global_route.tcl)
 
 $(BUILD)/%/global_route.odb: $(BUILD)/%/global_route.stamp
@@ -172,7 +172,7 @@ $(BUILD)/%/global_route.odb: $(BUILD)/%/global_route.stamp
 
 # 9 fill, detailed route and antenna check
 $(BUILD)/%/route.stamp: $(BUILD)/%/global_route.odb FORCE
-	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(LAYOUT_DONT_USE), $< $(call stage_inputs,$*) $(FF_LIBS) \
+	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(PNR_HOLD_REPAIR_OPTIONS) $(LAYOUT_DONT_USE), $< $(call stage_inputs,$*) $(FF_LIBS) \
 	  flow/stages/route.tcl)
 
 $(BUILD)/%/routed.odb: $(BUILD)/%/route.stamp
@@ -180,7 +180,7 @@ $(BUILD)/%/routed.odb: $(BUILD)/%/route.stamp
 
 # 10 final database, DEF, netlist and parasitics, DRC count and wire length
 $(BUILD)/%/final.stamp: $(BUILD)/%/routed.odb FORCE
-	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(LAYOUT_DONT_USE), $< $(call stage_inputs,$*) \
+	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(PNR_HOLD_REPAIR_OPTIONS) $(LAYOUT_DONT_USE), $< $(call stage_inputs,$*) \
 	  flow/stages/final.tcl $(PLATFORM_DIR)/rcx_patterns.rules)
 
 $(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.stamp
@@ -248,7 +248,7 @@ $(BUILD)/%.png: $(BUILD)/%.odb flow/stages/picture.tcl
 # abstract and timing views of the routed pipe, for the top; each corner's view is written in
 # a session of its own, with that corner's libraries alone
 $(BUILD)/mfc_pipe/abstract.stamp: $(BUILD)/mfc_pipe/final.odb FORCE
-	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(LAYOUT_DONT_USE), $< $(BUILD)/mfc_pipe/final.spef \
+	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(PNR_HOLD_REPAIR_OPTIONS) $(LAYOUT_DONT_USE), $< $(BUILD)/mfc_pipe/final.spef \
 	  $(call stage_inputs,mfc_pipe) flow/stages/abstract.tcl $(call corner_libs,TT) $(FF_LIBS))
 
 $(PIPE_VIEWS_DIR)/mfc_pipe.lef: $(BUILD)/mfc_pipe/abstract.stamp
@@ -512,7 +512,7 @@ $(BUILD)/mfc_pipe_eco/cones.json: $(BUILD)/mfc_pipe_eco/synth.v $(BUILD)/mfc_pip
 # The ECO on the frozen routed pipe: cones in, dead logic out, new cells placed and chained,
 # repaired and routed. Its database then goes through the frozen flow's final stages.
 $(BUILD)/mfc_pipe_eco/eco.stamp: $(BUILD)/mfc_pipe/final.odb $(BUILD)/mfc_pipe_eco/cones.json FORCE
-	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(LAYOUT_DONT_USE), $(BUILD)/mfc_pipe/final.def \
+	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(PNR_HOLD_REPAIR_OPTIONS) $(LAYOUT_DONT_USE), $(BUILD)/mfc_pipe/final.def \
 	  $(BUILD)/mfc_pipe/reports/scan_chains.txt $(BUILD)/mfc_pipe_eco/cones.json $(call stage_inputs,mfc_pipe) \
 	  $(FF_LIBS) flow/stages/eco.tcl flow/lib/eco.tcl flow/mfc_pipe/eco.tcl $(PLATFORM_DIR)/rcx_patterns.rules)
 
@@ -523,7 +523,7 @@ $(BUILD)/mfc_pipe_eco/eco_routed.odb: $(BUILD)/mfc_pipe_eco/eco.stamp
 
 # setup repaired on the extracted ECO layout at the slow corner, on the ECO's cells alone
 $(BUILD)/mfc_pipe_eco/eco_repair.stamp: $(BUILD)/mfc_pipe_eco/eco_routed.odb FORCE
-	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(LAYOUT_DONT_USE), $< $(call stage_inputs,mfc_pipe) \
+	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(PNR_HOLD_REPAIR_OPTIONS) $(LAYOUT_DONT_USE), $< $(call stage_inputs,mfc_pipe) \
 	  flow/stages/eco_repair.tcl flow/lib/eco.tcl flow/mfc_pipe/eco.tcl $(PLATFORM_DIR)/rcx_patterns.rules)
 
 $(BUILD)/mfc_pipe_eco/routed.odb: $(BUILD)/mfc_pipe_eco/eco_repair.stamp
@@ -543,7 +543,7 @@ ECO_VIEWS_DIR := $(BUILD)/mfc_pipe_eco/views
 ECO_VIEWS := $(ECO_VIEWS_DIR)/mfc_pipe.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/mfc_pipe_$(corner).lib \
   $(ECO_VIEWS_DIR)/mfc_pipe_$(corner).clock)
 $(BUILD)/mfc_pipe_eco/abstract.stamp: $(BUILD)/mfc_pipe_eco/final.odb FORCE
-	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(LAYOUT_DONT_USE), $< $(BUILD)/mfc_pipe_eco/final.spef \
+	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(PNR_HOLD_REPAIR_OPTIONS) $(LAYOUT_DONT_USE), $< $(BUILD)/mfc_pipe_eco/final.spef \
 	  $(call stage_inputs,mfc_pipe) flow/stages/abstract.tcl $(call corner_libs,TT) $(FF_LIBS))
 
 $(ECO_VIEWS_DIR)/mfc_pipe.lef: $(BUILD)/mfc_pipe_eco/abstract.stamp
@@ -654,11 +654,12 @@ eco_top_kept_selftest: $(addprefix $(BUILD)/mfc_top_eco/,$(ECO_TOP_KEPT))
 TARGETS_DIR := $(BUILD)/targets
 TARGET_INPUTS := $(BUILD)/$(PIPE_LEVEL)/final.def $(BUILD)/mfc_top/final.def $(BUILD)/$(PIPE_LEVEL)/views/mfc_pipe.lef \
   $(BUILD)/signoff/$(PIPE_LEVEL)/report.json $(BUILD)/signoff/$(TOP_LEVEL)/report.json \
+  $(BUILD)/mfc_pipe/reports/margins_SS.txt \
   flow/mfc_pipe/setup.tcl flow/mfc_top/setup.tcl scripts/check_targets.py scripts/check_floorplan.py
 check_targets = $(PYTHON) scripts/check_targets.py --pipe-def $(BUILD)/$(PIPE_LEVEL)/final.def \
   --top-def $(BUILD)/mfc_top/final.def --pipe-setup flow/mfc_pipe/setup.tcl --top-setup flow/mfc_top/setup.tcl \
   --pipe-report $(BUILD)/signoff/$(PIPE_LEVEL)/report.json --top-report $(BUILD)/signoff/$(TOP_LEVEL)/report.json \
-  --lef $(SC_LEFS) $(MACRO_LEFS) $(BUILD)/$(PIPE_LEVEL)/views/mfc_pipe.lef
+  --pipe-margins $(BUILD)/mfc_pipe/reports/margins_SS.txt --lef $(SC_LEFS) $(MACRO_LEFS) $(BUILD)/$(PIPE_LEVEL)/views/mfc_pipe.lef
 .PHONY: targets targets_selftest
 targets: $(TARGETS_DIR)/targets.txt
 $(TARGETS_DIR)/targets.txt: $(TARGET_INPUTS)
@@ -742,7 +743,7 @@ handoff_corner_libs = $(call corner_libs,$(2)) $(MACRO_LIBS) $(call handoff_bloc
 handoff_run = BLOCK=$(call handoff_design,$(1)) DATABASE=$(BUILD)/$(1)/final.odb \
   SDC_FILE=constraints/$(call handoff_design,$(1)).sdc LIB_FILES="$(call handoff_corner_libs,$(1),SS)" \
   SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(MACRO_LEFS) $(call handoff_block_views,$(1),.lef)" \
-  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" $(4) \
+  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" HOLD_REPAIR_OPTIONS="$(PNR_HOLD_REPAIR_OPTIONS)" $(4) \
   $(PNR_RUN) -log $(HANDOFF_DIR)/work/$(1)/$(3).log flow/stages/$(2).tcl > /dev/null \
   || { tail -20 $(HANDOFF_DIR)/work/$(1)/$(3).log; exit 1; }
 

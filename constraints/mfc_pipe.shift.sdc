@@ -1,7 +1,8 @@
 # Pipe, scan shift mode
 set sdc_mode shift
 
-# Held high, so every scan flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free: every scan flop is timed from its scan input and from its
+# D input, and scan_en itself as it switches between shift and capture, all at
+# the 5 ns shift clock.
 
 source [file join [file dirname [info script]] mfc_pipe.sdc]

@@ -196,3 +196,109 @@ is still to come.
        lower-numbered lane's horizon and no later than every higher-numbered
        lane's, in-flight horizons included.
      - top bench run ``merge_order`` (equal timestamps, first beats on one edge, headers of different lengths) and the order check in every top run
+
+Review of the hold, scan-enable and power recovery
+--------------------------------------------------
+
+The recovery plan (floorplan and clocking document, section "Hold,
+scan-enable and power recovery") was read by one reviewer who had no part in
+it, given the requirements, the architecture plan and the floorplan and
+clocking document, and asked to hunt faults across the levels with concrete
+cases. The reviewer worked from the documents alone and estimated the ASAP7
+delays; the last column gives the run or check that settles each case, with
+its figure where a run has given one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-19
+     - serious
+     - A register clocked at the mean launches straight into an SRAM input
+       at FF: 40 ps of lead and about 19 ps of clock to output against 50 ps
+       of hold and 8 ps of uncertainty leave almost nothing once on-chip
+       variation takes the branches apart, and whole-level moves can land
+       short of 40 ps.
+     - Hold repair stays on every SRAM input and pads what the lead leaves;
+       the tree stage's log gives the lead reached at each corner. The
+       macro's derate applies to its delays, not to its hold check.
+     - FF hold into the SRAMs in the flat timing (``srams.txt``) and at
+       sign-off; recovery run 3: 4 hold buffers into the SRAMs against 943,
+       +28.6 ps at FF
+   * - DR-20
+     - serious
+     - An SRAM gate moved about 80 ps earlier takes that time from the setup
+       check of its own enable, which the plan did not weigh.
+     - The gate's enable is a timing check of the clock-gate cell, which
+       the flow's setup repair and sign-off time like any other endpoint; a
+       move that broke it would show as setup slack at SS.
+     - setup at SS in the global route, routed and sign-off reports of the
+       pipe (recovery run 3: +23.4 ps at global route)
+   * - DR-21
+     - moderate
+     - SRAM setup was argued from an FF figure; at SS the write-data and
+       address paths lose the lead.
+     - Quote and check the SS slack into the SRAMs.
+     - flat timing at SS, ``srams.txt``: recovery run 3 leaves +114.9 ps
+       into the SRAMs and +189.0 ps out of them
+   * - DR-22
+     - moderate
+     - A gate moved near the root drives its SRAM over a long wire, so its
+       clock slew could break the limit at SS.
+     - The SRAM gates stay beside their macros, sized ICGx8DC; only their
+       clock input moves. Clock slew stays a sign-off check.
+     - sign-off ``clocks`` (clock-pin slew) on the pipe
+   * - DR-23
+     - moderate
+     - Budgets taken before the top's own clock changes would not cover
+       them, and the minimum delay is measured at the first cell inside the
+       copy, not at the pin.
+     - The budgets were taken from the top built with its clock plan and
+       trimmed delay cells, and ``make flat_timing`` fails wherever the top
+       leaves less than a budget at FF, in func and shift, so every later
+       top is held to them. The wire from a pin to its port buffer is under
+       a picosecond.
+     - ``pipe_budgets.py`` in ``make flat_timing``, its least-minimum
+       column
+   * - DR-24
+     - moderate
+     - In shift, with ``scan_en`` free, the functional ports are timed too;
+       a minimum delay there that differs from func would fail hold, and the
+       func-derived minima say nothing of ``scan_en`` and ``scan_in``.
+     - Both modes source the same budgets; ``scan_en`` and ``scan_in`` are
+       measured in the shift runs and held to the scan group's budget.
+     - the shift rows of the pipe budget table (``scan_en`` leaves 156 ps at
+       FF in recovery run 1, against a budget of -10 ps)
+   * - DR-25
+     - moderate
+     - One multicycle of five from ``scan_en`` would give the ``clk_reg``
+       registers five register periods and move their hold check; the first
+       layout run failed global route at -3,832 ps on exactly that.
+     - Separate exceptions by capture clock: five ``clk`` periods with hold
+       on the launch edge, and two ``clk_reg`` periods counted at the
+       capture end (``-end`` for the hold too), which leave 3 ns from a
+       ``clk`` launch, less than shift's 5 ns.
+     - the top's global route hold in the layout mode; sign-off shift mode
+   * - DR-26
+     - moderate
+     - Ordering the runs by first meeting can change a chain's last flop,
+       and buffers put on the old scan connections would be left behind.
+     - The chain keeps its flops, length and end cell (buffer or inverter);
+       its last flop may change and the listing says which. Dangling
+       buffers on old scan connections are removed in the same step, before
+       any hold repair.
+     - ``make gatesim``: every chain shifts at its length from the new
+       ``scan_chains.txt``
+   * - DR-27
+     - moderate
+     - The 70 ps kept into the key and hash registers for the flow-label ECO
+       is in no step's acceptance, and moving gates can take from it.
+     - The margins report of the routed pipe is part of ``make targets``,
+       which fails under 70 ps.
+     - ``reports/margins_SS.txt`` (recovery run 3: key +137.6 ps, hash
+       +76.7 ps); ``mfc_pipe_eco`` sign-off

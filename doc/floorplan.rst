@@ -190,3 +190,111 @@ Sizes and margins
    * - top's ``clk`` chains 32 to 38
      - about 1,260 flops each (first estimate 1,000)
      - 8,825 ``clk`` flops over seven chains; ``clk_reg``'s 183 flops have chain 39 alone
+
+Hold, scan-enable and power recovery
+------------------------------------
+
+Release 1.0's routed design held 157,708 placed cells against the plan's
+120,000, and the cell accounting (runs/cell-accounting) named the causes:
+hold buffers on the pipe's input ports for the -30 ps minimum budgets and a
+late gated branch, hold buffers into the SRAMs, which were clocked through
+their own gates after the launching registers, hold buffers on chains
+ordered by location across clock branches, and a scan enable tree built for
+1 GHz. This plan removes each at its cause. Every step is judged at placement
+and global route, and the run records name the runs.
+
+Pipe minimum port budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flat timing session (``make flat_timing``) now also states, for every
+pipe pin in each of the four copies, the minimum delay that the top leaves
+outside it, as the pipe's own constraints would state it
+(``port_minimum.txt`` of each run). Each copy's registers give its mean clock
+arrival M. An input's data reach the first cell inside the copy at the
+earliest at a, so the top launches a - M after the mean. For an output whose
+data leave the copy's last cell at the earliest at a, on a worst hold path
+of slack S, the minimum output delay that gives the pipe's own run the same
+slack is M + u + S - a, with u the 8 ps hold uncertainty.
+
+Each group's budget is the least of these over its pins and the four copies
+at FF, less 10 ps kept for later changes of the top, rounded down to a
+multiple of 5 ps. The measured figures and the budgets are in the table of
+pipe budgets below. The pipe's own run then checks hold at SS and FF against
+these budgets, and the flat timing proves them in the four copies at SS and
+FF (``check.txt``), so a top that later leaves less than a budget fails
+there. ``rst_n`` keeps -30 ps: the top registers it once before every pipe
+and the path costs no buffer. The budgets are the pipe's, so the
+``[[timing.port]]`` entries of its sign-off configuration carry them too.
+
+Clock arrival
+~~~~~~~~~~~~~
+
+The clock tree is built as before; its stage then plans the arrival at three
+kinds of sink, in the flow's own procedure ``plan_clock_gates``:
+
+* Registers behind a clock gate: at the mean arrival of all registers at
+  SS and FF. A gate whose registers come later at some corner has its clock
+  pin moved one tree level nearer the root at a time, for as long as that
+  narrows the largest gap over the corners. Among them are the pipe's port
+  registers behind the window's input gate and the top's first spine
+  registers.
+* SRAM clock pins: 40 ps ahead of the registers' mean
+  (``sram_clock_lead``), by the same moves of each SRAM's gate. The macro
+  asks 50 ps of hold from registers clocked at the mean, whose clock to
+  output is about 20 ps at FF, and hold uncertainty adds 8 ps; an SRAM
+  clocked at the mean would need nearly every input buffered, and one clocked
+  40 ps early needs none on a direct path. Setup into the SRAMs had more
+  than 470 ps at FF and needs 40 ps of it. The read path from each SRAM to
+  the signature compare gains the same 40 ps, plus the 43 ps by which the
+  SRAMs were late at 1.0.
+* The pipes' clock pins at the top: delay cells, as before, until each pipe's
+  registers meet the top's mean; the last cell of each chain is then trimmed
+  among buffer sizes and Vts (``clock_delay_trims``) to the smallest gap at
+  SS and FF.
+
+Moves are whole tree levels, so an SRAM gate ends as near its aim as a level
+allows. The tree stage's log lists every gate with its gap before and after.
+
+Scan chains by clock branch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Chains are still stitched by location after the first global placement, which
+sets each chain's flops and length (``scan_chains_placed.txt``). Once the
+tree is built, each chain is ordered again: the flops on one leaf net of the
+tree come one after another, runs in the order in which the chain by location
+met them, and each run in that order. A scan input is then mostly fed from a
+flop of its own leaf, without the skew between branches. The chain's flops,
+length and end cell do not change; ``scan_chains.txt`` lists the final order,
+which the gate-level shift simulation and the ECO read.
+
+Scan enable
+~~~~~~~~~~~
+
+``scan_en`` switches only between shift and capture, under the 5 ns shift
+clock, and is held low in func. At 1.0 the sign-off modes held it constant in
+both (0 in func, 1 in shift), so its network was timed in no mode, while the
+layout built it for the 1 GHz core clock. Now:
+
+* The sign-off mode ``shift`` leaves ``scan_en`` free, so each scan flop is
+  timed from its scan input and from its D input, and ``scan_en`` as it
+  switches, all at 5 ns, with the shift budget outside (3 ns at the pipe,
+  2 ns at the top).
+* The layout reads each level's constraints in a mode of their own,
+  ``layout``: func's clocks with ``scan_en`` free and its shift budget, and a
+  multicycle path of five core clock periods for its setup (two register
+  clock periods, 4 ns, into ``clk_reg``'s registers), with the hold check
+  left on the launching edge. The exception's reason stands beside it in the
+  constraints. Its proof is the sign-off's shift mode, which times every
+  ``scan_en`` path in one 5 ns cycle with the same budget; sign-off's modes do
+  not contain the exception.
+
+Outlines
+~~~~~~~~
+
+The floorplan sizes the pipe's core from its synthesized cells with scan
+twins, the measured growth to the routed cells, taps and SRAMs, at 54% and
+2:1. Once the changes above hold at global route, the growth is measured
+again on that run and the outline follows; the top's die follows from the
+pipe's with channels of at most 12 um. The pin order on the spine-facing edge
+is unchanged. Both outlines are recorded in the specification and set the
+die-area goals of both sign-off configurations.

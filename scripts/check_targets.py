@@ -23,6 +23,13 @@ MAX_CHANNEL = PLAN["mfc_top"]["max_channel"]
 MAX_HEADER_SPAN = PLAN["mfc_top"]["max_header_span"]
 MAX_SLVT_SHARE = 0.35
 MAX_IR_DROP = 3.0
+# Release 1.1's recovery targets, and the frozen pipe's setup slack kept for the flow-label ECO
+ECO_MARGIN_PS = 70.0
+ECO_MARGIN_GROUPS = ("key_register", "hash_register")
+MAX_HOLD_BUFFERS = {"mfc_pipe": 1500, "mfc_top": 2000}
+MAX_PLACED_CELLS = 145000
+MAX_POWER_MW = 96.0
+HOLD_BUFFER_NAME = re.compile(r"^hold\d+$")
 IR_DROP_SHARES = {"mfc_pipe": 0.5, "mfc_top": 2.5}
 PIPE_MASTER = PLAN["mfc_top"]["pipe_master"]
 PIPE_EAST_GROUPS = {"header": "hdr_", "registers": "reg_", "events": "evt_", "results": "res_"}
@@ -36,6 +43,7 @@ DEFAULTS = {
     "top_setup": "flow/mfc_top/setup.tcl",
     "pipe_report": "build/signoff/mfc_pipe/report.json",
     "top_report": "build/signoff/mfc_top/report.json",
+    "pipe_margins": "build/mfc_pipe/reports/margins_SS.txt",
 }
 PIPE_VIEW = "build/mfc_pipe/views/mfc_pipe.lef"
 
@@ -125,6 +133,38 @@ def read_report(path, level):
     return value, check["status"]
 
 
+def read_figures(path, level, names):
+    """Figures of a level's sign-off report, each a finite number."""
+    with open(path) as handle:
+        report = json.load(handle)
+    if report.get("top") != level:
+        raise InputError(f"{path} reports on {report.get('top')}, not {level}")
+    found = {}
+    for name in names:
+        value = report.get("figures", {}).get(name)
+        if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value):
+            raise InputError(f"{path}: no {name} figure")
+        found[name] = value
+    return found
+
+
+def read_margins(path):
+    """Worst setup slack at SS into each group of registers, from the margins report."""
+    margins = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip():
+                continue
+            match = re.fullmatch(r"(\w+) (\d+) pins worst_slack_ps (-?\d+(?:\.\d+)?) at (\S+)", line.strip())
+            if not match:
+                raise InputError(f"{path}:{number}: unparsed line: {line.strip()}")
+            margins[match.group(1)] = (float(match.group(3)), match.group(4), int(match.group(2)))
+    for group in ECO_MARGIN_GROUPS:
+        if group not in margins:
+            raise InputError(f"{path} has no line for {group}")
+    return margins
+
+
 class Inputs:
     """Every input is read once; one that can't be read fails each target that needs it."""
 
@@ -178,6 +218,15 @@ class Inputs:
 
     def read_top_report(self):
         return read_report(self.arguments.top_report, "mfc_top")
+
+    def read_pipe_figures(self):
+        return read_figures(self.arguments.pipe_report, "mfc_pipe", ("placed_cells",))
+
+    def read_top_figures(self):
+        return read_figures(self.arguments.top_report, "mfc_top", ("placed_cells", "power_mw", "leakage_power_mw"))
+
+    def read_pipe_margins(self):
+        return read_margins(self.arguments.pipe_margins)
 
 
 # Results
@@ -519,6 +568,44 @@ def check_ir_drop(inputs, row):
               f"so the sum bounds that of every rail")
 
 
+def check_eco_margin(inputs, row):
+    row.source = inputs.arguments.pipe_margins
+    margins = inputs.get("pipe_margins")
+    for group in ECO_MARGIN_GROUPS:
+        slack, pin, pins = margins[group]
+        row.check(group, slack >= ECO_MARGIN_PS, f"{slack:.1f} ps at {pin}, the worst of {pins} pins")
+    row.measured = ", ".join(f"{group.split('_')[0]} {margins[group][0]:+.1f} ps" for group in ECO_MARGIN_GROUPS)
+
+
+def check_hold_buffers(inputs, row):
+    row.source = f"{inputs.arguments.pipe_def}, {inputs.arguments.top_def}"
+    counts = {}
+    for level, key in (("mfc_pipe", "pipe_layout"), ("mfc_top", "top_layout")):
+        layout = inputs.get(key)
+        counts[level] = sum(1 for name in layout.components if HOLD_BUFFER_NAME.match(name))
+        row.check(f"{level} hold buffers", counts[level] <= MAX_HOLD_BUFFERS[level],
+                  f"{counts[level]} cells named hold<n>, the hold repair's, at most {MAX_HOLD_BUFFERS[level]}")
+    row.measured = f"pipe {counts['mfc_pipe']:,}, top {counts['mfc_top']:,}"
+
+
+def check_placed_cells(inputs, row):
+    row.source = f"{inputs.arguments.pipe_report}, {inputs.arguments.top_report}"
+    pipe = inputs.get("pipe_figures")["placed_cells"]
+    top = inputs.get("top_figures")["placed_cells"]
+    total = 4 * pipe + top
+    row.measured = f"{total:,.0f} (4 x {pipe:,.0f} + {top:,.0f})"
+    row.check("placed cells of the four pipes and the top", total <= MAX_PLACED_CELLS,
+              f"sign-off's placed cells, taps, decaps, fillers and macros aside: 4 x {pipe:.0f} + {top:.0f}")
+
+
+def check_power(inputs, row):
+    row.source = inputs.arguments.top_report
+    figures = inputs.get("top_figures")
+    row.measured = f"{figures['power_mw']:.2f} mW (leakage {figures['leakage_power_mw']:.3f} mW)"
+    row.check("power of the top with its four pipes", figures["power_mw"] <= MAX_POWER_MW,
+              f"{figures['power_mw']:.3f} mW on the workload at sign-off's power corner")
+
+
 TARGETS = [
     ("utilization", "pipe utilization", f"{100 * UTILIZATION:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f}",
      check_utilization),
@@ -531,6 +618,11 @@ TARGETS = [
     ("north_pins", "top scan, clock, reset", "north, beside", check_north_pins),
     ("south_pins", "top results, events, AXI", "south, in order", check_south_pins),
     ("ir_drop", "IR drop, both levels", f"<= {MAX_IR_DROP:g}% per rail", check_ir_drop),
+    ("eco_margin", "setup into key and hash registers, SS", f">= {ECO_MARGIN_PS:g} ps", check_eco_margin),
+    ("hold_buffers", "hold buffers, pipe and top",
+     f"<= {MAX_HOLD_BUFFERS['mfc_pipe']:,} and {MAX_HOLD_BUFFERS['mfc_top']:,}", check_hold_buffers),
+    ("placed_cells", "placed cells, four pipes and top", f"<= {MAX_PLACED_CELLS:,}", check_placed_cells),
+    ("power", "power, top with its pipes", f"<= {MAX_POWER_MW:g} mW", check_power),
 ]
 
 
@@ -696,8 +788,42 @@ def drop_ir(report):
     report["figures"].pop("ir_drop_pct", None)
 
 
-PIPE_ROWS = ["utilization", "slvt_pipe", "slvt_subsystem", "pipe_pins"]
-TOP_ROWS = ["channels", "slvt_top", "slvt_subsystem", "header_pins", "north_pins", "south_pins"]
+def set_report_figure(name, change):
+    def edit(report):
+        report["figures"][name] = change(report["figures"][name])
+    return edit
+
+
+def lower_margin(group, value):
+    def edit(lines):
+        index = find_line(lines, rf"^{group} ")
+        lines[index] = re.sub(r"worst_slack_ps -?[0-9.]+", f"worst_slack_ps {value}", lines[index])
+    return edit
+
+
+def hold_names(count):
+    """Renames the first repair buffers to hold repair's names, everywhere they appear."""
+    def edit(lines):
+        start = find_line(lines, r"^COMPONENTS \d+ ;")
+        names = []
+        for line in lines[start:]:
+            match = re.match(r"^\s*- (rebuffer\d+) ", line)
+            if match:
+                names.append(match.group(1))
+                if len(names) == count:
+                    break
+        if len(names) < count:
+            raise InputError(f"only {len(names)} repair buffers to rename")
+        renames = {name: f"hold{9000000 + index}" for index, name in enumerate(names)}
+        token = re.compile(r"(?<![\w$\\\[\]])(rebuffer\d+)(?= )")
+        for index, line in enumerate(lines):
+            if "rebuffer" in line:
+                lines[index] = token.sub(lambda match: renames.get(match.group(1), match.group(1)), line)
+    return edit
+
+
+PIPE_ROWS = ["utilization", "slvt_pipe", "slvt_subsystem", "pipe_pins", "hold_buffers"]
+TOP_ROWS = ["channels", "slvt_top", "slvt_subsystem", "header_pins", "north_pins", "south_pins", "hold_buffers"]
 
 
 def self_test_cases(arguments, work):
@@ -754,12 +880,29 @@ def self_test_cases(arguments, work):
          lambda target: edit_report(arguments.top_report, target, raise_drop(2.8)),
          {"ir_drop": ("FAIL", "static drop of both levels")}),
         ("top report missing", "top_report", path("no_such_report.json"), lambda target: None,
-         {"ir_drop": ("ERROR", None)}),
+         {"ir_drop": ("ERROR", None), "placed_cells": ("ERROR", None), "power": ("ERROR", None)}),
+        ("hash register margin under 70 ps", "pipe_margins", path("margins_low.txt"),
+         lambda target: edit_text(arguments.pipe_margins, target, lower_margin("hash_register", "69.9")),
+         {"eco_margin": ("FAIL", "hash_register")}),
+        ("margins report missing", "pipe_margins", path("no_such_margins.txt"), lambda target: None,
+         {"eco_margin": ("ERROR", None)}),
+        ("margins report with an unparsed line", "pipe_margins", path("margins_garbled.txt"),
+         lambda target: edit_text(arguments.pipe_margins, target, lambda lines: lines.insert(0, "key_register ?")),
+         {"eco_margin": ("ERROR", None)}),
+        ("top with 2,001 more hold buffers", "top_def", path("top_hold.def"),
+         lambda target: edit_text(arguments.top_def, target, hold_names(2001)),
+         {"hold_buffers": ("FAIL", "mfc_top hold buffers")}),
+        ("top placed cells raised by 20,000", "top_report", path("top_placed.json"),
+         lambda target: edit_report(arguments.top_report, target, set_report_figure("placed_cells", lambda v: v + 20000)),
+         {"placed_cells": ("FAIL", "placed cells of the four pipes and the top")}),
+        ("top power raised by 10 mW", "top_report", path("top_power.json"),
+         lambda target: edit_report(arguments.top_report, target, set_report_figure("power_mw", lambda v: v + 10)),
+         {"power": ("FAIL", "power of the top with its four pipes")}),
         ("top report without the ir check", "top_report", path("top_no_ir.json"),
          lambda target: edit_report(arguments.top_report, target, drop_ir),
          {"ir_drop": ("ERROR", None)}),
         ("pipe report given for the top", "top_report", arguments.pipe_report, lambda target: None,
-         {"ir_drop": ("ERROR", None)}),
+         {"ir_drop": ("ERROR", None), "placed_cells": ("ERROR", None), "power": ("ERROR", None)}),
         ("top layout missing", "top_def", path("no_such_top.def"), lambda target: None,
          {key: ("ERROR", None) for key in TOP_ROWS}),
         ("pipe layout without PINS", "pipe_def", path("pipe_no_pins.def"),

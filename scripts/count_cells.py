@@ -555,6 +555,15 @@ def self_test_cases(arguments, work):
     path = lambda name: os.path.join(work, name)
     pipe_def = arguments.pipe_def
     spare = "    - spare_buffer_1 BUFx2_ASAP7_75t_R + PLACED ( 10044 10800 ) N ;"
+    # the good report's figures, and a repair buffer of the good layout, which the cases change
+    with open(arguments.pipe_report) as handle:
+        figures = json.load(handle)["figures"]
+    placed, logic = int(figures["placed_cells"]), int(figures["logic_cells"])
+    with open(pipe_def) as handle:
+        repair_buffer = next((match.group(1) for match in map(re.compile(r"^\s*- (rebuffer\d+) ").match, handle)
+                              if match), None)
+    if repair_buffer is None:
+        raise InputError(f"{pipe_def} has no repair buffer for the port buffer case")
     return [
         ("instance of no known kind", {"pipe_def": path("unknown_kind.def")},
          lambda: edit_lines(pipe_def, path("unknown_kind.def"), add_component(spare)),
@@ -566,7 +575,7 @@ def self_test_cases(arguments, work):
          lambda: edit_lines(pipe_def, path("logic_flop.def"), set_master(r"^\s*- _\d+_ (AND|OR)", "SDFHx1_ASAP7_75t_R")),
          "ERROR", "is placed as SDFHx1_ASAP7_75t_R (scan flops)"),
         ("port buffer on no port", {"pipe_def": path("port_buffer.def")},
-         lambda: edit_lines(pipe_def, path("port_buffer.def"), rename_instance("rebuffer1156", "input99999")),
+         lambda: edit_lines(pipe_def, path("port_buffer.def"), rename_instance(repair_buffer, "input99999")),
          "ERROR", "port buffer input99999 is on no port"),
         ("unparsed component", {"pipe_def": path("garbled.def")},
          lambda: edit_lines(pipe_def, path("garbled.def"), garble_component),
@@ -579,11 +588,11 @@ def self_test_cases(arguments, work):
         ("report of the top given for the pipe", {"pipe_report": arguments.top_report}, lambda: None,
          "ERROR", "reports on mfc_top, not mfc_pipe"),
         ("placed count one over", {"pipe_report": path("placed_over.json")},
-         lambda: edit_report(arguments.pipe_report, path("placed_over.json"), set_figure("placed_cells", 31931)),
-         "FAIL", "mfc_pipe: 31930 placed cells counted, 31931 in the sign-off report"),
+         lambda: edit_report(arguments.pipe_report, path("placed_over.json"), set_figure("placed_cells", placed + 1)),
+         "FAIL", f"mfc_pipe: {placed} placed cells counted, {placed + 1} in the sign-off report"),
         ("logic count one under", {"pipe_report": path("logic_under.json")},
-         lambda: edit_report(arguments.pipe_report, path("logic_under.json"), set_figure("logic_cells", 23956)),
-         "FAIL", "23956 logic cells in the sign-off report"),
+         lambda: edit_report(arguments.pipe_report, path("logic_under.json"), set_figure("logic_cells", logic - 1)),
+         "FAIL", f"{logic - 1} logic cells in the sign-off report"),
     ]
 
 

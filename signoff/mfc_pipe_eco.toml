@@ -78,20 +78,99 @@ reason = "no pipe register has a writable bit above 21; the register bus carries
 
 # The top gets 60% of the period at every pipe port, 600 ps in func and 3 ns in
 # shift, where its own scan ports take 2 ns. Both sides of the boundary are
-# flops, so the -30 ps minimum delays keep hold margin there.
+# flops. Each group's minimum delay is the least that the top leaves outside
+# any of its pins in the four placed copies at FF, less 10 ps kept for later
+# changes of the top; rst_n keeps -30 ps. The entry for "*" carries the largest
+# of them and each named entry tightens it.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
+input_ns = [0.035, 0.6]
+output_ns = [0.005, 0.6]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
 input_ns = [-0.03, 0.6]
-output_ns = [-0.03, 0.6]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [-0.015, 0.6]
+output_ns = [-0.005, 0.6]
+
+[[timing.port]]
+name = ["hdr_*"]
+modes = ["func"]
+input_ns = [0.01, 0.6]
+output_ns = [0.005, 0.6]
+
+[[timing.port]]
+name = ["reg_*"]
+modes = ["func"]
+input_ns = [0.02, 0.6]
+output_ns = [0.005, 0.6]
+
+[[timing.port]]
+name = ["evt_*"]
+modes = ["func"]
+input_ns = [0.035, 0.6]
+output_ns = [-0.015, 0.6]
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["func"]
+input_ns = [0.025, 0.6]
+output_ns = [-0.015, 0.6]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
+input_ns = [0.035, 3.0]
+output_ns = [0.005, 3.0]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
 input_ns = [-0.03, 3.0]
-output_ns = [-0.03, 3.0]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [-0.015, 3.0]
+output_ns = [-0.005, 3.0]
+
+[[timing.port]]
+name = ["hdr_*"]
+modes = ["shift"]
+input_ns = [0.01, 3.0]
+output_ns = [0.005, 3.0]
+
+[[timing.port]]
+name = ["reg_*"]
+modes = ["shift"]
+input_ns = [0.02, 3.0]
+output_ns = [0.005, 3.0]
+
+[[timing.port]]
+name = ["evt_*"]
+modes = ["shift"]
+input_ns = [0.035, 3.0]
+output_ns = [-0.015, 3.0]
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["shift"]
+input_ns = [0.025, 3.0]
+output_ns = [-0.015, 3.0]
 
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# The outline re-derived at 54% on the recovered cells for release 1.1, 100.008 x 197.640 um; the
+# locked goal keeps release 1.0's 20,371.6 um2 as a ceiling
+[[goal]]
+figure = "die_area_um2"
+max = 19766

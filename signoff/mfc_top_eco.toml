@@ -76,3 +76,9 @@ reason = "reserved fields of the result and event entries are zero by the interf
 what = "unread_input"
 names = ["axi_awprot", "axi_arprot", "axi_wstrb", "axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "the register slave ignores the protection bits and the write strobes, and addresses are word addresses, as the interface states"
+
+# The outline re-derived at 54% on the recovered cells for release 1.1, 276.048 x 423.360 um; the
+# locked goal keeps release 1.0's 119,863.5 um2 as a ceiling
+[[goal]]
+figure = "die_area_um2"
+max = 116868

@@ -7,6 +7,24 @@ proc setting { name } {
   return [string trim $::env($name)]
 }
 
+# Options that the make include of the tools passes to a command, or none
+proc tool_options { name } {
+  if { ![info exists ::env($name)] } {
+    return {}
+  }
+  return [string trim $::env($name)]
+}
+
+# Hold repair to a margin (ps). The delay cells made for it (hold_delay_cells, barred elsewhere
+# with the platform's smallest sizes) are allowed here alone: at FF one gives 20 to 40 ps where a
+# BUFx2 gives about 15, so a port path short of 30 ps takes one cell instead of two or three.
+proc repair_hold { margin } {
+  set delay_cells [get_lib_cells $::hold_delay_cells]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin {*}[tool_options HOLD_REPAIR_OPTIONS]
+  set_dont_use $delay_cells
+}
+
 # With CORNERS set, each corner reads its own LIB_FILES_<corner>; else LIB_FILES alone.
 proc read_views { } {
   read_lef [setting TECH_LEF]
@@ -27,10 +45,22 @@ proc read_views { } {
   }
 }
 
-# Reads the design saved by an earlier stage, with its views and constraints
+# Reads the design saved by an earlier stage, with its views and constraints. Port budgets count
+# from the register nearest the mean clock arrival, which the constraints pick as they are read;
+# behind a built tree the wires' estimated parasitics therefore come first, as the extracted ones
+# do at sign-off. Read without them, the pick fell on a register 29 ps after the mean at FF.
 proc read_stage { name } {
+  read_design [setting RESULTS_DIR]/$name.odb
+}
+
+proc read_design { database } {
   read_views
-  read_db [setting RESULTS_DIR]/$name.odb
+  read_db $database
+  if { [info exists ::clock_tree_built] && $::clock_tree_built } {
+    source [setting PLATFORM_DIR]/setRC.tcl
+    set_wire_rc -clock -layer $::clock_wire_layer
+    estimate_parasitics -placement
+  }
   read_constraints
 }
 
@@ -257,4 +287,119 @@ proc save_stage { name } {
   write_def $dir/$name.def
   write_db $dir/$name.odb.tmp
   file rename -force $dir/$name.odb.tmp $dir/$name.odb
+}
+
+# Clock arrival of a clock's rising edge at a pin, midway between early and late, at a corner (ps)
+proc clock_pin_arrival { pin clock corner } {
+  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+  if { ![regexp [format {\(%s \^\) r ([-0-9.]+):([-0-9.]+)} $clock] $text -> early late] } {
+    error "no rising arrival of $clock at $pin: $text"
+  }
+  return [expr { ($early + $late) / 2 }]
+}
+
+# The clock pins that a clock net reaches through the tree's buffers, up to the next clock gate
+proc clock_sinks_below { net } {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { ![$master isBlock] && [regexp {^BUF} [$master getName]] } {
+      set below [[$inst findITerm Y] getNet]
+      if { $below ne "NULL" } {
+        lappend sinks {*}[clock_sinks_below $below]
+      }
+    } elseif { ![regexp {^ICG} [$master getName]] } {
+      lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  return $sinks
+}
+
+# The net one level nearer the root: the input of the buffer that drives the net, or "" at
+# the root
+proc clock_parent_net { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set master [[$iterm getInst] getMaster]
+      if { [$master isBlock] || ![regexp {^BUF} [$master getName]] } {
+        return ""
+      }
+      set above [[[$iterm getInst] findITerm A] getNet]
+      return [expr { $above eq "NULL" ? "" : $above }]
+    }
+  }
+  return ""
+}
+
+# A timing pin by its full name, whose brackets would otherwise be read as a pattern
+proc timing_pin { name } {
+  set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+  if { [llength $pin] != 1 } {
+    error "no single pin $name"
+  }
+  return $pin
+}
+
+# How late a group of clock pins is on average against an aim plus an offset, at each corner (ps)
+proc clock_sinks_lag { sinks clock aims offset } {
+  set pins [lmap sink $sinks { timing_pin $sink }]
+  lmap corner [setting CORNERS] aim $aims {
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr { $sum + [clock_pin_arrival $pin $clock $corner] }]
+    }
+    expr { $sum / [llength $pins] - $aim - $offset }
+  }
+}
+
+# Clock gates by the planned arrival of what they clock. After the tree is built, the clock pin
+# of each gate moves one tree level nearer the root at a time, for as long as its sinks arrive
+# later than the aim at some corner and the move narrows the largest gap over the corners.
+# The aim is the registers' mean arrival at each corner (aims, in ps) plus the gate's offset,
+# negative for a gate whose sinks are to be clocked early. Reports each gate's moves.
+proc plan_clock_gates { gates clock aims offsets } {
+  set corners [setting CORNERS]
+  set moved 0
+  foreach gate $gates offset $offsets {
+    set clock_pin [$gate findITerm CLK]
+    set sinks [clock_sinks_below [[$gate findITerm GCLK] getNet]]
+    if { [llength $sinks] == 0 } {
+      error "clock gate [$gate getName] clocks nothing"
+    }
+    set lag [clock_sinks_lag $sinks $clock $aims $offset]
+    set first $lag
+    set levels 0
+    while { [tcl::mathfunc::max {*}$lag] > 0 } {
+      set here [$clock_pin getNet]
+      set parent [clock_parent_net $here]
+      if { $parent eq "" } {
+        break
+      }
+      $clock_pin disconnect
+      $clock_pin connect $parent
+      estimate_parasitics -placement
+      set after [clock_sinks_lag $sinks $clock $aims $offset]
+      set gap [tcl::mathfunc::max {*}[lmap value $lag { expr { abs($value) } }]]
+      set next_gap [tcl::mathfunc::max {*}[lmap value $after { expr { abs($value) } }]]
+      if { $next_gap >= $gap } {
+        $clock_pin disconnect
+        $clock_pin connect $here
+        estimate_parasitics -placement
+        break
+      }
+      set lag $after
+      incr levels
+    }
+    if { $levels } {
+      incr moved
+    }
+    puts [format "clock: gate %s (%d sinks) %d levels up, from %s to %s ps against its aim at %s" \
+      [$gate getName] [llength $sinks] $levels [join [lmap value $first { format %.1f $value }] /] \
+      [join [lmap value $lag { format %.1f $value }] /] [join $corners /]]
+  }
+  return $moved
 }

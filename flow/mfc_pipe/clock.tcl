@@ -52,3 +52,34 @@ foreach { pin net } $sram_clocks {
   $pin connect $net
 }
 puts "clock: [expr { [llength $sram_clocks] / 2 }] SRAM clock pins on gates of $sram_clock_gate beside them"
+
+# Planned arrivals: the registers behind each clock gate at the registers' mean arrival, the port
+# registers behind the gates of clock_gate_leads ahead of it by their lead, and each SRAM's clock
+# pin ahead of it by sram_clock_lead, which covers the macro's hold time from the launching
+# registers and gives the read path toward the signature compare the same time.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+set aims [lmap corner [setting CORNERS] { mean_clock_arrival clk $corner }]
+set gates {}
+set offsets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set to_sram 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      set to_sram 1
+    }
+  }
+  set lead [expr { $to_sram ? $sram_clock_lead : 0 }]
+  foreach { pattern gate_lead } $clock_gate_leads {
+    if { [regexp $pattern [$inst getName]] } {
+      set lead $gate_lead
+      break
+    }
+  }
+  lappend gates $inst
+  lappend offsets [expr { -$lead }]
+}
+puts "clock: [plan_clock_gates $gates clk $aims $offsets] of [llength $gates] clock gates moved nearer the root"

@@ -5,9 +5,10 @@
 set utilization 0.54
 set aspect_ratio 2.0
 
-# The cells grew 18.5% from synthesis, counted with the scan twins, to the routed block
-# (4,164 to 4,935 um2), mostly hold buffers for the -30 ps port budgets.
-set cell_growth 0.185
+# The cells grew 10.8% from synthesis, counted with the scan twins, to the globally routed
+# block (4,156 to 4,606 um2) once the hold, scan-enable and power recovery was in; at 1.0 they
+# grew 18.5%, mostly hold buffers for the -30 ps port budgets.
+set cell_growth 0.108
 set core_space 1.08
 set row_height 0.27
 set site_width 0.054
@@ -15,7 +16,10 @@ set site_width 0.054
 # SRAMs: two columns of two against the west edge, pins facing across the channel, and each
 # read-data group near the middle of its column
 set sram_master fakeram_256x128
-set sram_channel 14.0
+# The channel holds the read capture and compare logic. At 14 um, on the outline re-derived at
+# 54% for 1.1, global routing overflowed M3 by one track at the channel's mouth beside the lower
+# SRAMs (runs/recovery); 15 um gives it a fourteenth more tracks.
+set sram_channel 15.0
 set sram_places {
   u_sram0 {outer upper MY}
   u_sram1 {inner upper R0}
@@ -85,11 +89,29 @@ set clock_leaf_sinks 16
 set sram_clock_pin clk
 set sram_clock_gate ICGx8DC_ASAP7_75t_L
 
+# Planned clock arrival (ps): each SRAM's clock pin this far ahead of the registers' mean, for
+# the macro's 50 ps hold time from the launching registers (clocked at the mean, their clock
+# to output about 20 ps at FF) with the 8 ps hold uncertainty; clock gates of registers aim at
+# the mean itself
+set sram_clock_lead 40
+
+# Port registers: the input ports' capture registers clocked this far ahead of the mean (ps),
+# by their clock gate's instance name (a regular expression). None in the pipe: a 15 ps lead for
+# the header inputs' registers behind the window's input gate took 164 hold buffers off the port
+# paths and put 152 onto the paths that those registers launch (runs/recovery).
+set clock_gate_leads {}
+
 # timing repair after the tree and on global routes, at the slow and fast corners (ps); the
 # names keep clear of the constraints' own variables, which share the global namespace
 set setup_slack_margin 10
 set route_setup_slack_margin 5
 set hold_slack_margin 5
+# Global route repairs hold to a wider margin than placement, for what detailed routing takes:
+# with 5 ps the pipe's worst hold fell from +5.2 ps on global routes to -3.4 ps routed at FF.
+set route_hold_slack_margin 12
+
+# hold repair alone may use the delay cells made for it
+set hold_delay_cells {*/HB?xp67_ASAP7_75t_*}
 
 # global route: a tenth of each layer's tracks kept for detailed routing, which routes the
 # pipe's 20% track use cleanly, where a quarter overflowed at the SRAM pin edges and in the

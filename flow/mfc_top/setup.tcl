@@ -101,13 +101,30 @@ set pipe_clock_pin clk
 # so that it reaches its registers with the first, and each pipe's clock pin gets one so that
 # the pipe's registers are clocked with the top's; at most clock_delay_limit cells a chain.
 set clock_balance {clk clk_reg}
+
+# Port registers: the input ports' capture registers clocked this far ahead of the mean (ps), by
+# their clock gate's instance name (a regular expression). None at the top: a 20 ps lead for the
+# first spine stage took 193 hold buffers off the header ports and put 986 onto the paths that
+# the stage launches (runs/recovery).
+set clock_gate_leads {}
 set clock_delay_cell BUFx4_ASAP7_75t_L
+# The last cell of each chain is then trimmed to whichever of these leaves the smallest gap.
+set clock_delay_trims {
+  BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+}
 set clock_delay_limit 24
 
 # timing repair after the tree and on global routes, at the slow and fast corners (ps)
 set setup_slack_margin 10
 set route_setup_slack_margin 5
 set hold_slack_margin 5
+# Global route repairs hold to a wider margin than placement, for what detailed routing takes
+# (8.6 ps in the pipe's run 6 of runs/recovery). A margin of 15 ps took 1,440 hold buffers there.
+set route_hold_slack_margin 10
+
+# hold repair alone may use the delay cells made for it
+set hold_delay_cells {*/HB?xp67_ASAP7_75t_*}
 
 # global route: a tenth of each layer's tracks kept for detailed routing; detailed routing
 # starts only from a route without overflow and with this much slack at worst (ps)

@@ -1,4 +1,5 @@
-# Chains stage: port buffers, scan chains stitched by location, design repair and legalization
+# Chains stage: port buffers, scan chains stitched by location, design repair and legalization;
+# the tree stage orders each chain again by clock branch
 source flow/lib/flow.tcl
 set block_name [setting BLOCK]
 source flow/$block_name/setup.tcl
@@ -67,7 +68,7 @@ if { $chain - $scan_first_chain != $scan_chains } {
 
 set buffer_master [$db findMaster $port_buffer]
 set inverter_master [$db findMaster $scan_inverter]
-set listing [open $reports/scan_chains.txt w]
+set listing [open $reports/scan_chains_placed.txt w]
 set lengths {}
 foreach { chain clock strip } $strips {
   # One strip of flops a chain, east to west. The chain runs south along the strip's eastern

@@ -6,9 +6,7 @@ source flow/$block_name/setup.tcl
 source flow/$block_name/eco.tcl
 source flow/lib/eco.tcl
 set ::clock_tree_built 1
-read_views
-read_db [setting FROZEN_DB]
-read_constraints
+read_design [setting FROZEN_DB]
 set dir [setting RESULTS_DIR]
 set reports $dir/reports
 file mkdir $reports

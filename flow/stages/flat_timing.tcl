@@ -270,6 +270,71 @@ foreach { side name } { max setup min hold } {
 }
 close $port_report
 
+# The minimum delay that the top leaves outside each pipe pin, as the pipe's own constraints
+# would state it, for the pipe's minimum port budgets. Each copy's registers give its mean clock
+# arrival M. An input pin's data reach the first cell inside the copy at the earliest at a, so
+# the top launches them a - M after the mean: that is the input's minimum delay. An output pin's
+# data leave the copy's last cell at the earliest at a, and the worst hold path through the pin
+# has slack S; the minimum output delay that gives the pipe's own run the same slack is
+# M + u + S - a, with u the hold uncertainty, which the constraints of both levels set alike.
+# The wire between the pin and that cell is counted on the top's side; it is under a
+# picosecond, since each port's buffer stands at its pin.
+proc earliest_arrival { pin clock } {
+  with_output_to_variable text { report_arrival -digits 3 $pin }
+  set found {}
+  foreach { all early } [regexp -all -inline [format {\(%s [\^v]\) [rf] ([-0-9.]+):} $clock] $text] {
+    lappend found $early
+  }
+  if { [llength $found] == 0 } {
+    error "no arrival of $clock at [get_full_name $pin]: $text"
+  }
+  return [tcl::mathfunc::min {*}$found]
+}
+set core_clock_name [lindex $clock_balance 0]
+set copy_arrivals [dict create]
+dict for { pin latency } [dict get [::clock_arrival::sinks $core_clock_name] $corner] {
+  set owner [lindex [split [get_full_name $pin] /] 0]
+  if { $owner in $copies } {
+    dict lappend copy_arrivals $owner $latency
+  }
+}
+set minimum_report [open $run_dir/port_minimum.txt w]
+puts $minimum_report "group direction copy pin minimum_delay_ps slack_ps mean_arrival_ps"
+foreach copy $copies {
+  if { ![dict exists $copy_arrivals $copy] } {
+    error "no register of $copy is clocked"
+  }
+  set values [dict get $copy_arrivals $copy]
+  set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+  dict for { group ports } $group_ports {
+    lassign $group prefix direction
+    foreach pin $group_pins($group,$copy) {
+      # through the pin from or to the copy's own cells, since a net can also reach other loads
+      set ends [expr { $direction eq "input" ? [list -to $copy_cells($copy)] : [list -from $copy_cells($copy)] }]
+      set paths [find_timing_paths -through $pin {*}$ends -path_delay min -group_path_count 1 \
+        -endpoint_path_count 1]
+      if { [llength $paths] == 0 } {
+        continue
+      }
+      set slack [get_property [lindex $paths 0] slack]
+      set net [get_nets [get_full_name $pin]]
+      set cells [lsearch -all -inline -not -exact [get_pins -of_objects $net -filter "direction == $direction"] $pin]
+      if { [llength $cells] == 0 } {
+        error "[get_full_name $pin] reaches no cell inside $copy"
+      }
+      set arrival [tcl::mathfunc::min {*}[lmap cell $cells { earliest_arrival $cell $core_clock_name }]]
+      if { $direction eq "input" } {
+        set delay [expr { $arrival - $mean }]
+      } else {
+        set delay [expr { $mean + $hold_uncertainty + $slack - $arrival }]
+      }
+      puts $minimum_report [format "%s %s %s %s %.1f %.1f %.1f" $prefix $direction $copy \
+        [get_full_name $pin] $delay $slack $mean]
+    }
+  }
+}
+close $minimum_report
+
 # The worst path between each pair of clocks, which bounds the skew that the chip may leave
 # between the clock ports
 set crossing_report [open $run_dir/clocks.txt w]

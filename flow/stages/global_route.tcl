@@ -20,7 +20,7 @@ report_stage global_route_first
 # keeps the hold buffers, which it would take out.
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_slack_margin -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_slack_margin
+repair_hold $route_hold_slack_margin
 detailed_placement
 utl::teeStringBegin
 global_route -end_incremental -verbose -congestion_report_file $reports/global_route_congestion.rpt

@@ -11,7 +11,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_slack_margin
-repair_timing -hold -hold_margin $hold_slack_margin
+repair_hold $hold_slack_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement
