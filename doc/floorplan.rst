@@ -14,7 +14,7 @@ Pipe
 Utilization is the area of standard cells, taps and macros over the core area,
 the measure that ``report_design_area`` uses. The floorplan sizes the core from
 the synthesized netlist, so the outline follows the RTL. For the frozen RTL
-the floorplan's figures are:
+and the recovered flow of release 1.1 the floorplan's figures are:
 
 .. list-table::
    :header-rows: 1
@@ -22,29 +22,33 @@ the floorplan's figures are:
    * - term
      - um2
    * - standard cells, each flop at its scan flop's size
-     - 4,157
-   * - growth for the clock tree, hold buffers and repair, 18.5%
-     - 769
+     - 4,156
+   * - growth for the clock tree, hold buffers and repair, 10.8%
+     - 449
    * - taps
-     - 107
+     - 106
    * - four SRAMs of 16.72 x 84.0 um
      - 5,618
    * - total
-     - 10,651
+     - 10,329
 
-At 54% that is a core of 19,724 um2, which at 2:1 gives 736 rows of 0.27 um
-and 1,838 sites of 0.054 um, a core of 99.252 x 198.72 um. With a margin of
-1.08 um on each side the frozen pipe die is 101.412 x 200.88 um. The growth
-was measured: with the 15% first assumed, the routed cells came to 4,935 um2
-against 4,164 um2 in synthesis, 18.5% more, most of it hold buffers for the
--30 ps port budgets, and the routed utilization was 54.75%. The plan's
-96 x 192 um assumed 4,300 um2 of cells after scan, the tree and repair, so the
-outline grew by about 4% in each direction.
+At 54% that is a core of 19,128 um2, which at 2:1 gives 724 rows of 0.27 um
+and 1,812 sites of 0.054 um, a core of 97.848 x 195.48 um. With a margin of
+1.08 um on each side the pipe die is 100.008 x 197.64 um (19,765.6 um2). The
+growth was measured on the recovered flow's global route (runs/recovery, run
+3): 4,606 um2 of cells against 4,156 um2 in synthesis with scan twins, 10.8%
+more.
+
+Release 1.0 sized the pipe with 18.5% of growth, measured on its routed cells
+(4,935 um2 against 4,164 um2), most of it hold buffers for the -30 ps port
+budgets: a core of 99.252 x 198.72 um and a die of 101.412 x 200.88 um
+(20,371.6 um2), which the locked die-area goal keeps as a ceiling. The plan's
+96 x 192 um assumed 4,300 um2 of cells after scan, the tree and repair.
 
 The four SRAMs stand in two columns of two against the west edge. The outer
 column is flipped (``u_sram0`` MY, ``u_sram2`` R180) and the inner column is
 R0 and MX (``u_sram1``, ``u_sram3``), so the pins of the two columns face each
-other across a 14 um channel and every ``rd_out`` group lies near the middle of
+other across a 15 um channel and every ``rd_out`` group lies near the middle of
 its column. The read capture and compare logic sits in that channel and in the
 gap between the SRAM rows. The parser, key builder and output FIFOs fill the
 band of about 44 um along the east edge.
@@ -63,13 +67,14 @@ pipe routes signals on M2 to M6.
 Top
 ---
 
-The die is 278.856 x 429.84 um: two pipes of 101.412 um plus a 60 um spine
-plus two edge gaps of about 8 um across, and two pipes of 200.88 um plus the
-north-south channel plus two edge gaps of about 8 um down. The router moves a
-pipe until its pins lie on the top's tracks, whose common period on the pin
-layers is 0.192 um, so the floorplan places the south pipes first and raises
-each north pipe by the largest whole number of periods that keeps the channel
-within 12 um. The channel is 11.856 um. West pipes are R0 and east pipes MY, so both
+The die is 276.048 x 423.36 um (116,867.7 um2; release 1.0's was 278.856 x
+429.84 um): two pipes of 100.008 um plus a 60 um spine plus two edge gaps of
+about 8 um across, and two pipes of 197.64 um plus the north-south channel
+plus two edge gaps of about 8 um down. The router moves a pipe until its pins
+lie on the top's tracks, whose common period on the pin layers is 0.192 um,
+so the floorplan places the south pipes first and raises each north pipe by
+the largest whole number of periods that keeps the channel within 12 um. The
+channel is 11.832 um. West pipes are R0 and east pipes MY, so both
 interfaces face the spine with their bits in the same order.
 
 .. list-table::

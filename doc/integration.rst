@@ -43,7 +43,9 @@ SS. That is the skew that the chip may leave between the two ports
 In scan shift ``clk`` runs at 200 MHz, and ``clk_reg`` may run at that rate
 or at half of it, with its rising edges on ``clk``'s. The shift constraints
 time it at 5.0 ns, which covers both, and the gate-level shift simulation runs
-it at half the rate.
+it at half the rate. ``scan_en`` switches between shift and capture under the
+shift clock, and the shift constraints time it as it switches: from the
+tester's port with 2.0 ns outside, at 5.0 ns. It must stay low in func.
 
 Resets
 ------
@@ -110,17 +112,25 @@ Minimum delays are 0. Every input is expected to be driven like a BUFx4 and
 every output to drive about 5 fF.
 
 Inside the subsystem every pipe port has 60% of the period outside the pipe
-(600 ps in func, 3 ns in shift) with minimum delays of -30 ps, since both
-sides of the boundary are flops. The pipe's own sign-off holds the pipe to
-these budgets. The table below shows how they fare in the four placed copies.
-It gives, for each port group and mode, the worst setup slack at SS and the
-worst hold slack at FF of any path through the group's pins in the flat timing
-of the top with its four pipe copies and both levels' parasitics. A group is
-the pins of one direction whose names share a prefix, and ``clk`` and
-``rst_n`` belong to none. Shift setup figures include the 5 ns period. ``make
-flat_timing`` generates the table (``scripts/pipe_budgets.py``), fails if a
-group lacks a path or a figure is negative, and ``make pipe-budgets`` copies
-it here. The figures below are from the frozen layouts.
+(600 ps in func, 3 ns in shift). Both sides of the boundary are flops, and
+each port group's minimum delay is the least that the top leaves outside any
+of its pins in the four placed copies at FF, less 10 ps kept for later
+changes of the top (``rst_n`` keeps -30 ps): 10 ps on the header inputs,
+5 ps on ``hdr_ready``, 20 ps and 5 ps on the register bus, 35 ps on
+``evt_ready`` and 25 ps on ``res_ready``, -15 ps on the event and result
+outputs, -15 ps on the scan inputs and -5 ps on the scan outputs. The pipe's
+own sign-off holds the pipe to these budgets. The table below shows how they
+fare in the four placed copies. It gives, for each port group and mode, the
+worst setup slack at SS and the worst hold slack at FF of any path through
+the group's pins in the flat timing of the top with its four pipe copies and
+both levels' parasitics, and the least minimum delay that the top leaves at
+any of the group's pins at FF. A group is the pins of one direction whose
+names share a prefix, and ``clk`` and ``rst_n`` belong to none. Shift setup
+figures include the 5 ns period. ``make flat_timing`` generates the table
+(``scripts/pipe_budgets.py``), fails if a group lacks a path, a figure is
+negative or the top leaves less than a group's minimum budget, and ``make
+pipe-budgets`` copies it here. The figures below are from the layouts of the
+recovered flow (release 1.1's candidate).
 
 .. include:: pipe_budgets.inc
 
@@ -222,7 +232,7 @@ view of the pipe is then rebuilt from the ECO'd layout.
    * - view
      - after the ECO
    * - pipe LEF
-     - unchanged, with the same outline (101.412 x 200.88 um) and every pin at the same place, on the same layer and in the same order
+     - unchanged, with the same outline (100.008 x 197.64 um) and every pin at the same place, on the same layer and in the same order
    * - pipe timing views (SS, TT, FF)
      - the same pins with timing from the ECO'd layout
    * - pipe netlist, parasitics and GDS

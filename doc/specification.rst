@@ -67,6 +67,29 @@ Units
 The floorplan, power grid, clocking and the derivation of the main sizes are
 in the floorplan page.
 
+Outlines
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die
+     - area
+     - sized by
+   * - ``mfc_pipe``
+     - 100.008 x 197.64 um (core 97.848 x 195.48 um)
+     - 19,765.6 um2
+     - 54% utilization of the recovered cells, taps and SRAMs, 2:1, the bus pins on the east edge in the MAC's order
+   * - ``mfc_top``
+     - 276.048 x 423.36 um
+     - 116,867.7 um2
+     - four pipe outlines, a 60 um spine and a north-south channel of 11.832 um
+
+These are release 1.1's outlines. Release 1.0's were 101.412 x 200.88 um and
+278.856 x 429.84 um, which the locked die-area goals keep as ceilings; the
+sign-off configurations set their own goals at the outlines above.
+
 Clocks, modes and resets
 ------------------------
 
@@ -84,7 +107,7 @@ Clocks, modes and resets
      - 2.0 ns, divided from ``clk`` outside the subsystem; its rising edges fall on every other ``clk`` rising edge and it is timed as synchronous to ``clk``
    * - modes
      - ``func``, ``shift``
-     - shift runs every clock at 5.0 ns with ``scan_en`` = 1
+     - func holds ``scan_en`` at 0; shift runs every clock at 5.0 ns, where ``scan_en`` is 1 while the chains shift and switches to 0 and back around each capture, and is timed as it switches
    * - core reset
      - ``rst_n``
      - active low, synchronous to ``clk``

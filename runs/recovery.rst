@@ -103,6 +103,18 @@ Runs
      - 1,072
      - 5,256
      - +7.8 / +5.1
+   * - 7
+     - hold margins on global routes 12 ps (pipe) and 10 ps (top), the
+       top's inputs repaired from -10 ps in the layout mode, budgets taken
+       again
+     - 27,355
+     - 387
+     - 1,931
+     - +14.2 / +12.0
+     - 27,253
+     - 1,348
+     - 5,212
+     - +7.5 / +10.0
 
 Run 0: release 1.0 rebuilt
 --------------------------
@@ -242,3 +254,23 @@ The flat timing of run 6 failed in three places, each mended in run 7:
 
 Global route now repairs hold to 12 ps in the pipe and 15 ps at the top, and
 the budgets were taken again from run 6's top with the same 10 ps margin.
+
+Run 7
+-----
+
+With 15 ps at the top's global route, 1,813 ends were short of the margin and
+hold repair added 1,440 buffers (2,365 in all); the top's margin is 10 ps,
+and its core-clock inputs (headers, stream readies, scan inputs and
+``rst_n``) are repaired from 10 ps before the mean in the layout mode alone.
+The routed levels, at their own runs' final reports: pipe +22.1 ps setup at
+SS and +8.7 ps hold at FF, top +18.2 ps and +2.7 ps. The flat timing passed
+every run, with setup +11.3 ps at SS and hold +8.4 ps at FF (func), +16.5 ps
+of hold at SS, and every pipe port group within its budget; the least minimum
+delays at FF that the top leaves are in the integration notes' budget table.
+Into the key register the routed pipe keeps +119.4 ps at SS and into the hash
+register +80.6 ps (``margins_SS.txt``), against 70. Into the SRAMs the flat
+timing gives +109.3 ps of setup at SS and +17.5 ps of hold at FF, and out of
+them +89.0 ps of setup at SS.
+
+This is the flow of commit 0844a58, whose layouts the sign-off runs of
+runs/release-1.1-candidate judge.
