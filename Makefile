@@ -214,6 +214,23 @@ $$(BUILD)/%/reports/final_$(1)_summary.txt: $$(BUILD)/%/report_$(1).stamp
 endef
 REPORT_CORNERS := SS FF
 $(foreach corner,$(REPORT_CORNERS),$(eval $(call corner_report,$(corner))))
+
+# Leakage at SS of each routed level, where the cells that recovery removes show first (sign-off
+# gives power at TT); the top's figure counts its own cells, and the pipes' come from their runs
+$(BUILD)/%/leakage.stamp: $(BUILD)/%/final.odb FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN), $< $(BUILD)/$*/final.spef $(call stage_inputs,$*) \
+	  $(SS_LIBS) $(MACRO_LIBS) flow/stages/leakage.tcl)
+
+$(BUILD)/%/reports/leakage_SS.txt: $(BUILD)/%/leakage.stamp
+	$(call run_stage,$*,leakage,leakage_SS,CORNERS=SS LIB_FILES_SS="$(SS_LIBS) $(MACRO_LIBS) $(BLOCK_LIBS_$*)" \
+	  LEAKAGE_FILE=$@)
+
+.PHONY: leakage
+leakage: $(BUILD)/mfc_pipe/reports/leakage_SS.txt $(BUILD)/mfc_top/reports/leakage_SS.txt
+	@$(PYTHON) -c "import sys; read = lambda p: dict(l.split() for l in open(p) if l.strip()); \
+	  pipe, top = read(sys.argv[1]), read(sys.argv[2]); \
+	  print('leakage at SS: pipe %s mW, top own %s mW, top with its four pipes %.4f mW' % \
+	  (pipe['leakage_mw'], top['leakage_mw'], float(top['leakage_mw']) + 4 * float(pipe['leakage_mw'])))" $^
 BLOCK_LIBS_mfc_pipe_SS :=
 BLOCK_LIBS_mfc_top_SS := $(BLOCK_LIBS_mfc_top)
 
