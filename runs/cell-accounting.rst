@@ -33,9 +33,9 @@ as expected, among them a buffer added under a name of no known kind.
    * - ``hold<n>``
      - hold buffers
      - hold repair in the repair and global route stages
-   * - ``rebuffer<n>``, ``load_slew<n>``
+   * - ``rebuffer<n>``, ``load_slew<n>``, ``max_length<n>``
      - repair buffers
-     - timing-driven global placement, setup repair, and design repair in the chains stage
+     - timing-driven global placement, setup repair, and design repair in the chains stage (``max_length<n>``, wire-length repair, appeared at the top with the recovered flow of runs/recovery; release 1.0's layouts have none)
    * - ``input<n>``, ``output<n>``, ``scan_in_buffer_<n>``, ``scan_out_buffer_<n>``
      - port buffers
      - port buffering and chain stitching in the chains stage

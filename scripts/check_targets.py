@@ -601,7 +601,7 @@ def check_placed_cells(inputs, row):
 def check_power(inputs, row):
     row.source = inputs.arguments.top_report
     figures = inputs.get("top_figures")
-    row.measured = f"{figures['power_mw']:.2f} mW (leakage {figures['leakage_power_mw']:.3f} mW)"
+    row.measured = f"{figures['power_mw']:.2f} mW (the top's own leakage {figures['leakage_power_mw']:.3f} mW)"
     row.check("power of the top with its four pipes", figures["power_mw"] <= MAX_POWER_MW,
               f"{figures['power_mw']:.3f} mW on the workload at sign-off's power corner")
 

@@ -52,7 +52,7 @@ ADDED_NAMES = [
     (re.compile(r"clkbuf_\S+"), "clock_tree"),
     (re.compile(r"\S+_delay\d+"), "clock_delay"),
     (re.compile(r"hold\d+"), "hold_buffers"),
-    (re.compile(r"(rebuffer|load_slew)\d+"), "repair_buffers"),
+    (re.compile(r"(rebuffer|load_slew|max_length)\d+"), "repair_buffers"),
     (re.compile(r"(input|output)\d+"), "port_buffers"),
     (re.compile(r"scan_(in|out)_buffer_\d+"), "port_buffers"),
     (re.compile(r"remap\d+"), "rebuilt_logic"),
