@@ -135,18 +135,23 @@ page, and both trees are balanced so that paths between ``clk`` and
 clock gate, which opens only on the edges on which that SRAM is accessed. The
 tree builder would put the SRAM clock pins on a separate macro tree, so the
 flow takes them off before the tree is built and hangs them on the register
-tree after. The pipe's timing view gives the insertion delay of its latest
-clock sink, an SRAM clock pin, which would clock the pipes about 118 ps early.
-The pipe's view stage therefore also writes the mean clock arrival at the
-pipe's registers, and the top's clock script puts delay cells ahead of each
-pipe clock pin to meet it, within 5 ps at SS and FF. ``clk_reg`` gets delay
-cells at its root, so it reaches its registers within 3 ps of ``clk``.
+tree after; the tree stage then moves each SRAM gate's clock input up the tree
+until the SRAM is clocked ahead of the registers (see `Clock arrival`_). The
+pipe's view stage also writes the mean clock arrival at the pipe's registers,
+and the top's clock script puts delay cells ahead of each pipe clock pin to
+meet it, trimming the last cell of each chain to the size that leaves the
+smallest gap, within 5 ps at SS and FF in the recovered flow's run. At 1.0,
+with the SRAMs clocked last, the view's insertion delay ran to an SRAM clock
+pin and would have clocked the pipes about 118 ps early. ``clk_reg`` gets
+delay cells at its root, so it reaches its registers within 5 ps of ``clk``.
 
 Test structure
 --------------
 
 Every flop is an ASAP7 scan flop, swapped in after the floorplan. Chains are
-stitched by location after the first global placement: 8 chains a pipe of 684
+stitched by location after the first global placement, and ordered again by
+clock leaf once the tree is built (see `Scan chains by clock branch`_): 8
+chains a pipe of 684
 to 686 flops, and 8 at the top (chains 32 to 39), of which chains 32 to 38
 hold 1,260 to 1,262 ``clk`` flops each and chain 39 the 183 ``clk_reg`` flops
 alone. The plan first put the top's chains at about 1,000 flops. The measured
@@ -191,7 +196,7 @@ Sizes and margins
      - kept for one more XOR level in the flow-label change
    * - top's own cells
      - about 19,000 (first estimate 16,000)
-     - 9,008 registers (header spine 4,026, merges 1,930, in-flight timestamp FIFOs 1,860, result and event spines 918, register slave and bridge 265, resets and clears 9) and about 1.1 gates a register for the FIFO read muxes, the merge compares and the spine's load enables; 18,859 synthesized
+     - 9,008 registers (header spine 4,026, merges 1,930, in-flight timestamp FIFOs 1,860, result and event spines 918, register slave and bridge 265, resets and clears 9) and about 1.1 gates a register for the FIFO read muxes, the merge compares and the spine's load enables; 18,859 logic cells synthesized at 1.0, 18,956 with the recovered flow's constraints
    * - top's ``clk`` chains 32 to 38
      - about 1,260 flops each (first estimate 1,000)
      - 8,825 ``clk`` flops over seven chains; ``clk_reg``'s 183 flops have chain 39 alone

@@ -34,9 +34,10 @@ matter. The design uses only the rising edges of ``clk_reg`` and gates none of
 its flops, so the quarter duty cycle that a clock gate gives is as good as a
 half. The two clocks are timed as synchronous. Every path between them is
 timed to the next edge of the capturing clock, and there are no synchronizers.
-With the frozen layout the worst of these paths leave 29.9 ps of hold slack at
-FF for a ``clk_reg`` edge that arrives early and 59.2 ps for one that arrives
-late, beyond the 8 ps hold uncertainty, and more than 220 ps of setup slack at
+With the recovered flow's layouts the worst of these paths leave 11.3 ps of
+hold slack at FF for a ``clk_reg`` edge that arrives early and 37.8 ps for one
+that arrives late, beyond the 8 ps hold uncertainty, and more than 260 ps of
+setup slack at
 SS. That is the skew that the chip may leave between the two ports
 (``clocks.txt`` of each ``make flat_timing`` run).
 
@@ -162,20 +163,20 @@ the routed layouts into the sign-off configurations.
      - drop, worst rail
    * - top
      - the chip's M9 bumps: VDD at x = 25 + 50i and y = 25 + 50j um from the die's corner, VSS 25 um further in x and y, each on the nearest M9 strap of its rail
-     - 54, 40
+     - 48, 40
      - 2.5%
-     - 1.435% (VSS)
+     - 1.576% (VDD)
    * - pipe
      - where the top's M7 straps cross the pipe's M6 pins, at the same points in all four copies
      - 333, 370
      - 0.5%
-     - 0.239%
+     - 0.421% (VDD, under a clock tree buffer)
 
 The chip must feed each rail at least at the bump points above. The drop in
 the chip's own grid above M9 is outside these figures. Sign-off takes the drop
-at the power of the benches' workload at TT, 20.5 mW a pipe and 98.8 mW for
+at the power of the benches' workload at TT, 19.7 mW a pipe and 95.3 mW for
 the subsystem, with 2 mW added to each SRAM, and the top counts each pipe at
-its own run's power. Together the two drops come to 1.674% of the 3%.
+its own run's power. Together the two drops come to 1.997% of the 3%.
 
 Scan
 ----
@@ -262,15 +263,15 @@ are estimates:
    :header-rows: 1
 
    * - figure
-     - value on the frozen layouts
+     - value on the recovered flow's frozen layouts
    * - setup of paths out of and into an SRAM, at SS
-     - +83.0 ps (read data into the sweeper), +97.0 ps (write data)
+     - +89.0 ps (read data into the sweeper), +109.3 ps (write data)
    * - hold of paths into and out of an SRAM, at FF
-     - +20.8 ps (address), +179.6 ps (read data capture)
+     - +17.5 ps (write data), +127.4 ps (read data capture)
    * - power, at TT
-     - 20.5 mW a pipe, 98.8 mW for the subsystem
+     - 19.7 mW a pipe, 95.3 mW for the subsystem
    * - static IR drop
-     - 0.239% in the pipe, 1.435% in the top
+     - 0.421% in the pipe, 1.576% in the top
 
 The SRAM figures come from ``srams.txt`` of each ``make flat_timing`` run. No
 path through a port group or between the two clocks touches an SRAM, so the

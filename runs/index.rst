@@ -216,3 +216,30 @@ SRAM figure rests on the macro's typical-only view.
      - 0
      - 0 beyond the stock rules at every level
      - pipe 4,885, ECO'd pipe 4,941, top 5,590
+   * - recovery, runs 0 to 7 (pipe)
+     - pipe
+     - global route, then GDS in run 7
+     - run 0 +20.7, run 3 +23.4, run 7 +14.2 (global route); run 7 routed +22.1
+     - 0
+     - run 0 +7.9, run 7 +12.0 (global route); run 7 routed +8.7
+     - 0 (run 6 first overflowed by one track at 14 um of SRAM channel)
+     - not run
+     - run 0 4,885; run 7 4,510.4 (27,355 cells, 387 hold buffers)
+   * - recovery, runs 0 to 7 (top)
+     - top
+     - global route, then GDS in run 7
+     - run 0 +22.4, run 7 +7.5 (global route); run 7 routed +18.2
+     - 0
+     - run 0 +8.1, run 7 +10.0 (global route); run 7 routed +2.7
+     - 0
+     - not run
+     - run 0 5,590; run 7 5,408.2 (27,253 cells, 1,348 hold buffers)
+   * - recovery-signoff, make signoff --record on commit 0844a58's layouts
+     - all four levels
+     - GDS; SIGNOFF PASS mfc_pipe, mfc_top, mfc_pipe_eco; SIGNOFF OPEN mfc_top_eco on its frozen check and the goals that read it (pending, tool)
+     - pipe +29.4, top +21.6, ECO'd pipe +27.7, flat +13.9 and +14.8 with the ECO'd pipes (sign-off)
+     - 0
+     - pipe +7.6, top +6.3, ECO'd pipe +6.8, flat +6.2 (sign-off)
+     - 0
+     - 0 beyond the stock rules at every level
+     - pipe 4,510.4, ECO'd pipe 4,563.9, top 5,408.2

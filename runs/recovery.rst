@@ -264,13 +264,15 @@ and its core-clock inputs (headers, stream readies, scan inputs and
 ``rst_n``) are repaired from 10 ps before the mean in the layout mode alone.
 The routed levels, at their own runs' final reports: pipe +22.1 ps setup at
 SS and +8.7 ps hold at FF, top +18.2 ps and +2.7 ps. The flat timing passed
-every run, with setup +11.3 ps at SS and hold +8.4 ps at FF (func), +16.5 ps
+every run, with setup +13.9 ps at SS and hold +6.2 ps at FF (func), +28.6 ps
 of hold at SS, and every pipe port group within its budget; the least minimum
 delays at FF that the top leaves are in the integration notes' budget table.
+(A first run 7 with 15 ps at the top's global route read +11.3 ps and +8.4
+ps.)
 Into the key register the routed pipe keeps +119.4 ps at SS and into the hash
 register +80.6 ps (``margins_SS.txt``), against 70. Into the SRAMs the flat
 timing gives +109.3 ps of setup at SS and +17.5 ps of hold at FF, and out of
 them +89.0 ps of setup at SS.
 
 This is the flow of commit 0844a58, whose layouts the sign-off runs of
-runs/release-1.1-candidate judge.
+runs/recovery-signoff judge.
