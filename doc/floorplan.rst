@@ -228,8 +228,8 @@ slack is M + u + S - a, with u the 8 ps hold uncertainty.
 
 Each group's budget is the least of these over its pins and the four copies
 at FF, less 10 ps kept for later changes of the top, rounded down to a
-multiple of 5 ps. The measured figures and the budgets are in the table of
-pipe budgets below. The pipe's own run then checks hold at SS and FF against
+multiple of 5 ps. The measured figures and the budgets are in the
+integration notes' table of pipe budgets, which ``make pipe-budgets`` writes. The pipe's own run then checks hold at SS and FF against
 these budgets, and the flat timing proves them in the four copies at SS and
 FF (``check.txt``), so a top that later leaves less than a budget fails
 there. ``rst_n`` keeps -30 ps: the top registers it once before every pipe
@@ -297,6 +297,33 @@ layout built it for the 1 GHz core clock. Now:
   constraints. Its proof is the sign-off's shift mode, which times every
   ``scan_en`` path in one 5 ns cycle with the same budget; sign-off's modes do
   not contain the exception.
+
+Hold repair
+~~~~~~~~~~~
+
+Three causes of hold buffers showed only in the runs (runs/recovery), and
+their fixes joined the plan:
+
+* The router's hold repair padded ends that already met its margin: at the
+  top's global route it inserted 1,401 buffers for 52 failing ends. It now
+  repairs only the ends that miss the margin (an option of the router, which
+  ``tools/`` passes to the stages).
+* The platform bars the hold delay cells (HB1xp67 to HB4xp67) with its
+  smallest sizes. Hold repair alone may now use them: at FF an HB4xp67 gives
+  about 36 ps where a BUFx2 gives about 15, so a port path short of 30 ps takes
+  one cell instead of two or three.
+* Without padding, detailed routing and the flat session's reference left too
+  little: the pipe's hold fell from +5.2 ps on global routes to -3.4 ps routed,
+  and the flat timing read the top's header inputs 10 ps worse at SS than the
+  top's own run, whose mean clock arrival does not count the pipes'
+  registers. Global route therefore repairs hold to 12 ps in the pipe and
+  10 ps at the top, and the top's layout mode repairs its core-clock inputs
+  from 10 ps before the mean; sign-off's modes keep the minimum delays of 0.
+
+Port registers clocked ahead of the mean were tried (15 ps in the pipe, 20 ps
+for the top's first spine stage) and taken out: they moved the hold buffers
+onto the paths that those registers launch (run 4). The mechanism stays in
+the tree stage with empty lists (``clock_gate_leads``).
 
 Outlines
 ~~~~~~~~
