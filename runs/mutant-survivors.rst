@@ -335,3 +335,10 @@ run signoff/mfc_top.toml --only mutants --seed 2`` and ``--seed 3`` (in
 both: seed 2 leaves 8 and 97 (control), 29 of 30 and 19 of 20; seed 3 leaves
 1, 97, 98 and 100 (control), 29 of 30 and 17 of 20. Every survivor left is a
 row above. The release run drew seed 1 again (runs/release-1.0).
+
+The pipe's seed 2 and 3 draws were run again with the command at 1.6d on the
+frozen RTL and the unchanged pipe bench (``signoff run signoff/mfc_pipe.toml
+--only mutants --seed 2`` and ``--seed 3``, in
+``build/signoff-dev/pipe-mutants-seed2`` and ``-seed3``): seed 2 leaves 15,
+27, 97 and 107 (control), 28 of 30 and 18 of 20; seed 3 leaves 12, 29 of 30
+and 20 of 20. These are the rows of the table above.
