@@ -117,3 +117,13 @@ layout and netlist equal the frozen ones byte for byte, and its self-test
 sees a cell moved by one database unit fail. The ECO'd pipe keeps +81.7 ps
 into the key register and +19.7 ps into the hash register at SS
 (``make margins-mfc_pipe_eco``).
+
+Hand-off views
+--------------
+
+``make handoff`` in the same build folder, on commit 0cfe075 with a clean
+work tree, wrote the views of all four levels in 16 minutes (GDS, netlist,
+LEF, Liberty and SPEF at SS, TT and FF, and the SDC of each mode, with the
+manifest). The shift-mode SDC that it hands off leaves ``scan_en`` free, as
+sign-off's does. This is a development hand-off, not release 1.1's, which
+comes from the release checkout.
