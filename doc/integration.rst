@@ -131,7 +131,7 @@ figures include the 5 ns period. ``make flat_timing`` generates the table
 (``scripts/pipe_budgets.py``), fails if a group lacks a path, a figure is
 negative or the top leaves less than a group's minimum budget, and ``make
 pipe-budgets`` copies it here. The figures below are from the layouts of the
-recovered flow (release 1.1's candidate).
+recovered flow, release 1.1 (runs/release-1.1 gave the same table).
 
 .. include:: pipe_budgets.inc
 

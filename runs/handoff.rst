@@ -92,3 +92,9 @@ For release 1.0, ``make handoff`` built all four levels again in a fresh clone o
 after its layouts were rebuilt (runs/release-1.0); its manifest names that commit and a clean work
 tree. Every file but the four GDS files has the hash of the 783dee8 hand-off, and the GDS files
 differ only in the date fields of their library and structure records.
+
+For release 1.1, ``make handoff`` built all four levels in a fresh clone of commit 16ae913 after
+its layouts were rebuilt, beside the pipe's sign-off run, in 19 minutes (runs/release-1.1); its
+manifest names that commit and a clean work tree. Every file but the four GDS files and the
+manifest has the hash of the development hand-off of commit 0cfe075 (runs/recovery-signoff), and
+the GDS files differ only in the date fields of their library and structure records.

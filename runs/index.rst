@@ -243,3 +243,12 @@ SRAM figure rests on the macro's typical-only view.
      - 0
      - 0 beyond the stock rules at every level
      - pipe 4,510.4, ECO'd pipe 4,563.9, top 5,408.2
+   * - release-1.1, make signoff --release on commit 16ae913 from a clean clone
+     - all four levels
+     - GDS; SIGNOFF PASS mfc_pipe, mfc_top, mfc_pipe_eco; SIGNOFF FAIL mfc_top_eco on its frozen check and the goals that read it (pending, tool)
+     - pipe +29.4, top +21.6, ECO'd pipe +27.7, flat +13.9 and +14.8 with the ECO'd pipes (sign-off)
+     - 0
+     - pipe +7.6, top +6.3, ECO'd pipe +6.8, flat +6.2 (sign-off)
+     - 0
+     - 0 beyond the stock rules at every level
+     - pipe 4,510.4, ECO'd pipe 4,563.9, top 5,408.2
