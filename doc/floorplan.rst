@@ -335,3 +335,167 @@ again on that run and the outline follows; the top's die follows from the
 pipe's with channels of at most 12 um. The pin order on the spine-facing edge
 is unchanged. Both outlines are recorded in the specification and set the
 die-area goals of both sign-off configurations.
+
+Spare cells and the metal-only ECO
+----------------------------------
+
+Release 1.0 and 1.1 hold no spare cell: the flow-label ECO was allowed every
+layer. This section plans spare cells in both levels, so that a later change
+can be made on the metal and via layers alone, and the metal-only ECO that
+proves the flow once: 0x9100 taken as a VLAN tag (specification, VLAN tag
+0x9100), on the flow-label ECO'd pipe.
+
+Spare groups
+~~~~~~~~~~~~
+
+Spares come in groups, one group at each point of a regular lattice over the
+standard-cell area. A group is a single row of eleven cells, all LVT, the
+flavour between the slow RVT and the leaky SLVT, since a late fix most often
+sits on a path that must still meet 1 ns, and no metal-only change can swap a
+flavour later:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in a group
+     - what a late change uses it for
+   * - ``INVx2``
+     - 2
+     - inversions, and with ``AO22x1`` a 2:1 multiplexer
+   * - ``BUFx2``
+     - 1
+     - splitting a load, a little delay
+   * - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - a new term into an enable or a compare
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - an and-or or or-and term in one stage
+   * - ``AO22x1``
+     - 1
+     - a select (ASAP7 has no multiplexer cell)
+   * - ``XOR2x1``
+     - 1
+     - a parity or hash bit; the flow-label ECO's added cells were 75% XOR
+   * - ``SDFHx1``
+     - 1
+     - a new register bit
+   * - ``TIELOx1``
+     - 1
+     - the group's tie cell: every input of the ten spares is on its net
+
+The mix follows the flow-label ECO's added cells (3,294: XOR2 and XNOR2 2,482,
+AO32 and OA332 625, inverters 61, scan flops 42, AND, OR and NOR gates 64,
+buffers 14), thinned to the kinds from which any small function can be built
+in one or two stages. A group is 4.86 um wide. Every input is tied low by the
+group's tie cell, so each spare's output rests at a known level; outputs stay
+open. The spare flop's clock, data, scan input and scan enable are tied low
+too: it is in no scan chain and on no clock net, so the tree builder and the
+chain stitching leave it alone, and a change that uses it connects its clock
+to the nearest leaf of the clock tree, as the flow-label ECO did for its new
+registers. Names start with ``spare_`` (``spare_G_KIND_N`` and ``spare_G_tie``,
+G the group's number), which the flow, the checks and the ECO scripts read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lattice (core coordinates)
+     - groups
+     - spares
+     - share of logic cells
+     - bound
+   * - pipe
+     - x = 9.3 + 16 i um, y = 13.5 + 24.3 j um, over the whole core
+     - 36: 24 in the east band, 8 in the SRAM channel, 4 in the gap between the SRAM rows
+     - 360
+     - 1.5% of 23,914
+     - 28 um
+   * - top
+     - x = 123.5 and 152.5 um, y = 17.0 + 32.4 j um, over the spine
+     - 26
+     - 260
+     - 1.4% of 18,956
+     - 40 um
+
+A lattice point takes a group where the group's row of free sites lies in the
+core, off the macros and their halos, and off taps; the flow looks for that
+stretch of sites in the row of the point and in the rows next to it, and a
+point with none within two rows stays empty. In the pipe the points of the
+two SRAM columns fall inside the SRAMs but for the gap between the SRAM rows.
+The bound is the largest Manhattan distance from any logic cell's centre to
+the centre of the nearest spare of each kind: half the pitch in x and in y,
+half a group and a little for the row search. It covers the pipe's parser,
+key and hash logic in the east band, the read capture in the channel, and
+the top's spine from its header pins to the merge.
+
+The groups are placed before global placement, FIXED, so the placer spreads
+the logic around them, and every stage after keeps them: repair and hold
+buffering, the tree, legalization and fill move no FIXED cell, and the gates
+and tie cells carry ``dont_touch`` (the flop does not, since the tree builder
+stops on a ``dont_touch`` flop). The flow-label ECO keeps them too: it removes
+only cells that drove something before it. The outlines stay as release 1.1's:
+the floorplan sizes the core from the synthesized cells, and the 36 groups of
+the pipe take 47 um2, 0.25 points of utilization (54% +- 1).
+
+How the checks treat them:
+
+* the floorplan check (CI, on the placed and on the chained layout) holds
+  each level's groups to this plan: the count of each kind, every group FIXED
+  and within half a pitch of its lattice point, every spare input on its
+  group's tie net, every output open, no spare flop in a scan chain, and the
+  bound from every logic cell;
+* ``make cell_count`` counts spares and their tie cells as kinds of their own,
+  beside the logic, and still reconciles with the sign-off reports, which
+  count them among the placed and logic cells;
+* equivalence: a spare drives nothing, so no compared point depends on it,
+  and the placed and routed netlists are proved against the RTL as before;
+* leakage at SS (``make leakage``) is reported with the spares, beside
+  release 1.1's 3.074 mW.
+
+The metal-only ECO
+~~~~~~~~~~~~~~~~~~
+
+The change: 0x9100 is a VLAN tag at both tag positions, one more term in the
+outer parser's tag compare, applied as ``eco/vlan_9100.patch`` after the
+flow-label patch to a copy of the sources. It starts from the flow-label ECO'd
+pipe's final layout and may change only wires and vias:
+
+* every cell of the start layout keeps its master, place and orientation,
+  fill and taps included (the base layers);
+* the new function is built from free spares and from start cells that the
+  change leaves dead. The mapping is found by query: the start layout's
+  netlist and the synthesized, doubly patched netlist are simulated on the
+  same values, with the special ethertypes (0x8100, 0x88A8, 0x9100 and their
+  one-bit neighbours, 0x8847, 0x8848) put into every ethertype position, since
+  random bytes almost never hit a 16-bit compare. Registers whose next state
+  differs are changed; their patched cones are cut at nets that take the
+  values of start nets, as in the flow-label ECO, and the rest is synthesized
+  again onto the spare kinds alone. Each new gate takes the free spare of its
+  kind (all inputs on the tie net, output open) or dead start cell nearest to
+  the mean place of the pins it connects;
+* changed wires lie on V1, M2, V2, M3, V3 and M4 only. M1, M5, M6, V4 and V5,
+  where the clock trunks, the straps and the long wires are, stay as they
+  are. The router works in a session of its own from the start DEF, with
+  every held net's wires made special and fixed, so that only the changed
+  nets are routed, on M2 to M4; their wires are then put into the start
+  layout in place of the old ones;
+* start cells left dead keep their input wires and get no load: their outputs
+  stay open, and the ECO's report lists them;
+* goals: cells added 0, removed 0, moved 0, resized 0, nets rerouted at most
+  200. The nets rerouted are those with a changed pin: the inputs and outputs
+  of the spares used, the tie nets that lose them, and the nets that lose a
+  load to a new gate;
+* the new gates are small and LVT, and their loads are few. Setup at SS and
+  hold at FF are timed on the routed result in the pipe's own run and flat in
+  all four places; a path short of either takes a nearer spare, a buffer spare
+  to split a load, or a dead start cell of greater drive, in the next run.
+  The tag decode feeds the header registers only; the walker's slot selection
+  reads those registers one cycle later.
+
+Its sign-off configuration ``mfc_pipe_metal`` includes the same locked limits
+file, with [frozen] starting at the ECO'd pipe's final layout and keeping
+base_layers, pins, pin_order, outline and clock_tree, with the six layers
+above. ``mfc_top_metal`` is the top with those pipes, in the same form as
+``mfc_top_eco``.
