@@ -401,7 +401,7 @@ G the group's number), which the flow, the checks and the ECO scripts read.
    :header-rows: 1
 
    * - level
-     - lattice (core coordinates)
+     - lattice (die coordinates)
      - groups
      - spares
      - share of logic cells
@@ -417,7 +417,7 @@ G the group's number), which the flow, the checks and the ECO scripts read.
      - 26
      - 260
      - 1.4% of 18,956
-     - 40 um
+     - 45 um
 
 A lattice point takes a group where the group's row of free sites lies in the
 core, off the macros and their halos, and off taps; the flow looks for that
@@ -426,16 +426,30 @@ point with none within two rows stays empty. In the pipe the points of the
 two SRAM columns fall inside the SRAMs but for the gap between the SRAM rows.
 The bound is the largest Manhattan distance from any logic cell's centre to
 the centre of the nearest spare of each kind: half the pitch in x and in y,
-half a group and a little for the row search. It covers the pipe's parser,
-key and hash logic in the east band, the read capture in the channel, and
-the top's spine from its header pins to the merge.
+half a group and a little for the row search: 23 um in the pipe, and 33 um
+inside the top's spine, where the scan port cells north of the pipes at the
+spine's corners reach 44 um (design review DR-32). It covers the pipe's
+parser, key and hash logic in the east band, the read capture in the
+channel, and the top's spine from its header pins to the merge.
 
 The groups are placed before global placement, FIXED, so the placer spreads
 the logic around them, and every stage after keeps them: repair and hold
 buffering, the tree, legalization and fill move no FIXED cell, and the gates
 and tie cells carry ``dont_touch`` (the flop does not, since the tree builder
-stops on a ``dont_touch`` flop). The flow-label ECO keeps them too: it removes
-only cells that drove something before it. The outlines stay as release 1.1's:
+stops on a ``dont_touch`` flop). Four steps that take every flop or every
+unloaded buffer leave the spares alone by name (DR-34): the chain stitching,
+the tree stage's sweep of buffers without a load, the flow-label ECO's choice
+of a scan enable for its new flops, and its release of ``dont_touch`` after
+repair. The flow-label ECO removes only cells that drove something before
+it, so it keeps the spares too. Spares are matched as ``spare_`` and a group
+number at the start of an instance name, since the top has functional flops
+whose names end in ``spare_valid`` (DR-37).
+
+This changes the frozen layouts of both levels: release 1.2 takes the spares
+as its baseline, signs every level off again with them, and re-applies the
+flow-label ECO with the same scripts on the new frozen pipe, its generated
+lists made again by their generators. Releases 1.0 and 1.1 stay buildable
+from their commits (DR-28). The outlines stay as release 1.1's:
 the floorplan sizes the core from the synthesized cells, and the 36 groups of
 the pipe take 47 um2, 0.25 points of utilization (54% +- 1).
 
@@ -459,7 +473,9 @@ The metal-only ECO
 
 The change: 0x9100 is a VLAN tag at both tag positions, one more term in the
 outer parser's tag compare, applied as ``eco/vlan_9100.patch`` after the
-flow-label patch to a copy of the sources. It starts from the flow-label ECO'd
+flow-label patch to a copy of the sources. It is release 1.2's alone: the
+frozen and flow-label designs keep 0x9100 as a non-tag, as their
+specification and benches say (DR-29). It starts from the flow-label ECO'd
 pipe's final layout and may change only wires and vias:
 
 * every cell of the start layout keeps its master, place and orientation,
@@ -470,23 +486,37 @@ pipe's final layout and may change only wires and vias:
   same values, with the special ethertypes (0x8100, 0x88A8, 0x9100 and their
   one-bit neighbours, 0x8847, 0x8848) put into every ethertype position, since
   random bytes almost never hit a 16-bit compare. Registers whose next state
-  differs are changed; their patched cones are cut at nets that take the
-  values of start nets, as in the flow-label ECO, and the rest is synthesized
-  again onto the spare kinds alone. Each new gate takes the free spare of its
-  kind (all inputs on the tie net, output open) or dead start cell nearest to
-  the mean place of the pins it connects;
-* changed wires lie on V1, M2, V2, M3, V3 and M4 only. M1, M5, M6, V4 and V5,
-  where the clock trunks, the straps and the long wires are, stay as they
-  are. The router works in a session of its own from the start DEF, with
-  every held net's wires made special and fixed, so that only the changed
-  nets are routed, on M2 to M4; their wires are then put into the start
-  layout in place of the old ones;
+  differs are changed. A cut of their patched cones at nets equal to start
+  nets, as in the flow-label ECO, left 105 synthesized cells to build, far
+  more than the spares near the parser (DR-31), so the search looks instead
+  for the fewest fixes of the form AND or OR of a start net n with another
+  start net m or its complement, put in place of n at those of its loads that
+  reach the changed registers alone. Each fix must keep every pattern that
+  already matches; fixes are taken one at a time, the one that mends the most
+  patterns first, on 20,480 patterns, and the result must hold on a fresh
+  draw of as many. An AND is built as a NAND and an inverter, an OR as a NOR
+  and an inverter, and a complement of m that no start net carries as one
+  more inverter. Each gate takes the free spare of its kind (all inputs on the
+  tie net, output open) nearest to the mean place of the pins it connects,
+  and the stage reports the spares used and the wire to them. On the
+  release 1.1 ECO'd netlist the search found two fixes, one at each tag
+  position;
+* changed wires lie on M2 to M4 and the vias V1 to V3, with the pads of
+  the V1 vias on M1 (DR-30). M5, M6, V4 and V5, where the clock trunks, the
+  straps and the long wires are, stay as they are. The search draws only on
+  nets whose start wires lie on M1 to M4, so that a changed net routed again
+  on M2 to M4 loses no shape above. The changed nets are routed with every
+  other net held, and the frozen check's ``layers`` names the held layers,
+  M5, M6, V4 and V5, since it lists what must stay unchanged;
 * start cells left dead keep their input wires and get no load: their outputs
   stay open, and the ECO's report lists them;
 * goals: cells added 0, removed 0, moved 0, resized 0, nets rerouted at most
   200. The nets rerouted are those with a changed pin: the inputs and outputs
   of the spares used, the tie nets that lose them, and the nets that lose a
   load to a new gate;
+* a change that uses a spare flop lists it under ``[frozen] except`` with its
+  reason, since an added sink changes the clock tree, and connects its clock
+  to a leaf routed on M4 and below (DR-35); the 0x9100 change uses none;
 * the new gates are small and LVT, and their loads are few. Setup at SS and
   hold at FF are timed on the routed result in the pipe's own run and flat in
   all four places; a path short of either takes a nearer spare, a buffer spare
@@ -496,6 +526,8 @@ pipe's final layout and may change only wires and vias:
 
 Its sign-off configuration ``mfc_pipe_metal`` includes the same locked limits
 file, with [frozen] starting at the ECO'd pipe's final layout and keeping
-base_layers, pins, pin_order, outline and clock_tree, with the six layers
+base_layers, pins, pin_order, outline and clock_tree, and the held layers
 above. ``mfc_top_metal`` is the top with those pipes, in the same form as
-``mfc_top_eco``.
+``mfc_top_eco``: if the command's frozen check stops on it as on
+``mfc_top_eco``, its rows go into the pending list with ``make eco_top_kept``
+for that level standing in (DR-36).
