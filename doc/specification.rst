@@ -230,7 +230,56 @@ The outer Ethernet header has its ethertype at bytes 12 and 13. An ethertype of
 0x8100 or 0x88A8 is a VLAN tag of 4 bytes, and the next ethertype follows it.
 At most two tags are skipped (v = 0 to 2). The ethertype after them must be
 0x8847 or 0x8848, or the header is ``NOT_MPLS``. All multi-byte fields are
-big-endian, as on the wire.
+big-endian, as on the wire. The metal-only ECO adds 0x9100 to the two tag
+ethertypes (see `The 0x9100 tag`_).
+
+The 0x9100 tag
+^^^^^^^^^^^^^^
+
+The metal-only ECO takes 0x9100, the older Q-in-Q ethertype, as a VLAN tag
+exactly like 0x8100 and 0x88A8, at the first and at the second tag position.
+It is made on the flow-label ECO'd pipe, so this rule holds for the design
+with both ECO patches, whose key is the 47-byte key of `Flow label in the
+key`_. The frozen design and the flow-label ECO alone take 0x9100 as any other
+ethertype, so a header with 0x9100 at byte 12 is ``NOT_MPLS`` there.
+
+Nothing else in the outer header changes. At most two tags are skipped, and
+the ethertype after them must be 0x8847 or 0x8848, so a third tag of any of
+the three kinds still makes the header ``NOT_MPLS``. The end offset of
+``NOT_MPLS`` stays 14 + 4v. The tags are not part of the key, so a flow keeps
+its flow ID whichever of the three tags it carries, or none. Values one bit
+away from 0x9100, such as 0x9101 and 0x9000, are not tags. Some examples,
+with the ethertypes in the order in which they follow the MAC addresses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ethertypes
+     - v
+     - class
+   * - 0x9100, 0x8847
+     - 1
+     - from the labels at byte 18
+   * - 0x8100, 0x9100, 0x8847
+     - 2
+     - from the labels at byte 22
+   * - 0x9100, 0x88A8, 0x8848
+     - 2
+     - from the labels at byte 22
+   * - 0x9100, 0x9100, 0x9100, 0x8847
+     - 2
+     - ``NOT_MPLS`` (a third tag), ``TRUNCATED`` below 22 bytes
+   * - 0x9100, 0x0800
+     - 1
+     - ``NOT_MPLS``, ``TRUNCATED`` below 18 bytes
+   * - 0x9101, 0x8847
+     - 0
+     - ``NOT_MPLS``
+   * - 0x9000, 0x8847
+     - 0
+     - ``NOT_MPLS``
+
+Results, events, ports, latency and throughput do not change.
 
 Label walker
 ------------
