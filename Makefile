@@ -509,6 +509,33 @@ $(ECO_SRC)/%_eco.json: $(ECO_SRC)/patched scripts/eco_design.py
 	$(PYTHON) scripts/eco_design.py $(ECO_SRC)/designs/$*.json $@ --prefix $(ECO_SRC)
 eco-source: $(ECO_DESIGNS)
 
+# Metal-only ECO. Its patch applies after the flow-label patch, to a copy of its own, with
+# design descriptions that point into that copy.
+METAL_PATCH := eco/vlan_9100.patch
+METAL_SRC := $(BUILD)/metal/src
+$(METAL_SRC)/source.stamp: FORCE
+	$(call stamp,, $(ECO_PATCH) $(METAL_PATCH) $(ECO_COPIED))
+
+$(METAL_SRC)/patched: $(METAL_SRC)/source.stamp
+	rm -rf $(METAL_SRC)/rtl $(METAL_SRC)/tb $(METAL_SRC)/designs
+	tar -cf - $(ECO_COPIED) | tar -xf - -C $(METAL_SRC)
+	patch -d $(METAL_SRC) -p1 -F 0 --no-backup-if-mismatch < $(ECO_PATCH) > $(METAL_SRC)/patch.log \
+	  || { cat $(METAL_SRC)/patch.log; exit 1; }
+	patch -d $(METAL_SRC) -p1 -F 0 --no-backup-if-mismatch < $(METAL_PATCH) >> $(METAL_SRC)/patch.log \
+	  || { cat $(METAL_SRC)/patch.log; exit 1; }
+	touch $@
+
+METAL_DESIGNS := $(METAL_SRC)/mfc_pipe_metal.json $(METAL_SRC)/mfc_top_metal.json
+$(METAL_SRC)/%_metal.json: $(METAL_SRC)/patched scripts/eco_design.py
+	$(PYTHON) scripts/eco_design.py $(METAL_SRC)/designs/$*.json $@ --prefix $(METAL_SRC)
+
+.PHONY: metal-source function-mfc_pipe_metal function-mfc_top_metal
+metal-source: $(METAL_DESIGNS)
+
+# the doubly patched RTL under its benches
+function-mfc_pipe_metal function-mfc_top_metal: function-%: metal-source
+	$(SIGNOFF) run signoff/$*.toml --only $(ECO_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*.function
+
 # the patched pipe, synthesized like the frozen one
 RTL_mfc_pipe_eco := $(addprefix $(ECO_SRC)/,$(RTL_mfc_pipe))
 SDC_mfc_pipe_eco := $(SDC_mfc_pipe)
@@ -713,7 +740,7 @@ cell_count_selftest: $(CELL_COUNT_INPUTS)
 .PHONY: test-layout
 test:
 	$(MAKE) -j 3 function-mfc_pipe function-mfc_top test-layout
-	$(MAKE) -j 2 function-mfc_pipe_eco function-mfc_top_eco
+	$(MAKE) -j 4 function-mfc_pipe_eco function-mfc_top_eco function-mfc_pipe_metal function-mfc_top_metal
 
 test-layout: ci place-mfc_top check-mfc_top early-mfc_pipe early-mfc_top
 
