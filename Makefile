@@ -74,7 +74,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-FLOW_LIB := flow/lib/flow.tcl
+FLOW_LIB := flow/lib/flow.tcl flow/lib/spares.tcl
 VIEWS := $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(SS_LIBS) $(MACRO_LIBS)
 
 # run_stage LEVEL, STAGE[, LOG, VARIABLES]: a layout stage with the variables that it reads;
@@ -284,6 +284,21 @@ $(BUILD)/%/check_floorplan.txt: $(BUILD)/%/placed.odb scripts/check_floorplan.py
 	  || { cat $@.tmp; rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
 	cat $@
+
+# The spare check must fail on a spare input taken off its tie net, a group moved off its lattice
+# point and a group left out, each on the placed layout.
+SPARE_DAMAGE := untie:spare%tie-off move:spare%lattice drop:spare%groups
+.PHONY: $(addprefix check_spares_selftest-,$(BLOCKS))
+$(addprefix check_spares_selftest-,$(BLOCKS)): check_spares_selftest-%: $(BUILD)/%/placed.odb scripts/check_floorplan.py
+	@mkdir -p $(BUILD)/$*/spares_selftest
+	@for case in $(SPARE_DAMAGE); do damage=$${case%%:*}; check=$$(echo $${case#*:} | tr '%' ' '); \
+	  if $(PYTHON) scripts/check_floorplan.py --block $* --def $(BUILD)/$*/placed.def --setup flow/$*/setup.tcl \
+	    --lef $(SC_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS_$*) --damage $$damage > $(BUILD)/$*/spares_selftest/$$damage.txt; then \
+	    echo "spare check self-test: $$damage passed"; exit 1; fi; \
+	  grep -q "^FAIL $$check:" $(BUILD)/$*/spares_selftest/$$damage.txt \
+	    || { echo "spare check self-test: $$damage did not fail $$check"; exit 1; }; \
+	done
+	@echo "spare check self-test $*: an untied input, a moved group and a missing group each fail"
 
 # the placed netlist proved equal to the RTL
 EQUIV_TARGETS := $(addprefix equiv-,$(BLOCKS))
@@ -742,7 +757,8 @@ test:
 	$(MAKE) -j 3 function-mfc_pipe function-mfc_top test-layout
 	$(MAKE) -j 4 function-mfc_pipe_eco function-mfc_top_eco function-mfc_pipe_metal function-mfc_top_metal
 
-test-layout: ci place-mfc_top check-mfc_top early-mfc_pipe early-mfc_top
+test-layout: ci place-mfc_top check-mfc_top early-mfc_pipe early-mfc_top \
+  check_spares_selftest-mfc_pipe check_spares_selftest-mfc_top
 
 # Pin order of both levels, as their routed layouts place the pins, in doc/pin_order.rst. The
 # targets read the layouts as they stand and never rebuild them. The check compares the page

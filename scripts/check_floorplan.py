@@ -18,6 +18,8 @@ PLAN = {
         "sram_channel": 14.0,
         "scan_chains": 8,
         "east_layers": {"M4", "M6"},
+        "spare_groups": 36,
+        "spare_bound_um": 28.0,
     },
     "mfc_top": {
         "max_layer": "M7",
@@ -29,8 +31,20 @@ PLAN = {
         "spine_width": 60.0,
         "max_header_span": 100.0,
         "scan_chains": 8,
+        "spare_groups": 26,
+        "spare_bound_um": 45.0,
     },
 }
+
+# The spare group of both levels (doc/floorplan.rst, Spare cells and the metal-only ECO): ten
+# spares and the tie cell that holds every one of their inputs low
+SPARE_GROUP = {
+    "INVx2_ASAP7_75t_L": 2, "BUFx2_ASAP7_75t_L": 1, "NAND2x1_ASAP7_75t_L": 1, "NOR2x1_ASAP7_75t_L": 1,
+    "AOI21x1_ASAP7_75t_L": 1, "OAI21x1_ASAP7_75t_L": 1, "AO22x1_ASAP7_75t_L": 1, "XOR2x1_ASAP7_75t_L": 1,
+    "SDFHx1_ASAP7_75t_L": 1,
+}
+SPARE_TIE = "TIELOx1_ASAP7_75t_L"
+PHYSICAL = re.compile(r"^(TAPCELL|DECAP|FILLER)")
 
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
@@ -104,6 +118,36 @@ def tcl_dict(text):
     if len(words) % 2:
         raise InputError(f"not a dictionary: {text}")
     return dict(zip(words[0::2], words[1::2]))
+
+
+# Signal pins of the named cells by direction, from their LEF views
+def read_lef_pins(paths, masters):
+    pins = {}
+    for path in paths:
+        with open(path) as handle:
+            name = None
+            pin = None
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    name = words[1] if words[1] in masters else None
+                    if name:
+                        pins[name] = {}
+                elif name and words[0] == "PIN":
+                    pin = words[1]
+                elif name and pin and words[0] == "DIRECTION":
+                    pins[name][pin] = words[1]
+                elif name and pin and words[0] == "USE" and words[1].rstrip(";") in ("POWER", "GROUND"):
+                    pins[name].pop(pin, None)
+                    pin = None
+                elif name and words[0] == "END" and len(words) == 2 and words[1] == pin:
+                    pin = None
+    missing = sorted(set(masters) - set(pins))
+    if missing:
+        raise InputError(f"no LEF view of {missing}")
+    return pins
 
 
 # Views: sizes of cells and blocks, and the site
@@ -391,7 +435,10 @@ def check_scan(report, layout, settings, plan):
                  f"settings {settings['scan_chains']}, the plan {plan['scan_chains']}")
     plain = [c.name for c in layout.components.values() if re.match(r"(DFF|DHL|DLL|SDFL)", c.master)]
     report.check("scan flops", not plain, f"every flop an SDFH, plain ones: {plain[:5]}")
-    flops = [c for c in layout.components.values() if c.master.startswith("SDFH")]
+    # spare flops are held by the spare check: tied, and in no chain
+    prefix = settings["spare_prefix"]
+    flops = [c for c in layout.components.values()
+             if c.master.startswith("SDFH") and not re.match(re.escape(prefix) + r"\d+_", c.name)]
     pins_of = {}
     for net, connections in layout.nets.items():
         for instance, pin in connections:
@@ -462,6 +509,119 @@ def check_scan(report, layout, settings, plan):
     ok = len(starts) == plan["scan_chains"] and not forks and not unended and sum(lengths) == len(flops)
     report.check("scan chains", ok, f"{len(starts)} chains of {lengths} flops from {[s[1] for s in starts][:3]}..., "
                  f"{len(forks)} forks, {len(flops)} flops, not ending at their scan_out: {unended}")
+
+
+def check_spares(report, settings, plan, layout, sizes, pins_of_master):
+    """The spare groups against the plan: kinds and count, place on the lattice, tie-off, open
+    outputs, and the bound from every logic cell to the nearest spare of each kind."""
+    prefix = settings["spare_prefix"]
+    cells = tcl_words(settings["spare_cells"])
+    planned = {}
+    for cell in cells:
+        planned[cell] = planned.get(cell, 0) + 1
+    report.check("spare group mix", planned == SPARE_GROUP and settings["spare_tie"] == SPARE_TIE,
+                 f"settings {planned} with {settings['spare_tie']}, the plan {SPARE_GROUP} with {SPARE_TIE}")
+
+    groups = {}
+    strays = []
+    for component in layout.components.values():
+        if not re.match(re.escape(prefix) + r"\d+_", component.name):
+            continue
+        match = re.fullmatch(re.escape(prefix) + r"(\d+)_(tie|(\w+?)_(\d+))", component.name)
+        if not match:
+            strays.append(component.name)
+            continue
+        groups.setdefault(int(match.group(1)), []).append(component)
+    report.check("spare names", not strays, f"every spare named {prefix}G_KIND_N or {prefix}G_tie, others: {strays[:5]}")
+
+    wrong_mix = []
+    for number, members in sorted(groups.items()):
+        mix = {}
+        ties = [c for c in members if c.master == SPARE_TIE and c.name.endswith("_tie")]
+        for component in members:
+            if component not in ties:
+                mix[component.master] = mix.get(component.master, 0) + 1
+        if mix != SPARE_GROUP or len(ties) != 1:
+            wrong_mix.append(number)
+    count = plan["spare_groups"]
+    report.check("spare groups", len(groups) == count and not wrong_mix,
+                 f"{len(groups)} groups (the plan {count}), each of {sum(SPARE_GROUP.values())} spares and a tie cell; "
+                 f"groups with another mix: {wrong_mix[:5]}")
+
+    loose = [c.name for members in groups.values() for c in members if c.status != "FIXED"]
+    report.check("spares fixed", not loose, f"every spare and tie cell FIXED, others: {loose[:5]}")
+
+    # each group within half a pitch of its own lattice point
+    x0, y0, pitch_x, pitch_y = (float(value) for value in tcl_words(settings["spare_lattice"]))
+    taken = {}
+    off = []
+    centres = {}
+    for number, members in groups.items():
+        boxes = [box_of(c, sizes) for c in members]
+        centre_x = (min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2
+        centre_y = (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2
+        centres[number] = (centre_x, centre_y)
+        i = round((centre_x - x0) / pitch_x)
+        j = round((centre_y - y0) / pitch_y)
+        dx, dy = centre_x - (x0 + i * pitch_x), centre_y - (y0 + j * pitch_y)
+        if abs(dx) > pitch_x / 2 or abs(dy) > pitch_y / 2 or (i, j) in taken:
+            off.append(number)
+        taken[(i, j)] = number
+    worst = max((abs(centres[n][1] - (y0 + round((centres[n][1] - y0) / pitch_y) * pitch_y)) for n in centres), default=0.0)
+    report.check("spare lattice", not off,
+                 f"one group a lattice point, each within half a pitch of it ({worst:.2f} um from it in y at most); off: {off[:5]}")
+
+    # every input on the group's tie net, which the group's tie cell drives, and every output open
+    pins_on = {}
+    for net, connections in layout.nets.items():
+        for instance, pin in connections:
+            pins_on[(instance, pin)] = net
+    untied = []
+    driven = []
+    for number, members in groups.items():
+        tie = next((c for c in members if c.name.endswith("_tie")), None)
+        tie_net = pins_on.get((tie.name, "L")) if tie else None
+        if tie_net is None or sum(1 for i, p in layout.nets[tie_net] if (i, p) == (tie.name, "L")) != 1:
+            untied.append(f"{prefix}{number}_tie")
+            continue
+        for component in members:
+            if component is tie:
+                continue
+            for pin, direction in pins_of_master[component.master].items():
+                net = pins_on.get((component.name, pin))
+                if direction == "INPUT" and net != tie_net:
+                    untied.append(f"{component.name}/{pin}")
+                elif direction == "OUTPUT" and net is not None:
+                    driven.append(f"{component.name}/{pin}")
+        loads = [c for c in layout.nets[tie_net] if c[0] != tie.name]
+        if any(not i.startswith(f"{prefix}{number}_") for i, _ in loads):
+            untied.append(f"{tie_net}: loads outside the group")
+    report.check("spare tie-off", not untied, f"every spare input on its group's tie net, others: {untied[:5]}")
+    report.check("spare outputs open", not driven, f"no spare output on a net, on one: {driven[:5]}")
+
+    # the bound from every logic cell to the nearest spare of each kind
+    bound = plan["spare_bound_um"]
+    by_kind = {}
+    for members in groups.values():
+        for component in members:
+            if component.master in SPARE_GROUP:
+                box = box_of(component, sizes)
+                by_kind.setdefault(component.master, []).append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+    logic = [c for c in layout.components.values()
+             if c.status != "UNPLACED" and not re.match(re.escape(prefix) + r"\d+_", c.name) and not PHYSICAL.match(c.master)
+             and c.master in sizes and c.master not in ("fakeram_256x128", "mfc_pipe")]
+    far = 0.0
+    far_cell = ""
+    for component in logic:
+        box = box_of(component, sizes)
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        for spots in by_kind.values():
+            nearest = min(abs(x - sx) + abs(y - sy) for sx, sy in spots)
+            if nearest > far:
+                far, far_cell = nearest, component.name
+    report.check("spare reach", bool(by_kind) and far <= bound,
+                 f"every one of {len(logic)} logic cells within {far:.1f} um of a spare of each kind "
+                 f"(the plan {bound:.0f} um), farthest {far_cell}")
 
 
 def check_pipe(report, settings, plan, layout, sizes, site):
@@ -645,12 +805,36 @@ def check_top(report, settings, plan, layout, sizes, site):
     report.check("pipes fed alike", same, "the same nets at the same points in every pipe's own coordinates")
 
 
+def damage_spares(layout, settings, damage):
+    """Spoils the first spare group in memory, for the check's self-test."""
+    prefix = settings["spare_prefix"]
+    members = [c for c in layout.components.values() if c.name.startswith(f"{prefix}0_")]
+    if not members:
+        raise InputError("self-test: the layout has no spare group 0")
+    if damage == "untie":
+        victim = next(c for c in members if c.master.startswith("NAND2"))
+        for net, connections in layout.nets.items():
+            if (victim.name, "A") in connections:
+                connections.remove((victim.name, "A"))
+                layout.nets.setdefault("self_test_net", []).append((victim.name, "A"))
+                break
+    elif damage == "move":
+        pitch_x = float(tcl_words(settings["spare_lattice"])[2])
+        for component in members:
+            component.x += pitch_x * 0.75
+    else:
+        for component in members:
+            del layout.components[component.name]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--block", required=True, choices=sorted(PLAN))
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--setup", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="cell, SRAM and block LEF files")
+    parser.add_argument("--damage", choices=["untie", "move", "drop"],
+                        help="self-test: one spare input taken off its tie net, one group moved by a pitch, or one group left out")
     arguments = parser.parse_args()
     try:
         settings = read_settings(arguments.setup)
@@ -667,6 +851,9 @@ def main():
         else:
             check_top(report, settings, plan, layout, sizes, site)
         check_scan(report, layout, settings, plan)
+        if arguments.damage:
+            damage_spares(layout, settings, arguments.damage)
+        check_spares(report, settings, plan, layout, sizes, read_lef_pins(arguments.lef, SPARE_GROUP))
     except (InputError, KeyError, ValueError, OSError) as error:
         print(f"ERROR {type(error).__name__}: {error}")
         return 2

@@ -11,6 +11,10 @@ from concurrent.futures import ProcessPoolExecutor
 from dataclasses import dataclass, field
 
 from check_targets import InputError, read_layout
+from check_floorplan import PLAN, SPARE_GROUP
+
+SPARE_GROUPS = {level: plan["spare_groups"] for level, plan in PLAN.items()}
+SPARES_IN_GROUP = sum(SPARE_GROUP.values())
 
 PIPE_MASTER = "mfc_pipe"
 
@@ -37,6 +41,8 @@ PLACED_KINDS = [
     ("hold_buffers", "hold buffers"),
     ("repair_buffers", "repair buffers"),
     ("port_buffers", "port buffers"),
+    ("spares", "spare cells"),
+    ("spare_ties", "spare tie cells"),
 ]
 PHYSICAL_KINDS = [
     ("taps", "tap cells"),
@@ -56,6 +62,8 @@ ADDED_NAMES = [
     (re.compile(r"(input|output)\d+"), "port_buffers"),
     (re.compile(r"scan_(in|out)_buffer_\d+"), "port_buffers"),
     (re.compile(r"remap\d+"), "rebuilt_logic"),
+    (re.compile(r"spare_\d+_tie"), "spare_ties"),
+    (re.compile(r"spare_\d+_[A-Za-z0-9]+_\d+"), "spares"),
 ]
 BUFFER_KINDS = {"clock_tree", "clock_delay", "hold_buffers", "repair_buffers", "port_buffers"}
 BUFFER_MASTER = re.compile(r"^(BUF|INV|HB|CKINV)")
@@ -175,6 +183,9 @@ def synthesized_kind(master, classes, blocks):
 
 def layout_kind(name, master, synthesized, classes, blocks):
     """A placed instance's kind, by its synthesized name or by the name a layout stage gave it."""
+    for pattern, kind in ADDED_NAMES[-2:]:
+        if pattern.fullmatch(name) and name not in synthesized:
+            return kind
     kind = physical_kind(master, classes, blocks)
     if kind:
         return kind
@@ -403,6 +414,14 @@ def reconcile(levels, pipes):
         if result["synthesized"]["logic_cells"] != figures["logic_cells"]:
             problems.append(f"{level}: {result['synthesized']['logic_cells']} synthesized cells without ties, "
                             f"{figures['logic_cells']} logic cells in the sign-off report")
+    # every planned spare group kept to the routed layout (doc/floorplan.rst, Spare cells)
+    for level, result in levels.items():
+        if "placed" not in result:
+            continue
+        groups = SPARE_GROUPS[level]
+        if result["placed"]["spares"] != groups * SPARES_IN_GROUP or result["placed"]["spare_ties"] != groups:
+            problems.append(f"{level}: {result['placed']['spares']} spares and {result['placed']['spare_ties']} spare "
+                            f"tie cells placed, the plan {groups * SPARES_IN_GROUP} and {groups}")
     top_figures = levels["mfc_top"].get("signoff")
     if top_figures and top_figures["all_levels_cells"] is not None:
         total = pipes * levels["mfc_pipe"]["synthesized"]["logic_cells"] + levels["mfc_top"]["synthesized"]["logic_cells"]
@@ -522,6 +541,17 @@ def garble_component(lines):
     lines[index] = lines[index].replace("+ PLACED", "+ PLACE")
 
 
+def drop_spare_group(lines):
+    """Spare group 0 left out, as if a stage had removed it; nets may still name its pins."""
+    start, _ = component_index(lines, r"^\s*- ")
+    kept = [line for line in lines if not re.match(r"^\s*- spare_0_\S+ ", line)]
+    dropped = len(lines) - len(kept)
+    if not dropped:
+        raise InputError("the layout has no spare group 0")
+    lines[:] = kept
+    lines[start] = f"COMPONENTS {int(lines[start].split()[1]) - dropped} ;"
+
+
 def turn_filler(lines):
     _, index = component_index(lines, r"^\s*- FILLER_\S+ \S+ .*\) N ;$")
     lines[index] = lines[index][:-len("N ;")] + "FN ;"
@@ -587,6 +617,9 @@ def self_test_cases(arguments, work):
          "ERROR", "was made from another layout"),
         ("report of the top given for the pipe", {"pipe_report": arguments.top_report}, lambda: None,
          "ERROR", "reports on mfc_top, not mfc_pipe"),
+        ("spare group gone", {"pipe_def": path("no_spare_group.def"), "pipe_report": ""},
+         lambda: edit_lines(pipe_def, path("no_spare_group.def"), drop_spare_group),
+         "FAIL", f"spare tie cells placed, the plan {SPARE_GROUPS['mfc_pipe'] * SPARES_IN_GROUP} and"),
         ("placed count one over", {"pipe_report": path("placed_over.json")},
          lambda: edit_report(arguments.pipe_report, path("placed_over.json"), set_figure("placed_cells", placed + 1)),
          "FAIL", f"mfc_pipe: {placed} placed cells counted, {placed + 1} in the sign-off report"),

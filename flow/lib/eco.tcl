@@ -31,10 +31,12 @@ proc legalize { { spread 0 } } {
 
 # Frozen cells, and the frozen nets that the ECO did not touch, are kept as they are while
 # repair works on the new ones. Placement estimates read some frozen paths below their routed
-# slack, and repair would otherwise buffer them all over the die.
+# slack, and repair would otherwise buffer them all over the die. Spares keep their own setting.
 proc hold_frozen { on } {
   dict for { inst _ } $::frozen_insts {
-    $inst setDoNotTouch $on
+    if { ![is_spare $inst] } {
+      $inst setDoNotTouch $on
+    }
   }
   foreach net [[ord::get_db_block] getNets] {
     if { [$net getSigType] eq "SIGNAL" && ![dict exists $::touched_nets $net] } {

@@ -1,5 +1,7 @@
 # Steps that every layout stage repeats: views, constraints, checks and saving
 
+source [file join [file dirname [info script]] spares.tcl]
+
 proc setting { name } {
   if { ![info exists ::env($name)] || [string trim $::env($name)] eq "" } {
     error "the flow needs the variable $name"
@@ -85,6 +87,33 @@ proc read_constraints { { file "" } } {
   set_dont_use [setting DONT_USE_CELLS]
 }
 
+# A report of check_setup without the spare cells: a section whose entries all name spares
+# (the spare flops, whose clock is tied low until a change uses them) goes with its heading.
+proc spare_free_report { report } {
+  set prefix [expr { [info exists ::spare_prefix] ? $::spare_prefix : "" }]
+  set kept {}
+  set heading ""
+  set entries {}
+  set dropped 0
+  foreach line [concat [split [string trim $report "\n"] "\n"] [list ""]] {
+    if { [regexp {^\s+(\S+)} $line -> name] && $heading ne "" } {
+      if { $prefix ne "" && [regexp "(^|/)$prefix\[0-9\]+_" $name] } {
+        incr dropped
+      } else {
+        lappend entries $line
+      }
+      continue
+    }
+    if { $heading ne "" && ([llength $entries] || !$dropped) } {
+      lappend kept $heading {*}$entries
+    }
+    set heading $line
+    set entries {}
+    set dropped 0
+  }
+  return [string trim [join $kept "\n"]]
+}
+
 # Every input and output delayed, every register clocked, no loop, and every endpoint timed.
 # An endpoint that only a hardened block's output pin drives, where the block's timing view
 # has no arc, is listed but passes: a pipe's scan outputs stay tied in its view until its
@@ -93,14 +122,15 @@ proc check_constraints { } {
   utl::teeStringBegin
   check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock -loops \
     -generated_clocks -clock_gating
-  set gaps [string trim [utl::teeStringEnd]]
+  set gaps [spare_free_report [utl::teeStringEnd]]
   if { $gaps ne "" } {
+    puts $gaps
     error "check_setup finds gaps in the constraints"
   }
 
   utl::teeStringBegin
   check_setup -verbose -unconstrained_endpoints
-  set report [utl::teeStringEnd]
+  set report [spare_free_report [utl::teeStringEnd]]
   set untimed {}
   foreach line [split $report "\n"] {
     if { [regexp {^\s+(\S+)$} $line -> name] } {

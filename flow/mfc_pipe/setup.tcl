@@ -74,6 +74,20 @@ set scan_inverter INVx2_ASAP7_75t_R
 # ports: a buffer on each one that switches
 set port_buffer BUFx4_ASAP7_75t_R
 
+# spare cells (doc/floorplan.rst, Spare cells and the metal-only ECO): a group of ten LVT spares
+# and their tie cell, placed FIXED before global placement at each point of a lattice (x0 y0
+# pitch_x pitch_y, um, die coordinates) over the spare region (x_min y_min x_max y_max); a point
+# takes its group in the free sites nearest to it within spare_row_search rows and half a pitch
+set spare_prefix spare_
+set spare_cells {
+  INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L
+  AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L AO22x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_row_search 2
+set spare_lattice {9.3 13.5 16.0 24.3}
+set spare_region {0.0 0.0 100.008 197.64}
+
 # global placement
 set place_density 0.70
 
@@ -83,6 +97,8 @@ set place_density 0.70
 # up to 41, VDD dropped 0.62% under one of them, over the pipe's 0.5%.
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# a clock gate moved up the tree hangs on a buffer of its own beside the trunk
+set clock_gate_buffer BUFx8_ASAP7_75t_L
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 25
 set clock_leaf_sinks 16

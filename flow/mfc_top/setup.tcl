@@ -85,6 +85,20 @@ set scan_inverter INVx2_ASAP7_75t_R
 # ports: a buffer on each one that switches
 set port_buffer BUFx4_ASAP7_75t_R
 
+# spare cells (doc/floorplan.rst, Spare cells and the metal-only ECO): a group of ten LVT spares
+# and their tie cell, placed FIXED before global placement at each point of a lattice (x0 y0
+# pitch_x pitch_y, um, die coordinates) over the spare region (x_min y_min x_max y_max); a point
+# takes its group in the free sites nearest to it within spare_row_search rows and half a pitch
+set spare_prefix spare_
+set spare_cells {
+  INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L
+  AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L AO22x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_row_search 2
+set spare_lattice {123.5 17.0 29.0 32.4}
+set spare_region {108.024 0.0 168.048 423.36}
+
 # global placement
 set place_density 0.62
 
@@ -92,6 +106,8 @@ set place_density 0.62
 # on M5, a bound on skew (ps) and at most 16 registers a leaf, as in the pipe
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# a clock gate moved up the tree hangs on a buffer of its own beside the trunk
+set clock_gate_buffer BUFx8_ASAP7_75t_L
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 25
 set clock_leaf_sinks 16

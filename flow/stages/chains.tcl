@@ -10,7 +10,7 @@ set reports [setting RESULTS_DIR]/reports
 # with the chains
 buffer_ports -buffer_cell $port_buffer
 
-# Flops of each clock by the centre of their cell, from east to west. Each clock fills chains of
+# Flops of each clock by the centre of their cell, from east to west; spare flops join no chain. Each clock fills chains of
 # its own, numbered on from the first chain in the order of scan_clock_chains.
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -26,7 +26,7 @@ dict for { clock chains } $scan_clock_chains {
 set clock_flops [dict create]
 set flop_count 0
 foreach inst [$block getInsts] {
-  if { ![string match SDFH* [[$inst getMaster] getName]] } {
+  if { ![string match SDFH* [[$inst getMaster] getName]] || [is_spare $inst] } {
     continue
   }
   if { ![info exists clock_of($inst)] } {

@@ -331,10 +331,11 @@ foreach { inst root_net } $new_clocks {
   dict set touched_nets $best 1
 }
 
-# New flops take the scan enable of the nearest frozen flop, a leaf of its buffer tree.
+# New flops take the scan enable of the nearest frozen flop, a leaf of its buffer tree; a spare
+# flop's is its tie net.
 set frozen_flops {}
 dict for { inst _ } $frozen_insts {
-  if { [string match SDFH* [[$inst getMaster] getName]] } {
+  if { [string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst] } {
     lappend frozen_flops $inst
   }
 }

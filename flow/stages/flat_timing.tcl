@@ -91,8 +91,9 @@ with_output_to_variable gaps {
   check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock -loops \
     -generated_clocks -clock_gating -unconstrained_endpoints
 }
-if { [string trim $gaps] ne "" } {
-  error "check_setup finds gaps in the constraints: [string range [string trim $gaps] 0 300]"
+set gaps [spare_free_report $gaps]
+if { $gaps ne "" } {
+  error "check_setup finds gaps in the constraints: [string range $gaps 0 300]"
 }
 
 set summary [open $run_dir/summary.txt.tmp w]

@@ -5,6 +5,9 @@ source flow/$block_name/setup.tcl
 read_stage scan
 check_constraints
 
+# Spare groups first, FIXED, so that the placer spreads the logic around them
+place_spares
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement

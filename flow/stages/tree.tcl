@@ -94,13 +94,13 @@ close $listing
 
 # Buffers and inverters that fed only scan inputs now drive nothing: those that repair put on
 # the old scan connections, and those whose output a scan input took after placement had
-# rebuilt an inverter pair. Left in, they would be drivers without a routed net.
+# rebuilt an inverter pair. Left in, they would be drivers without a routed net. Spares stay.
 set removed 1
 set dropped 0
 while { $removed } {
   set removed 0
   foreach inst [$block getInsts] {
-    if { ![regexp {^(BUF|INV)} [[$inst getMaster] getName]] } {
+    if { ![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [is_spare $inst] } {
       continue
     }
     set out [[$inst findITerm Y] getNet]
