@@ -265,6 +265,20 @@ kinds of sink, in the flow's own procedure ``plan_clock_gates``:
 Moves are whole tree levels, so an SRAM gate ends as near its aim as a level
 allows. The tree stage's log lists every gate with its gap before and after.
 
+With the spare groups in (release 1.2), the tree came out with one level
+fewer at the top, and the four SRAM gates, joined directly to trunk nets three
+and four levels up, hung their wires to the pipe's corners on the trunk: the
+registers' mean arrival rose from about 220 ps after the tree to 298 ps at
+SS, and the flow-label ECO's key-to-hash paths, which take the derate on the
+whole unshared clock path, missed setup by 45 ps (runs/spares). A gate moved
+up the tree now hangs on a buffer of its own (``clock_gate_buffer``), placed
+halfway between the driver of the net that it joins and the gate, and every
+level up to the root is tried, the one nearest the aim kept. The mean then
+stayed at 222 ps, and the SRAM gates ended 24 to 34 ps behind their aim at SS
+(39 to 46 at FF), the buffer's stage costing what a level gains: the SRAMs are
+clocked about 10 ps ahead of the registers' mean at SS instead of 40, and
+hold repair buffers the rest in front of them.
+
 Scan chains by clock branch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -483,10 +497,13 @@ pipe's final layout and may change only wires and vias:
 * the new function is built from free spares and from start cells that the
   change leaves dead. The mapping is found by query: the start layout's
   netlist and the synthesized, doubly patched netlist are simulated on the
-  same values, with the special ethertypes (0x8100, 0x88A8, 0x9100 and their
-  one-bit neighbours, 0x8847, 0x8848) put into every ethertype position, since
-  random bytes almost never hit a 16-bit compare. Registers whose next state
-  differs are changed. A cut of their patched cones at nets equal to start
+  same values, with the special ethertypes (0x8100, 0x88A8, 0x9100, 0x8847,
+  0x8848 and each of their one-bit neighbours) put into every ethertype
+  position, since random bytes almost never hit a 16-bit compare. The input
+  register and the window slot draw their values each on its own: with one
+  draw for both, a fix that read the slot's bits where the input register's
+  were selected matched every pattern and failed the equivalence check.
+  Registers whose next state differs are changed. A cut of their patched cones at nets equal to start
   nets, as in the flow-label ECO, left 105 synthesized cells to build, far
   more than the spares near the parser (DR-31), so the search looks instead
   for the fewest fixes of the form AND or OR of a start net n with another

@@ -393,6 +393,7 @@ proc clock_sinks_lag { sinks clock aims offset } {
 # negative for a gate whose sinks are to be clocked early. Reports each gate's moves.
 proc plan_clock_gates { gates clock aims offsets } {
   set corners [setting CORNERS]
+  set block [ord::get_db_block]
   set moved 0
   foreach gate $gates offset $offsets {
     set clock_pin [$gate findITerm CLK]
@@ -403,26 +404,52 @@ proc plan_clock_gates { gates clock aims offsets } {
     set lag [clock_sinks_lag $sinks $clock $aims $offset]
     set first $lag
     set levels 0
-    while { [tcl::mathfunc::max {*}$lag] > 0 } {
-      set here [$clock_pin getNet]
-      set parent [clock_parent_net $here]
-      if { $parent eq "" } {
-        break
-      }
+    set home [$clock_pin getNet]
+    # A gate moved up the tree hangs on a buffer of its own between the driver of the net that it
+    # joins and the gate, so that the trunk takes a buffer input and not the whole wire: joined
+    # directly, the four SRAM gates' wires to the pipe's corners slowed the trunk so much that
+    # the registers' mean arrival rose from about 220 to 298 ps at SS (runs/spares). The buffer
+    # costs a stage, so every level up to the root is tried and the nearest to the aim is kept.
+    if { [tcl::mathfunc::max {*}$lag] > 0 && [clock_parent_net $home] ne "" } {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_gate_buffer] \
+        clkbuf_gate_[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]]
+      set branch [odb::dbNet_create $block [$buffer getName]_net]
       $clock_pin disconnect
-      $clock_pin connect $parent
-      estimate_parasitics -placement
-      set after [clock_sinks_lag $sinks $clock $aims $offset]
+      $clock_pin connect $branch
+      [$buffer findITerm Y] connect $branch
+      set input [$buffer findITerm A]
       set gap [tcl::mathfunc::max {*}[lmap value $lag { expr { abs($value) } }]]
-      set next_gap [tcl::mathfunc::max {*}[lmap value $after { expr { abs($value) } }]]
-      if { $next_gap >= $gap } {
-        $clock_pin disconnect
-        $clock_pin connect $here
+      set best ""
+      set net $home
+      set level 0
+      while { [set parent [clock_parent_net $net]] ne "" } {
+        incr level
+        $input disconnect
+        $input connect $parent
+        clock_buffer_beside $buffer $parent
         estimate_parasitics -placement
-        break
+        set after [clock_sinks_lag $sinks $clock $aims $offset]
+        set next_gap [tcl::mathfunc::max {*}[lmap value $after { expr { abs($value) } }]]
+        if { $next_gap < $gap } {
+          set gap $next_gap
+          set best [list $parent $level $after [$buffer getLocation]]
+        }
+        set net $parent
       }
-      set lag $after
-      incr levels
+      $input disconnect
+      if { $best eq "" } {
+        # no level comes nearer the aim: the gate goes back to its own net, without the buffer
+        $clock_pin disconnect
+        $clock_pin connect $home
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $branch
+      } else {
+        lassign $best parent levels lag place
+        $input connect $parent
+        $buffer setLocation {*}$place
+        $buffer setPlacementStatus PLACED
+      }
+      estimate_parasitics -placement
     }
     if { $levels } {
       incr moved
@@ -431,5 +458,33 @@ proc plan_clock_gates { gates clock aims offsets } {
       [$gate getName] [llength $sinks] $levels [join [lmap value $first { format %.1f $value }] /] \
       [join [lmap value $lag { format %.1f $value }] /] [join $corners /]]
   }
+  # the gates' own buffers on the supplies
+  global_connect
   return $moved
+}
+
+# A gate's own clock buffer goes halfway from the driver of the net that it hangs on to the gate:
+# beside the driver, the south SRAM gates of the pipe stayed 70 to 80 ps behind their aim at any
+# level, the whole wire to them hanging on the one buffer.
+proc clock_buffer_beside { buffer net } {
+  set gate ""
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      set gate [$iterm getInst]
+    }
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [[$iterm getInst] getBBox]
+    }
+  }
+  if { $driver eq "" } {
+    foreach bterm [$net getBTerms] {
+      set driver [$bterm getBBox]
+    }
+  }
+  set box [$gate getBBox]
+  $buffer setLocation [expr { ([$driver xMin] + [$box xMin]) / 2 }] [expr { ([$driver yMin] + [$box yMin]) / 2 }]
+  $buffer setPlacementStatus PLACED
 }
