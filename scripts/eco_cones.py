@@ -28,6 +28,8 @@ ONE_CHANCES = ((1, "and"), (3, "and"), (3, "or"), (6, "and"), (6, "or"))
 PATTERNS = BLOCK * len(ONE_CHANCES)
 MASK = (1 << PATTERNS) - 1
 LEAST_OF_EACH = 64
+# names that the layout stages give the buffers and inverters they add
+LAYOUT_BUFFER = re.compile(r"(rebuffer|load_slew|max_length|hold|input|output)\d+")
 
 
 def read_liberty_functions(paths):
@@ -253,10 +255,16 @@ def main():
     if frozen.ports != patched.ports:
         raise SystemExit("the patched netlist's ports differ from the frozen layout's")
 
-    # frozen nets by their values, each with the cell pin or port that drives it
+    # frozen nets by their values, each with the cell pin or port that drives it. A net that a
+    # layout stage's buffer or inverter drives is not reused: that cell was sized for the frozen
+    # loads alone. On the layout with spare cells, one repair inverter sized for one load took six
+    # loads of the new hash cones, and the hash register missed setup by 37 ps (runs/spares).
     frozen_nets = {}
     for net in sorted(set(frozen.driver) | set(frozen.loads)):
         if net in ("1'b0", "1'b1"):
+            continue
+        if net in frozen.driver and LAYOUT_BUFFER.fullmatch(frozen.driver[net][0]) \
+                and re.match(r"(BUF|INV|HB)", frozen.cells[frozen.driver[net][0]][0]):
             continue
         values = frozen.signature(net)
         if not well_mixed(values) or values in frozen_nets:
