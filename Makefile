@@ -319,11 +319,11 @@ STAGE_FILES := synth:synth.v floorplan:floorplan.odb scan:scan.odb place:placed.
   picture:placed.png check:check_floorplan.txt chains:chains.odb check_chains:check_chains.txt \
   tree:tree.odb repair:repaired.odb global_route:global_route.odb route:routed.odb final:final.odb \
   gds:final.gds final_picture:final.png
-$(foreach b,$(BLOCKS) mfc_pipe_eco,$(foreach f,$(STAGE_FILES), \
+$(foreach b,$(BLOCKS) mfc_pipe_eco mfc_pipe_metal,$(foreach f,$(STAGE_FILES), \
   $(eval .PHONY: $(word 1,$(subst :, ,$(f)))-$(b)) \
   $(eval $(word 1,$(subst :, ,$(f)))-$(b): $(BUILD)/$(b)/$(word 2,$(subst :, ,$(f))))))
 abstract-mfc_pipe: $(PIPE_VIEWS) ;
-TIMING_TARGETS := $(addprefix timing-,$(BLOCKS) mfc_pipe_eco)
+TIMING_TARGETS := $(addprefix timing-,$(BLOCKS) mfc_pipe_eco mfc_pipe_metal)
 .PHONY: $(TIMING_TARGETS)
 $(TIMING_TARGETS): timing-%: $(foreach corner,$(REPORT_CORNERS),$(BUILD)/%/reports/final_$(corner)_summary.txt)
 	@for corner in $(REPORT_CORNERS); do echo "$$corner:"; grep '_ps ' $(BUILD)/$*/reports/final_$${corner}_summary.txt; done
@@ -706,6 +706,107 @@ eco_top_kept_selftest: $(addprefix $(BUILD)/mfc_top_eco/,$(ECO_TOP_KEPT))
 	  echo "eco top kept self-test: a moved cell passed"; exit 1; fi
 	grep -q 'final.def.*differ' $(ECO_TOP_SELFTEST)/result.txt
 	@echo "eco top kept self-test: a moved cell fails"
+
+# Metal-only ECO (doc/floorplan.rst, The metal-only ECO): 0x9100 as a VLAN tag, on the
+# flow-label ECO'd pipe, from its spare cells and on the lower metal layers alone. Synthesis of
+# the doubly patched sources gives the netlist that the equivalence check compares with.
+RTL_mfc_pipe_metal := $(addprefix $(METAL_SRC)/,$(RTL_mfc_pipe))
+SDC_mfc_pipe_metal := $(SDC_mfc_pipe)
+TOP_mfc_pipe_metal := mfc_pipe
+$(BUILD)/mfc_pipe_metal/synth.stamp: $(METAL_SRC)/patched
+
+# The search for the fixes: the chosen ethertypes go into the three ethertype positions (bytes
+# 12, 16 and 20 of the window, from the input register and the first window slot), and nets
+# with wires on the held layers are left alone.
+METAL_HELD := M5 M6 VIA45 VIA56
+METAL_SEARCH := --field 96 --field 128 --field 160 --neighbours --pair u_window.input_data u_window.g_slot[0].g_first.slot_data \
+  --bit-registers 'u_front\.u_window\.(input_data|g_slot\[0\]\.g_first\.slot_data)\[\d+\]\$$_DFF_P_' \
+  $(foreach value,0x8100 0x88A8 0x9100 0x8847 0x8848,--value $(value)) \
+  --leaf 'register u_front\.u_window\.input_data\[(?P<bit>\d+)\]\$$_DFF_P_ (?P<pin>QN?)' \
+  --leaf 'register u_front\.u_window\.g_slot\[0\]\.g_first\.slot_data\[(?P<bit>\d+)\]\$$_DFF_P_ (?P<pin>QN?)'
+$(BUILD)/mfc_pipe_metal/fixes.tcl: $(BUILD)/mfc_pipe_metal/synth.v $(BUILD)/mfc_pipe_eco/final.v \
+  $(BUILD)/mfc_pipe_eco/final.def scripts/eco_metal.py scripts/eco_cones.py
+	@mkdir -p $(@D)/reports
+	$(PYTHON) scripts/eco_metal.py --start $(BUILD)/mfc_pipe_eco/final.v --patched $< --def $(BUILD)/mfc_pipe_eco/final.def \
+	  --held $(METAL_HELD) --lef $(ECO_LEFS) --lib $(SS_LIBS) $(MACRO_LIBS) $(METAL_SEARCH) \
+	  --out $(@D)/fixes.json --tcl $@.tmp > $(@D)/reports/fixes.txt || { cat $(@D)/reports/fixes.txt; exit 1; }
+	mv $@.tmp $@
+	cat $(@D)/reports/fixes.txt
+
+# the fixes wired from spares on the ECO'd pipe's routed database; then the frozen flow's final
+# stages
+$(BUILD)/mfc_pipe_metal/metal.stamp: $(BUILD)/mfc_pipe_eco/final.odb $(BUILD)/mfc_pipe_metal/fixes.tcl FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(LAYOUT_DONT_USE), $(BUILD)/mfc_pipe_eco/final.def \
+	  $(BUILD)/mfc_pipe_metal/fixes.tcl $(call stage_inputs,mfc_pipe) flow/stages/eco_metal.tcl flow/mfc_pipe/eco.tcl)
+
+$(BUILD)/mfc_pipe_metal/routed.odb: $(BUILD)/mfc_pipe_metal/metal.stamp
+	$(call run_stage,mfc_pipe_metal,eco_metal,,$(call both_corners,mfc_pipe) START_DB=$(BUILD)/mfc_pipe_eco/final.odb \
+	  FIXES=$(BUILD)/mfc_pipe_metal/fixes.tcl)
+
+# the metal-ECO'd pipe's views, and the top's GDS with it in the four places; the top's own
+# layout is the frozen one
+METAL_VIEWS_DIR := $(BUILD)/mfc_pipe_metal/views
+METAL_VIEWS := $(METAL_VIEWS_DIR)/mfc_pipe.lef $(foreach corner,$(VIEW_CORNERS),$(METAL_VIEWS_DIR)/mfc_pipe_$(corner).lib \
+  $(METAL_VIEWS_DIR)/mfc_pipe_$(corner).clock)
+$(BUILD)/mfc_pipe_metal/abstract.stamp: $(BUILD)/mfc_pipe_metal/final.odb FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(PNR_HOLD_REPAIR_OPTIONS) $(LAYOUT_DONT_USE), $< $(BUILD)/mfc_pipe_metal/final.spef \
+	  $(call stage_inputs,mfc_pipe) flow/stages/abstract.tcl $(call corner_libs,TT) $(FF_LIBS))
+
+$(METAL_VIEWS_DIR)/mfc_pipe.lef: $(BUILD)/mfc_pipe_metal/abstract.stamp
+	@mkdir -p $(@D)
+	$(call run_stage,mfc_pipe_metal,abstract,abstract_lef,VIEW=lef VIEWS_DIR=$(@D) DATABASE=$(BUILD)/mfc_pipe_metal/final.odb)
+
+$(METAL_VIEWS_DIR)/mfc_pipe_%.lib $(METAL_VIEWS_DIR)/mfc_pipe_%.clock: $(BUILD)/mfc_pipe_metal/abstract.stamp
+	@mkdir -p $(@D)
+	$(call run_stage,mfc_pipe_metal,abstract,abstract_$*,VIEW=$* VIEWS_DIR=$(@D) DATABASE=$(BUILD)/mfc_pipe_metal/final.odb \
+	  SPEF_FILE=$(BUILD)/mfc_pipe_metal/final.spef CORNERS=$* LIB_FILES_$*="$(call corner_libs,$*) $(MACRO_LIBS)")
+
+$(BUILD)/mfc_top_metal/final.odb $(BUILD)/mfc_top_metal/final.def $(BUILD)/mfc_top_metal/final.v \
+  $(BUILD)/mfc_top_metal/final.spef: $(BUILD)/mfc_top_metal/final.%: $(BUILD)/mfc_top/final.%
+	@mkdir -p $(@D)
+	cp $< $@.tmp
+	mv $@.tmp $@
+
+$(BUILD)/mfc_top_metal/gds.stamp: $(BUILD)/mfc_top/final.odb $(BUILD)/mfc_pipe_metal/final.gds $(METAL_VIEWS_DIR)/mfc_pipe.lef FORCE
+	$(call stamp,$(shell $(KLAYOUT) -v) $(GDS_EMPTY_CELLS), $(BUILD)/mfc_top/final.def flow/stages/gds.py \
+	  $(KLAYOUT_TECH) $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(METAL_VIEWS_DIR)/mfc_pipe.lef $(CELL_GDS) $(MACRO_GDS) \
+	  $(BUILD)/mfc_pipe_metal/final.gds)
+
+$(BUILD)/mfc_top_metal/final.gds: $(BUILD)/mfc_top_metal/gds.stamp
+	@mkdir -p $(@D)/reports
+	$(KLAYOUT) -zz -r flow/stages/gds.py -rd def_file=$(BUILD)/mfc_top/final.def -rd gds_file=$(@D)/final.tmp.gds \
+	  -rd tech_file=$(KLAYOUT_TECH) -rd lef_files="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(METAL_VIEWS_DIR)/mfc_pipe.lef" \
+	  -rd cell_gds_files="$(CELL_GDS) $(MACRO_GDS) $(BUILD)/mfc_pipe_metal/final.gds" \
+	  -rd empty_cells="$(or $(GDS_EMPTY_CELLS),none)" > $(@D)/reports/gds.log 2>&1 || { tail -20 $(@D)/reports/gds.log; exit 1; }
+	mv $(@D)/final.tmp.gds $@
+
+$(BUILD)/mfc_pipe_metal/margins.stamp: $(BUILD)/mfc_pipe_metal/final.odb FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(MARGIN_GROUPS_mfc_pipe), $< $(BUILD)/mfc_pipe_metal/final.spef \
+	  $(call stage_inputs,mfc_pipe) $(SS_LIBS) flow/stages/margins.tcl)
+
+$(BUILD)/mfc_pipe_metal/reports/margins_SS.txt: $(BUILD)/mfc_pipe_metal/margins.stamp
+	$(call run_stage,mfc_pipe_metal,margins,margins_SS,CORNERS=SS LIB_FILES_SS="$(SS_LIBS) $(MACRO_LIBS)" \
+	  MARGINS_FILE=$@ MARGIN_GROUPS="$(MARGIN_GROUPS_mfc_pipe)")
+
+.PHONY: metal margins-mfc_pipe_metal signoff-mfc_pipe_metal signoff-mfc_top_metal metal_checks
+margins-mfc_pipe_metal: $(BUILD)/mfc_pipe_metal/reports/margins_SS.txt
+	@cat $<
+
+# the metal-only ECO from the doubly patched sources to both levels' GDS, views and figures
+metal: eco metal-source final-mfc_pipe_metal timing-mfc_pipe_metal gds-mfc_pipe_metal $(METAL_VIEWS) \
+  $(addprefix $(BUILD)/mfc_top_metal/final.,gds odb def v spef) margins-mfc_pipe_metal final_picture-mfc_pipe_metal
+
+signoff-mfc_pipe_metal signoff-mfc_top_metal: metal
+signoff-mfc_pipe_metal signoff-mfc_top_metal: signoff-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
+
+# the project's own checks with the metal-ECO'd pipe in its four places, and the top's own layout
+# held to the frozen one
+METAL_CHECK_LEVELS := PIPE_LEVEL=mfc_pipe_metal TOP_LEVEL=mfc_top_metal FLAT_DIR=$(BUILD)/flat_metal \
+  GATESIM_DIR=$(BUILD)/gatesim_metal TARGETS_DIR=$(BUILD)/targets_metal
+metal_checks: metal
+	$(MAKE) --no-print-directory eco_top_kept eco_top_kept_selftest ECO_TOP_DIR=$(BUILD)/mfc_top_metal
+	$(MAKE) --no-print-directory flat_timing gatesim targets $(METAL_CHECK_LEVELS)
 
 # The targets that sign-off leaves to the project, on the routed layouts and both levels'
 # sign-off reports: pipe utilization, top channels, SLVT share, pin sides and order, and the

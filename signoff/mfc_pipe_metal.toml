@@ -7,7 +7,38 @@ synth = "build/mfc_pipe_metal/synth.v"
 def = "build/mfc_pipe_metal/final.def"
 gds = "build/mfc_pipe_metal/final.gds"
 
-# [frozen] and goals: the metal-only ECO's, see the plan
+# The metal-only ECO starts from the flow-label ECO'd pipe's final layout and changes wires and
+# vias alone (Floorplan, power and clocking: The metal-only ECO): every cell keeps its master,
+# place and orientation, fill and taps included, and M5, M6 and the vias V4 and V5 keep every
+# shape. The new logic is built from spare cells; the changed nets are routed on M2 to M4, with
+# the pads of their V1 vias on M1.
+[frozen]
+start = "build/mfc_pipe_eco/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M5", "M6", "V4", "V5"]
+reason = "a metal-only change: the 0x9100 tag term is wired from spare cells on the lower metal layers, and the base layers and upper metal masks stay as they are"
+
+# The plan: no cell added, removed, moved or resized, and only the nets whose pins change routed
+# again: the spares' inputs and outputs, the tie nets that lose them, and the nets that lose a load
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 200
 
 [[mode]]
 name = "func"

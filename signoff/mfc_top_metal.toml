@@ -12,7 +12,7 @@ pipe_views = "build/mfc_pipe_metal/views"
 # The top's own layout is the frozen one, copied. Only its GDS is merged again, with the pipe of
 # both ECOs.
 [files]
-synth = "build/mfc_top_metal/synth.v"
+synth = "build/mfc_top/synth.v"
 def = "build/mfc_top_metal/final.def"
 gds = "build/mfc_top_metal/final.gds"
 

@@ -23,3 +23,7 @@ set eco_chain_group 2
 # Setup slack (ps) that repair aims for on the extracted ECO layout. Routed again among the
 # frozen wires, the repaired nets lost 15 ps into the hash register from a margin of 15 ps.
 set eco_route_setup_margin 40
+
+# Metal-only ECO: the layers on which its changed nets are routed again; M5, M6 and the vias
+# V4 and V5 keep every shape of the start layout (doc/floorplan.rst, The metal-only ECO)
+set metal_eco_layers M2-M4

@@ -1,0 +1,252 @@
+# Metal-only ECO stage: the fixes that the search found, built from free spare cells of the
+# start layout and wired on the lower metal layers alone. No cell is added, removed, moved or
+# resized; fill and taps stay. Only the nets whose pins change are routed again, on the layers
+# that the plan lets change, while every other net is held.
+source flow/lib/flow.tcl
+set block_name [setting BLOCK]
+source flow/$block_name/setup.tcl
+source flow/$block_name/eco.tcl
+set ::clock_tree_built 1
+read_design [setting START_DB]
+set dir [setting RESULTS_DIR]
+set reports $dir/reports
+file mkdir $reports
+set block [ord::get_db_block]
+set db [ord::get_db]
+source [setting FIXES]
+
+proc db_name { name } {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_net { name } {
+  set net [[ord::get_db_block] findNet [db_name $name]]
+  if { $net eq "NULL" } {
+    error "eco metal: the layout has no net $name"
+  }
+  return $net
+}
+
+proc center_of { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 }] [expr { ([$box yMin] + [$box yMax]) / 2.0 }]]
+}
+
+# A free spare: all its inputs on its group's tie net, its output on no net
+proc spare_is_free { inst } {
+  set group [regsub {^([^_]+_[0-9]+)_.*$} [$inst getName] {\1}]
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] ni {SIGNAL CLOCK} } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { [$iterm isOutputSignal] } {
+      if { $net ne "NULL" } {
+        return 0
+      }
+    } elseif { $net eq "NULL" || [$net getName] ne "${group}_tie_net" } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Free spares by group, with the group's centre
+set groups [dict create]
+foreach inst [$block getInsts] {
+  if { ![is_spare $inst] || [string match *_tie [$inst getName]] } {
+    continue
+  }
+  set group [regsub {^([^_]+_[0-9]+)_.*$} [$inst getName] {\1}]
+  if { [spare_is_free $inst] } {
+    dict lappend groups $group $inst
+  }
+}
+puts "eco metal: [dict size $groups] spare groups with free spares"
+
+# The cells of the pins that a fix joins, for the place it wants
+proc pins_centre { nets pins } {
+  set points {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        lappend points [center_of [$iterm getInst]]
+      }
+    }
+  }
+  foreach pin $pins {
+    lappend points [center_of [lindex $pin 0]]
+  }
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr { $x + [lindex $point 0] }]
+    set y [expr { $y + [lindex $point 1] }]
+  }
+  return [list [expr { $x / [llength $points] }] [expr { $y / [llength $points] }]]
+}
+
+# The nearest group that has a free spare of each kind asked for; the spares are taken
+proc take_spares { centre kinds } {
+  global groups
+  set best ""
+  dict for { group members } $groups {
+    set chosen {}
+    set left $members
+    foreach kind $kinds {
+      set found ""
+      foreach inst $left {
+        if { [string match ${kind}_* [[$inst getMaster] getName]] } {
+          set found $inst
+          break
+        }
+      }
+      if { $found eq "" } {
+        set chosen ""
+        break
+      }
+      lappend chosen $found
+      set left [lsearch -all -inline -not -exact $left $found]
+    }
+    if { $chosen eq "" } {
+      continue
+    }
+    lassign [center_of [lindex $chosen 0]] x y
+    set distance [expr { abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]) }]
+    if { $best eq "" || $distance < [lindex $best 0] } {
+      set best [list $distance $group $chosen $left]
+    }
+  }
+  if { $best eq "" } {
+    error "eco metal: no spare group has free [join $kinds {, }]"
+  }
+  lassign $best distance group chosen left
+  dict set groups $group $left
+  return [list $group $chosen $distance]
+}
+
+# An input of a spare leaves the tie net for a signal
+proc wire_input { inst pin net } {
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  if { $old ne "NULL" } {
+    $iterm disconnect
+    dict set ::touched_nets $old 1
+  }
+  $iterm connect $net
+  dict set ::touched_nets $net 1
+}
+
+proc new_output { inst pin name } {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  [$inst findITerm $pin] connect $net
+  dict set ::touched_nets $net 1
+  return $net
+}
+
+global_route -start_incremental
+set touched_nets [dict create]
+set used {}
+set listing [open $reports/eco_metal_fixes.txt w]
+set index 0
+foreach fix $metal_fixes {
+  set n [find_net [dict get $fix n]]
+  set m [find_net [dict get $fix m]]
+  set pins {}
+  foreach pin [dict get $fix pins] {
+    lassign $pin cell pin_name
+    set inst [$block findInst [db_name $cell]]
+    if { $inst eq "NULL" } {
+      error "eco metal: the layout has no cell $cell"
+    }
+    set iterm [$inst findITerm $pin_name]
+    if { [$iterm getNet] ne $n } {
+      error "eco metal: $cell/$pin_name is not on [dict get $fix n] in the layout"
+    }
+    lappend pins [list $inst $pin_name]
+  }
+
+  # AND as NAND and inverter, OR as NOR and inverter, and an inverter for a complement that no
+  # start net carries
+  set gate [expr { [dict get $fix op] eq "and" ? "NAND2x1" : "NOR2x1" }]
+  set kinds [list $gate INVx2]
+  set complement ""
+  if { [dict get $fix invert_m] } {
+    if { [dict exists $fix m_complement] && [dict get $fix m_complement] ne "" } {
+      set complement [find_net [dict get $fix m_complement]]
+    } else {
+      lappend kinds INVx2
+    }
+  }
+  lassign [take_spares [pins_centre [list $n $m] $pins] $kinds] group spares distance
+  # spares are untouchable until a change takes them
+  foreach inst $spares {
+    $inst setDoNotTouch 0
+  }
+  lassign $spares gate_inst inverter extra
+  set name ${eco_prefix}metal_$index
+  set second $m
+  if { [dict get $fix invert_m] } {
+    if { $complement ne "" } {
+      set second $complement
+    } else {
+      wire_input $extra A $m
+      set second [new_output $extra Y ${name}_m]
+    }
+  }
+  wire_input $gate_inst A $n
+  wire_input $gate_inst B $second
+  set inner [new_output $gate_inst Y ${name}_inner]
+  wire_input $inverter A $inner
+  set out [new_output $inverter Y $name]
+  foreach pin $pins {
+    lassign $pin inst pin_name
+    set iterm [$inst findITerm $pin_name]
+    $iterm disconnect
+    $iterm connect $out
+  }
+  dict set touched_nets $n 1
+  foreach inst $spares {
+    lappend used [$inst getName]
+    $inst setDoNotTouch 1
+  }
+  puts $listing [format "fix %d: %s(%s, %s%s) into %s, from group %s at %.1f um: %s" $index [dict get $fix op] \
+    [dict get $fix n] [expr { [dict get $fix invert_m] ? "~" : "" }] [dict get $fix m] \
+    [join [lmap pin [dict get $fix pins] { join $pin / }] {, }] $group [ord::dbu_to_microns [expr { int($distance) }]] \
+    [join [lmap inst $spares { $inst getName }] {, }]]
+  incr index
+}
+close $listing
+
+# Every net that the fixes touch is routed again on the layers that may change, and every other
+# net is held as it is.
+foreach net [$block getNets] {
+  if { [$net getSigType] in {SIGNAL CLOCK} && ![dict exists $touched_nets $net] } {
+    $net setDoNotTouch 1
+  }
+}
+set rerouted {}
+dict for { net _ } $touched_nets {
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend rerouted [$net getName]
+}
+set_net_routing -layers $metal_eco_layers [get_nets [lmap net $rerouted { db_name $net }]]
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_metal_drc.rpt -verbose 1
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+check_supplies
+
+set summary [open $reports/eco_metal_summary.txt w]
+puts $summary "fixes [llength $metal_fixes]"
+puts $summary "spares_used [llength $used]"
+puts $summary "nets_rerouted [llength $rerouted]"
+close $summary
+set listing [open $reports/eco_metal_nets.txt w]
+puts $listing [join [lsort $rerouted] "\n"]
+close $listing
+puts "eco metal: [llength $metal_fixes] fixes from [llength $used] spares, [llength $rerouted] nets routed again"
+save_stage routed
