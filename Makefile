@@ -852,7 +852,7 @@ cell_count_selftest: $(CELL_COUNT_INPUTS)
 
 # The README's test command, which CI runs: the function checks of both levels beside the
 # layout checks, three jobs at a time, since each alone leaves most of the cores idle for long,
-# and then the ECO's benches on its patched RTL
+# and then the benches of both ECOs on their patched RTL
 .PHONY: test-layout
 test:
 	$(MAKE) -j 3 function-mfc_pipe function-mfc_top test-layout

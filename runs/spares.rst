@@ -1,0 +1,132 @@
+spares: spare cells in both levels, the flow-label ECO on them, and the metal-only ECO
+=======================================================================================
+
+Release 1.2's development runs, in the development build, with the flow at the
+commits named below. The plan is Floorplan, power and clocking, Spare cells and
+the metal-only ECO; its review is design review DR-28 to DR-37.
+
+Spare groups
+------------
+
+``make mfc_pipe mfc_top`` with the spare groups (commit 472ddd1). The place
+stage put 36 groups in the pipe (12 lattice points fell inside the SRAMs) and
+26 over the top's spine, every group one row of ten LVT spares and a TIELO
+cell, FIXED before global placement. The floorplan check, on the placed and on
+the chained layout of both levels:
+
+.. code-block:: text
+
+   PASS spare groups: 36 groups (the plan 36), each of 10 spares and a tie cell
+   PASS spares fixed: every spare and tie cell FIXED
+   PASS spare lattice: one group a lattice point, each within half a pitch of it (0.14 um from it in y at most)
+   PASS spare tie-off: every spare input on its group's tie net
+   PASS spare outputs open: no spare output on a net
+   PASS spare reach: every one of 26431 logic cells within 23.7 um of a spare of each kind (the plan 28 um)
+   top, chained: PASS spare reach: every one of 26188 logic cells within 44.2 um of a spare of each kind
+   (the plan 45 um), farthest scan_out_buffer_39
+
+Its self-test (``make check_spares_selftest-mfc_pipe``, also in CI) sees each
+of three damaged copies fail the right item: a spare input taken off its tie
+net (spare tie-off), a group moved by three quarters of a pitch (spare
+lattice), and a group left out (spare groups, and spare reach at 39.4 um).
+The first try tied no spare flop's clock pin, whose LEF use is CLOCK and
+which the insertion had skipped; the tie-off check found all 36, and the
+insertion now ties signal and clock inputs alike. The placed netlist with the
+spares is proved equal to the RTL (``make equiv-mfc_pipe``: PASS, 260
+outputs, in 11 s), the spares dropped as cells without a compared point.
+
+The routed layouts came out with setup +23.7 ps at SS and hold +3.8 ps at FF
+(pipe) and +22.1 / -2.0 ps (top, whose layout mode leaves its core-clock
+inputs 10 ps of hold margin) in the flow's reports, and the sign-off
+command's slack and electrical checks passed on both (pipe +25.6 / +1.8 ps,
+top +56.7 / +2.1 ps).
+
+The flow-label ECO on that pipe missed setup into the hash register by 37 ps
+in the flow's report (release 1.1: +19.7 ps). Its worst paths run from the key
+registers to the hash registers, and two causes showed in them:
+
+* The cone search had reused a net that a repair inverter drove
+  (``rebuffer1845``, an INVx1 sized for one load), and six loads of the new
+  hash cones hung on it (slew 173 ps). The search now reuses no net that a
+  layout stage's buffer or inverter drives; the patched netlist's own inverter
+  comes in instead (2 more cells, 3,238 cone cells). Before repair the worst
+  slack went from -50.6 to -44.3 ps.
+* The pipe's mean clock arrival had risen from 236 ps (release 1.1) to 298 ps
+  at SS, while the tree builder's own estimate was the same as before (207 to
+  228 ps). The tree came out with one level fewer at the top, and the four
+  SRAM gates, moved three and four levels up to clock the SRAMs ahead of the
+  registers, hung their wires to the pipe's corners on the trunk: the first
+  trunk buffer's stage took 121 ps (65 ps at release 1.1). The key-to-hash
+  paths, which share little of their clock paths, took the 5% derate on the
+  longer tree. A 50 ps lead for the key registers' gate was tried and taken
+  out at once: it moved that gate three levels up too, and the mean rose to
+  397 ps.
+
+A gate moved up the tree now hangs on a buffer of its own, halfway between
+the driver of the net it joins and the gate, and every level up to the root
+is tried (commit 600da9d). Beside the driver, the south SRAM gates stayed
+70 to 80 ps behind their aim at any level; halfway, all four ended 24 to 34
+ps behind it at SS. The registers' mean arrival is 222 ps at SS after the
+tree, 201 ps on the routed layout. The pipe then routed at +40.8 ps setup
+(SS) and +8.6 ps hold (FF) in the flow's reports, with 349 hold buffers.
+
+Trying the ECO's repair stage with the router's option that closes the ends
+within reach left every miss as it was, since the repair's own timing saw the
+hash paths met; routing only the nets of the cells that the repair changed
+(1,410 in place of 4,273) came out at -13.6 ps against -6.7 ps. Both were
+taken out.
+
+Sign-off of the development layouts
+-----------------------------------
+
+``make signoff-mfc_pipe`` on the layouts of commit 600da9d:
+
+.. code-block:: text
+
+   SIGNOFF PASS mfc_pipe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup +42.2 ps at SS, hold +6.7 ps at FF, shift setup +1,368.2 ps, 19.66 mW,
+IR 0.437%, utilization 53.80% (release 1.1: 53.43%), 27,993 placed cells
+(27,355), mutants 93.3% and 100%, record 16 of 16 within 2% of
+``runs/signoff.csv``.
+
+The ECO'd pipe with the repair stage that routed only changed nets passed the
+sign-off command's slack check at +6.3 ps setup and +7.2 ps hold
+(``--only slack``), where the flow's report read -13.6 ps; the ECO'd pipe as
+it stands (the repair stage as before, -6.7 ps in the flow's report) is to be
+signed off whole.
+
+The metal-only ECO
+------------------
+
+``make metal`` (commit e974050): the doubly patched sources (``make
+metal-source``), their synthesis, the fix search on the ECO'd pipe, the metal
+stage and the frozen flow's final stages. The search's first form found two
+fixes, one at each tag position; the stage built them from five spares (a
+NOR2, a NAND2 and three inverters of groups 27 and 31, 17 and 20 um from the
+cells they join) and routed 11 nets. ``signoff run signoff/mfc_pipe_metal.toml
+--only frozen,goals,equiv``:
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed (base layers, pins, pin order, outline, clock tree, M5, M6, V4, V5: 0 changes)
+   goals: cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0, nets_rerouted 11 (at most 200)
+   FAIL  equiv        4 of 5521 registers' next states differ from the synthesised netlist:
+                      u_front.u_outer.header_mpls, u_front.u_outer.header_vlans[0], [1], [2]
+
+The metal-only mechanics hold: no cell changed, the held layers kept every
+shape, 11 nets of 200. The function does not: the fixes matched every one of
+40,960 patterns of two draws and are still not the change. The first fix masks
+bit 12 of the first ethertype with its bit 8 on the window slot's bits alone;
+the input register's bytes are selected so rarely under random control values
+(the window's launch needs five conditions at once) that no pattern showed the
+input side unfixed. The search now draws the two registers' bytes each on its
+own, keeps each fix to two nets that read one bit each from the same
+registers, and repeats a fix between one register's bits on the other's. It
+then finds the first position's two fixes and stops at the second position,
+where the mask it needs, bit 8 or 11 of the second ethertype as the window
+selects it, is carried by no start net: 7 patterns stay wrong. A fix of three
+inputs (a select spare of the two registers' bits) or a search that takes the
+equivalence checker's difference trace back as patterns is the next step.
+``mfc_pipe_metal`` and ``mfc_top_metal`` are not signed off, and ``make
+signoff`` does not run them yet.
