@@ -114,19 +114,42 @@ cells they join) and routed 11 nets. ``signoff run signoff/mfc_pipe_metal.toml
    FAIL  equiv        4 of 5521 registers' next states differ from the synthesised netlist:
                       u_front.u_outer.header_mpls, u_front.u_outer.header_vlans[0], [1], [2]
 
-The metal-only mechanics hold: no cell changed, the held layers kept every
-shape, 11 nets of 200. The function does not: the fixes matched every one of
-40,960 patterns of two draws and are still not the change. The first fix masks
-bit 12 of the first ethertype with its bit 8 on the window slot's bits alone;
-the input register's bytes are selected so rarely under random control values
-(the window's launch needs five conditions at once) that no pattern showed the
-input side unfixed. The search now draws the two registers' bytes each on its
-own, keeps each fix to two nets that read one bit each from the same
-registers, and repeats a fix between one register's bits on the other's. It
-then finds the first position's two fixes and stops at the second position,
-where the mask it needs, bit 8 or 11 of the second ethertype as the window
-selects it, is carried by no start net: 7 patterns stay wrong. A fix of three
-inputs (a select spare of the two registers' bits) or a search that takes the
-equivalence checker's difference trace back as patterns is the next step.
-``mfc_pipe_metal`` and ``mfc_top_metal`` are not signed off, and ``make
-signoff`` does not run them yet.
+The metal-only mechanics held: no cell changed, the held layers kept every
+shape, 11 nets of 200. The function did not: the fixes matched every one of
+40,960 patterns of two draws and were still not the change. The first fix
+masked bit 12 of the first ethertype with its bit 8 on the window slot's bits
+alone; the input register's bytes are selected so rarely under random control
+values (the window's launch needs five conditions at once) that no pattern
+showed the input side unfixed. Three changes to the search (commit after
+e974050):
+
+* the input register and the window slot draw their bytes each on their own,
+  and a fix joins two nets that read one bit each from the same registers, so
+  that a mask follows the same selection as the bit it masks;
+* a fix between one register's bits is repeated between the same bits of the
+  other register (``--pair``), since the bytes come from one of them at a time;
+* nets that take a value in as few as 32 patterns may serve as masks: a byte's
+  own nets are seldom selected, and the flow-label ECO's measure of a
+  well-mixed net (512 of each value here) had left every one of them out.
+
+The search then found three fixes: bit 12 of the first ethertype masked by its
+bit 8 on the slot's and on the input register's bits (a NOR2 and two inverters
+each), and bit 12 of the second ethertype, as the window selects it, masked
+by its bit 11 (a NAND2 and an inverter on an existing complement). The stage
+took eight spares of groups 27, 31 and 26 (17, 20 and 33 um from the cells
+they join) and routed 17 nets. The equivalence check passed, but the frozen
+check found the router had moved two nets it was not given (a V4 via gone and
+a V4 and a V5 via new on ``net866`` and ``net1243``), as it does to make way,
+whatever their ``dont_touch``. Every net the fixes do not touch is now made
+special while the router works, and cleared after:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       9 of 9 items passed (base layers, pins, pin order, outline, clock tree, M5, M6, V4, V5: 0 changes)
+   goals: cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0, nets_rerouted 17 (at most 200)
+
+The header registers that the fixes feed have +18.8 ps of setup at SS in the
+flow's report (``header_mpls``); the level's worst slack is the ECO'd pipe's
+(-6.7 ps into the hash register in the flow's report). ``mfc_pipe_metal`` and
+``mfc_top_metal`` are still to be signed off whole.

@@ -401,9 +401,12 @@ def main():
     for net in sorted(cone.nets | {n for c in cone.cells.values() for n in c[1].values()}):
         if net in ("1'b0", "1'b1") or net in held:
             continue
+        # The fields' bytes reach the compares only when the window selects them, which random
+        # control values seldom do: a byte's own nets take few ones, and the flow-label ECO's
+        # measure of a well-mixed net (64 of each value a round) left them all out.
         value = start.signature(net)
-        if eco_cones.well_mixed(value) and value not in seen:
-            seen.add(value)
+        ones = bin(value).count("1")
+        if 32 <= ones <= eco_cones.PATTERNS - 32:
             masks.append((net, value))
     print(f"eco metal: {len(cone.cells)} cells in front of them, {len(cone.pure)} nets with loads that reach "
           f"them alone, {len(masks)} nets to draw on, {eco_cones.PATTERNS} patterns")
@@ -451,6 +454,10 @@ def main():
             if len(names) != 2 or None in names:
                 continue
             twin_n, twin_m = names
+            if twin_n in held or twin_m in held:
+                print(f"eco metal: the same fix on the other register would join {twin_n} and {twin_m}, "
+                      f"and one of them has wires on a held layer")
+                continue
             pins = cone.pure.get(twin_n)
             if not pins or any(f["n"] == twin_n for f in fixes + twins):
                 continue

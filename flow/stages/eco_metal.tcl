@@ -234,7 +234,19 @@ dict for { net _ } $touched_nets {
 }
 set_net_routing -layers $metal_eco_layers [get_nets [lmap net $rerouted { db_name $net }]]
 global_route -end_incremental
+# The router moves the wires of neighbours to make way, dont_touch or not: held nets are made
+# special while it works, so that their wires stand as they are (runs/spares).
+set held {}
+foreach net [$block getNets] {
+  if { [$net getSigType] in {SIGNAL CLOCK} && ![dict exists $touched_nets $net] && ![$net isSpecial] } {
+    $net setSpecial
+    lappend held $net
+  }
+}
 detailed_route -output_drc $reports/eco_metal_drc.rpt -verbose 1
+foreach net $held {
+  $net clearSpecial
+}
 foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
