@@ -651,18 +651,19 @@ margins-mfc_pipe_eco: $(BUILD)/mfc_pipe_eco/reports/margins_SS.txt
 eco: eco-source final-mfc_pipe_eco timing-mfc_pipe_eco gds-mfc_pipe_eco $(ECO_VIEWS) \
   $(addprefix $(BUILD)/mfc_top_eco/final.,gds odb def v spef) margins-mfc_pipe_eco final_picture-mfc_pipe_eco
 
-# Sign-off, outside CI: both levels and the ECO from the committed files to GDS and views, the
+# Sign-off, outside CI: both levels and both ECOs from the committed files to GDS and views, the
 # feed points and the ECO's list of removed cells held to the routed layouts, then for the
-# frozen design and after it the ECO'd one the sign-off command on the pipe and then on the top
+# frozen design, the flow-label ECO'd one and the metal-only ECO'd one in turn the sign-off
+# command on the pipe and then on the top
 # (one whole run at a time, since the top reads the pipe's) and the project's own checks. Every
 # step runs even when an earlier one fails, and the target fails if any did.
 ECO_CHECK_LEVELS := PIPE_LEVEL=mfc_pipe_eco TOP_LEVEL=mfc_top_eco FLAT_DIR=$(BUILD)/flat_eco \
   GATESIM_DIR=$(BUILD)/gatesim_eco TARGETS_DIR=$(BUILD)/targets_eco
 SIGNOFF_STEPS := sources_check eco_frozen_check signoff-mfc_pipe signoff-mfc_top flat_timing \
   flat_timing_selftest gatesim gatesim_selftest targets targets_selftest signoff-mfc_pipe_eco \
-  signoff-mfc_top_eco eco_checks
+  signoff-mfc_top_eco eco_checks signoff-mfc_pipe_metal signoff-mfc_top_metal metal_checks
 .PHONY: signoff sources_check eco_checks $(addprefix signoff-,$(BLOCKS) mfc_pipe_eco mfc_top_eco)
-signoff: mfc_pipe mfc_top eco
+signoff: mfc_pipe mfc_top eco metal
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
@@ -886,15 +887,16 @@ pin_order_selftest:
 # beside each Liberty view, and the SDC of each mode. An ECO level (LEVEL_eco) is its design's
 # ECO layout in build/LEVEL_eco. The hand-off reads each layout as it stands and never rebuilds
 # it, so a level without one fails; make handoff HANDOFF_LEVELS="mfc_pipe mfc_top" writes the
-# frozen levels alone.
+# frozen levels alone. A metal-only ECO level (LEVEL_metal) is likewise its design's in
+# build/LEVEL_metal.
 HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_LEVELS ?= $(BLOCKS) $(addsuffix _eco,$(BLOCKS))
+HANDOFF_LEVELS ?= $(BLOCKS) $(addsuffix _eco,$(BLOCKS)) $(addsuffix _metal,$(BLOCKS))
 HANDOFF_MODES := func shift
 HANDOFF_LAYOUT := final.odb final.def final.gds final.v
 BLOCKS_IN_mfc_top := mfc_pipe
 
 # a level's design, the levels of its blocks, and one file of each block's hand-off views
-handoff_design = $(patsubst %_eco,%,$(1))
+handoff_design = $(patsubst %_metal,%,$(patsubst %_eco,%,$(1)))
 handoff_blocks = $(addsuffix $(patsubst $(call handoff_design,$(1))%,%,$(1)),$(BLOCKS_IN_$(call handoff_design,$(1))))
 handoff_block_views = $(foreach block,$(call handoff_blocks,$(1)),$(HANDOFF_DIR)/$(block)/$(call handoff_design,$(block))$(2))
 handoff_corner_libs = $(call corner_libs,$(2)) $(MACRO_LIBS) $(call handoff_block_views,$(1),_$(2).lib)

@@ -471,7 +471,8 @@ How the checks treat them:
 
 * the floorplan check (CI, on the placed and on the chained layout) holds
   each level's groups to this plan: the count of each kind, every group FIXED
-  and within half a pitch of its lattice point, every spare input on its
+  and on its own lattice point (within half its width in x and within the rows
+  that the flow searches in y), every spare input on its
   group's tie net, every output open, no spare flop in a scan chain, and the
   bound from every logic cell;
 * ``make cell_count`` counts spares and their tie cells as kinds of their own,

@@ -18,7 +18,7 @@ the chained layout of both levels:
 
    PASS spare groups: 36 groups (the plan 36), each of 10 spares and a tie cell
    PASS spares fixed: every spare and tie cell FIXED
-   PASS spare lattice: one group a lattice point, each within half a pitch of it (0.14 um from it in y at most)
+   PASS spare lattice: one group a lattice point, each within half its width in x and 0.675 um in y of it (0.04 and 0.14 um at most)
    PASS spare tie-off: every spare input on its group's tie net
    PASS spare outputs open: no spare output on a net
    PASS spare reach: every one of 26431 logic cells within 23.7 um of a spare of each kind (the plan 28 um)
@@ -27,8 +27,13 @@ the chained layout of both levels:
 
 Its self-test (``make check_spares_selftest-mfc_pipe``, also in CI) sees each
 of three damaged copies fail the right item: a spare input taken off its tie
-net (spare tie-off), a group moved by three quarters of a pitch (spare
-lattice), and a group left out (spare groups, and spare reach at 39.4 um).
+net (spare tie-off), a group moved by 0.3 of a pitch (spare lattice), and a
+group left out (spare groups, and spare reach at 39.4 um). The lattice item
+first allowed half a pitch, and its self-test moved a group by three quarters
+of one; in a clean clone's CI run that group landed next to an empty lattice
+point and passed, so the item was vacuous. It now holds each group to half
+its width in x and to the rows that the flow searches in y, and the
+self-test moves a group by 0.3 of a pitch.
 The first try tied no spare flop's clock pin, whose LEF use is CLOCK and
 which the insertion had skipped; the tie-off check found all 36, and the
 insertion now ties signal and clock inputs alike. The placed netlist with the

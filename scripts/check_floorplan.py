@@ -551,11 +551,15 @@ def check_spares(report, settings, plan, layout, sizes, pins_of_master):
     loose = [c.name for members in groups.values() for c in members if c.status != "FIXED"]
     report.check("spares fixed", not loose, f"every spare and tie cell FIXED, others: {loose[:5]}")
 
-    # each group within half a pitch of its own lattice point
+    # each group on its own lattice point: within half its width in x, and within the rows that
+    # the flow searches in y
     x0, y0, pitch_x, pitch_y = (float(value) for value in tcl_words(settings["spare_lattice"]))
+    row_height = float(settings["row_height"])
+    reach_y = (float(settings["spare_row_search"]) + 0.5) * row_height
     taken = {}
     off = []
     centres = {}
+    worst = (0.0, 0.0)
     for number, members in groups.items():
         boxes = [box_of(c, sizes) for c in members]
         centre_x = (min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2
@@ -564,12 +568,14 @@ def check_spares(report, settings, plan, layout, sizes, pins_of_master):
         i = round((centre_x - x0) / pitch_x)
         j = round((centre_y - y0) / pitch_y)
         dx, dy = centre_x - (x0 + i * pitch_x), centre_y - (y0 + j * pitch_y)
-        if abs(dx) > pitch_x / 2 or abs(dy) > pitch_y / 2 or (i, j) in taken:
+        half_width = (max(b[2] for b in boxes) - min(b[0] for b in boxes)) / 2
+        if abs(dx) > half_width or abs(dy) > reach_y or (i, j) in taken:
             off.append(number)
         taken[(i, j)] = number
-    worst = max((abs(centres[n][1] - (y0 + round((centres[n][1] - y0) / pitch_y) * pitch_y)) for n in centres), default=0.0)
+        worst = (max(worst[0], abs(dx)), max(worst[1], abs(dy)))
     report.check("spare lattice", not off,
-                 f"one group a lattice point, each within half a pitch of it ({worst:.2f} um from it in y at most); off: {off[:5]}")
+                 f"one group a lattice point, each within half its width in x and {reach_y:.3f} um in y of it "
+                 f"({worst[0]:.2f} and {worst[1]:.2f} um at most); off: {off[:5]}")
 
     # every input on the group's tie net, which the group's tie cell drives, and every output open
     pins_on = {}
@@ -821,7 +827,7 @@ def damage_spares(layout, settings, damage):
     elif damage == "move":
         pitch_x = float(tcl_words(settings["spare_lattice"])[2])
         for component in members:
-            component.x += pitch_x * 0.75
+            component.x += pitch_x * 0.3
     else:
         for component in members:
             del layout.components[component.name]
