@@ -95,6 +95,30 @@ IR 0.437%, utilization 53.80% (release 1.1: 53.43%), 27,993 placed cells
 (27,355), mutants 93.3% and 100%, record 16 of 16 within 2% of
 ``runs/signoff.csv``.
 
+``make signoff-mfc_top`` with those pipes:
+
+.. code-block:: text
+
+   SIGNOFF PASS mfc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Setup +31.6 ps at SS, hold +8.3 ps at FF, shift setup +1,673.7 ps, 95.39 mW
+with the four pipes, IR 1.679%, 27,570 placed cells, mutants 90.0% and 100%,
+record 16 of 16. The project's own checks on these layouts, each beside its
+self-test, passed: the committed feed points equal the layouts'
+(``sources_check``); flat timing +21.0 ps setup at SS and +8.5 ps hold at FF,
+every pipe port group within its budget in every copy; the scan shift (8 and
+40 chains) and the reset states (4 and 11 control outputs) at both levels;
+``TARGETS PASS: 14 targets met`` (pipe utilization 53.80%, SLVT 8.54% of the
+subsystem's cells, IR 2.116% over both levels, key +136.1 ps and hash +94.6
+ps into the frozen pipe's registers, hold buffers 349 and 1,882, 139,542
+placed cells, 95.39 mW); ``CELL COUNT PASS`` with 360 spares and 36 spare
+tie cells a pipe and 260 and 26 at the top (1,870 in all); leakage at SS
+3.478 mW with the four pipes (pipe 0.814 mW, top's own 0.222 mW), against
+release 1.1's 3.074 mW. The top's hold buffers rose from 1,348 to 1,882, 1,833
+of them on input ports, with the pipes' new clock arrival. The first flat
+timing session stopped on 1,700 drivers without parasitics: the spares' open
+outputs, which the session now leaves out by name and counts.
+
 The ECO'd pipe with the repair stage that routed only changed nets passed the
 sign-off command's slack check at +6.3 ps setup and +7.2 ps hold
 (``--only slack``), where the flow's report read -13.6 ps; the ECO'd pipe as

@@ -66,12 +66,20 @@ set missing [dict create top 0]
 foreach copy $copies {
   dict set missing $copy 0
 }
+# The spare cells' outputs are open, so they have no parasitics.
+set spare_outputs 0
 foreach line [split $annotation "\n"] {
   if { [regexp {^\s+(\S+)$} $line -> pin] } {
+    if { [regexp "(^|/)${spare_prefix}\[0-9\]+_" $pin] } {
+      incr spare_outputs
+      incr unannotated -1
+      continue
+    }
     set owner [lindex [split $pin /] 0]
     dict incr missing [expr { $owner in $copies ? $owner : "top" }]
   }
 }
+puts "parasitics: $spare_outputs open outputs of spare cells left out"
 set drivers [dict create]
 foreach copy $copies {
   set outputs [get_pins -of_objects [get_cells $copy/*] -filter "direction == output"]
