@@ -744,6 +744,11 @@ $(BUILD)/mfc_pipe_metal/routed.odb: $(BUILD)/mfc_pipe_metal/metal.stamp
 	$(call run_stage,mfc_pipe_metal,eco_metal,,$(call both_corners,mfc_pipe) START_DB=$(BUILD)/mfc_pipe_eco/final.odb \
 	  FIXES=$(BUILD)/mfc_pipe_metal/fixes.tcl)
 
+# the metal-only ECO keeps the ECO'd pipe's scan chains as they are
+$(BUILD)/mfc_pipe_metal/reports/scan_chains.txt: $(BUILD)/mfc_pipe_eco/reports/scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
 # the metal-ECO'd pipe's views, and the top's GDS with it in the four places; the top's own
 # layout is the frozen one
 METAL_VIEWS_DIR := $(BUILD)/mfc_pipe_metal/views
@@ -795,6 +800,7 @@ margins-mfc_pipe_metal: $(BUILD)/mfc_pipe_metal/reports/margins_SS.txt
 
 # the metal-only ECO from the doubly patched sources to both levels' GDS, views and figures
 metal: eco metal-source final-mfc_pipe_metal timing-mfc_pipe_metal gds-mfc_pipe_metal $(METAL_VIEWS) \
+  $(BUILD)/mfc_pipe_metal/reports/scan_chains.txt \
   $(addprefix $(BUILD)/mfc_top_metal/final.,gds odb def v spef) margins-mfc_pipe_metal final_picture-mfc_pipe_metal
 
 signoff-mfc_pipe_metal signoff-mfc_top_metal: metal

@@ -346,7 +346,10 @@ its figure where a run has given one.
        spares and the tie nets included, and the changed nets are routed on
        M2 to M4; ``[frozen] layers`` of ``mfc_pipe_metal`` names M5, M6, V4
        and V5, which must stay as they are, and M1 may change by via pads.
-     - ``mfc_pipe_metal`` sign-off, frozen check (still to come)
+     - ``mfc_pipe_metal`` sign-off, frozen check: base layers, pins, pin
+       order, outline, clock tree, M5, M6, V4 and V5 with 0 changes
+       (runs/spares); the router moved two untouched nets' V4 and V5 vias
+       until the held nets were made special while it works
    * - DR-31
      - moderate
      - Synthesis builds both tag terms through a nibble compare that
@@ -356,11 +359,15 @@ its figure where a run has given one.
      - The search no longer cuts the patched cone: it looks for the fewest
        two-input fixes (AND or OR of a start net with another start net) at
        load pins that reach the changed registers alone, on 20,480 chosen
-       patterns, and holds them to a fresh draw; the stage reports the
-       spares used and their distance before routing.
-     - ``scripts/eco_metal.py`` on the ECO'd netlist (two fixes found); the
-       stage's report; setup at SS on ``header_vlans`` and ``header_mpls``
-       in the pipe's run and flat
+       patterns, and holds them to a fresh draw; a fix joins one-bit nets
+       read from the same registers and is repeated on the other register
+       that holds the byte; the stage reports the spares used and their
+       distance before routing.
+     - ``scripts/eco_metal.py`` on the ECO'd pipe: three fixes, eight spares
+       17 to 33 um away; the equivalence check of ``mfc_pipe_metal`` passes
+       (an earlier form of the search found two fixes that matched every
+       pattern and failed it); ``header_mpls`` +18.8 ps at SS in the flow's
+       report
    * - DR-32
      - moderate
      - The chain-end inverters of the top's scan ports north of the pipes,
@@ -399,7 +406,8 @@ its figure where a run has given one.
      - A change that uses a spare flop lists it under ``[frozen] except``
        with its reason and takes a leaf routed on M4 and below. The 0x9100
        change uses no flop.
-     - the metal ECO stage's report (no flop used)
+     - the metal ECO stage's report: NOR2, NAND2 and inverter spares, no
+       flop used
    * - DR-36
      - minor
      - ``mfc_top_metal``, in the same form as ``mfc_top_eco``, leaves the

@@ -252,3 +252,12 @@ SRAM figure rests on the macro's typical-only view.
      - 0
      - 0 beyond the stock rules at every level
      - pipe 4,510.4, ECO'd pipe 4,563.9, top 5,408.2
+   * - spares, make signoff-mfc_pipe and signoff-mfc_top on commit 600da9d's layouts (development build)
+     - pipe and top with spare groups
+     - GDS; SIGNOFF PASS mfc_pipe (29 passed) and mfc_top (30 passed)
+     - pipe +42.2, top +31.6, flat +21.0 (sign-off)
+     - 0
+     - pipe +6.7, top +8.3, flat +8.5 (sign-off)
+     - 0
+     - 0 beyond the stock rules at both levels
+     - pipe 4,579.4 (27,993 cells, 360 spares, 349 hold buffers), top 5,448.7 (27,570 cells, 260 spares, 1,882 hold buffers)
