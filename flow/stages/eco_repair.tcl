@@ -44,6 +44,11 @@ foreach inst $new_insts {
 # Timing on the extracted wires, at the slow corner alone. The repair's table in the log gives
 # the slack before and after.
 extract_parasitics -ext_model_file [setting PLATFORM_DIR]/rcx_patterns.rules
+# The extraction reaches the timer only through a parasitics file: read in memory alone, the
+# repair timed the hash paths with no wire parasitics (STA-9772) at +62 ps, where the layout's
+# extracted file gives -6.7 ps (runs/spares).
+write_spef $reports/eco_repair.spef
+read_spef -corner [setting CORNERS] $reports/eco_repair.spef
 hold_frozen 1
 set before [all_insts]
 repair_timing -setup -setup_margin $eco_route_setup_margin -skip_buffer_removal
