@@ -119,11 +119,20 @@ of them on input ports, with the pipes' new clock arrival. The first flat
 timing session stopped on 1,700 drivers without parasitics: the spares' open
 outputs, which the session now leaves out by name and counts.
 
-The ECO'd pipe with the repair stage that routed only changed nets passed the
-sign-off command's slack check at +6.3 ps setup and +7.2 ps hold
-(``--only slack``), where the flow's report read -13.6 ps; the ECO'd pipe as
-it stands (the repair stage as before, -6.7 ps in the flow's report) is to be
-signed off whole.
+``make signoff-mfc_pipe_eco`` on the ECO'd pipe of commit 79927f2 gave
+SIGNOFF PASS (30 passed) at +11.0 ps setup and +7.1 ps hold, but the
+project's flat timing with that pipe in its four places read -6.7 ps into
+the hash register, as did the flow's own report. The two disagree because of
+the ECO's repair stage: it extracted the routed ECO layout in memory and timed
+it so, and the timer saw no wire parasitics (it warned that the placed design had none; the same session read
++102.7 ps worst slack where the extracted file gives -6.7 ps). The repair thus
+judged the hash paths met and did almost nothing. It now writes the extracted
+parasitics to a file and reads that file back (commit 2ed02a0); the repair
+then started from -85.8 ps against its 40 ps aim, and the ECO'd pipe routed at
++23.6 ps setup at SS and +8.2 ps hold at FF in the flow's reports. Flat timing
+with the ECO'd pipes: +20.1 ps setup at SS, +8.2 ps hold at FF, every pipe
+port group within its budget in every copy; the scan shift and reset states
+pass with them; the key and hash registers keep +114.4 and +23.6 ps.
 
 The metal-only ECO
 ------------------
@@ -178,7 +187,9 @@ special while the router works, and cleared after:
    PASS  frozen       9 of 9 items passed (base layers, pins, pin order, outline, clock tree, M5, M6, V4, V5: 0 changes)
    goals: cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0, nets_rerouted 17 (at most 200)
 
-The header registers that the fixes feed have +18.8 ps of setup at SS in the
-flow's report (``header_mpls``); the level's worst slack is the ECO'd pipe's
-(-6.7 ps into the hash register in the flow's report). ``mfc_pipe_metal`` and
-``mfc_top_metal`` are still to be signed off whole.
+On the ECO'd pipe of commit 2ed02a0 the search found the same three fixes and
+the stage took the same eight spares and routed 17 nets. ``header_mpls``,
+which the fixes feed, is the level's worst endpoint at +9.8 ps setup at SS in
+the flow's report. Flat timing with the metal-ECO'd pipes: +9.8 ps setup at
+SS and +8.2 ps hold at FF, every pipe port group within its budget in every
+copy; the scan shift and reset states pass with them.

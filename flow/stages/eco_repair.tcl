@@ -45,7 +45,7 @@ foreach inst $new_insts {
 # the slack before and after.
 extract_parasitics -ext_model_file [setting PLATFORM_DIR]/rcx_patterns.rules
 # The extraction reaches the timer only through a parasitics file: read in memory alone, the
-# repair timed the hash paths with no wire parasitics (STA-9772) at +62 ps, where the layout's
+# repair timed the hash paths with no wire parasitics at all, at +62 ps, where the layout's
 # extracted file gives -6.7 ps (runs/spares).
 write_spef $reports/eco_repair.spef
 read_spef -corner [setting CORNERS] $reports/eco_repair.spef
