@@ -4,8 +4,11 @@ Hand-off views
 Sevillanas-MFC goes to chip integration as one folder for each level. ``mfc_pipe`` is the
 pipe partition, which the top places four times, and ``mfc_top`` is the subsystem, which the
 chip places once. When the flow-label ECO is routed, ``mfc_pipe_eco`` and ``mfc_top_eco`` join
-them with the same files. The designs keep their names in the ECO, so a chip reads the frozen
-folders or the ECO folders, never both.
+them with the same files, and when the metal-only ECO is, ``mfc_pipe_metal`` and
+``mfc_top_metal``. The designs keep their names in both ECOs, so a chip reads one set of
+folders, never two. The metal-only ECO changes only the metal and via layers M1 to M4 and V1 to
+V3 of the pipe (M1 by the pads of V1 vias), so the pipe's base layers and upper masks are those
+of ``mfc_pipe_eco``.
 
 ``make handoff`` writes the folders into ``build/handoff`` from the routed layouts as they
 stand, and never rebuilds a layout. ``MANIFEST.txt`` beside them lists every file with its

@@ -261,3 +261,12 @@ SRAM figure rests on the macro's typical-only view.
      - 0
      - 0 beyond the stock rules at both levels
      - pipe 4,579.4 (27,993 cells, 360 spares, 349 hold buffers), top 5,448.7 (27,570 cells, 260 spares, 1,882 hold buffers)
+   * - spares, make signoff-mfc_pipe_eco and signoff-mfc_pipe_metal --record on commit 2ed02a0's layouts (development build)
+     - ECO'd and metal-ECO'd pipes
+     - GDS; SIGNOFF PASS mfc_pipe_eco (30 passed) and mfc_pipe_metal (29 passed; goals 0 cells added, removed, moved or resized, 17 nets rerouted)
+     - ECO'd pipe +41.6, metal-ECO'd +38.5, flat +20.1 and +9.8 with them (sign-off, flat in the project's session)
+     - 0
+     - ECO'd pipe +7.7, metal-ECO'd +7.3, flat +8.2 with either (sign-off)
+     - 0
+     - 0 beyond the stock rules
+     - ECO'd pipe 4,632.9, metal-ECO'd 4,631.6 (28,419 cells)

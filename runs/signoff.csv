@@ -27,6 +27,20 @@ mfc_pipe_eco,setup_slack_ns,0.027654
 mfc_pipe_eco,synth_cells,24559
 mfc_pipe_eco,timed_endpoints,29276
 mfc_pipe_eco,wire_length_um,293024
+mfc_pipe_metal,bench_header_cycles,4
+mfc_pipe_metal,bench_latency_cycles,10
+mfc_pipe_metal,cell_area_um2,4631.58
+mfc_pipe_metal,core_area_um2,19127.3
+mfc_pipe_metal,die_area_um2,19765.6
+mfc_pipe_metal,excepted_endpoints,0
+mfc_pipe_metal,exceptions,1
+mfc_pipe_metal,hold_slack_ns,0.007299
+mfc_pipe_metal,period_ns,1
+mfc_pipe_metal,power_mw,19.8143
+mfc_pipe_metal,setup_slack_ns,0.038476
+mfc_pipe_metal,synth_cells,24520
+mfc_pipe_metal,timed_endpoints,29276
+mfc_pipe_metal,wire_length_um,291934
 mfc_top,bench_header_cycles,3.999
 mfc_top,bench_latency_cycles,16
 mfc_top,cell_area_um2,5408.22

@@ -187,9 +187,29 @@ special while the router works, and cleared after:
    PASS  frozen       9 of 9 items passed (base layers, pins, pin order, outline, clock tree, M5, M6, V4, V5: 0 changes)
    goals: cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0, nets_rerouted 17 (at most 200)
 
+``make signoff-mfc_pipe_eco`` on that pipe: SIGNOFF PASS (30 passed), setup
++41.6 ps at SS, hold +7.7 ps at FF, goals 3,297 cells added, 2,871 removed,
+0 moved, 0 resized, 7,976 nets rerouted.
+
 On the ECO'd pipe of commit 2ed02a0 the search found the same three fixes and
 the stage took the same eight spares and routed 17 nets. ``header_mpls``,
 which the fixes feed, is the level's worst endpoint at +9.8 ps setup at SS in
 the flow's report. Flat timing with the metal-ECO'd pipes: +9.8 ps setup at
 SS and +8.2 ps hold at FF, every pipe port group within its budget in every
 copy; the scan shift and reset states pass with them.
+
+``make signoff-mfc_pipe_metal SIGNOFF_OPTIONS=--record``, which wrote the
+level's first rows of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  frozen       9 of 9 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  goals        9 of 9 items passed
+   SIGNOFF PASS mfc_pipe_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup +38.5 ps at SS, hold +7.3 ps at FF, 19.81 mW, IR 0.462%, utilization
+54.07%, 28,419 placed cells, goals 0 cells added, removed, moved or resized and
+17 nets rerouted, mutants 93.3% and 100% on the doubly patched benches.
+``mfc_top_eco`` and ``mfc_top_metal`` were not run in this build.
