@@ -212,4 +212,10 @@ level's first rows of ``runs/signoff.csv``:
 Setup +38.5 ps at SS, hold +7.3 ps at FF, 19.81 mW, IR 0.462%, utilization
 54.07%, 28,419 placed cells, goals 0 cells added, removed, moved or resized and
 17 nets rerouted, mutants 93.3% and 100% on the doubly patched benches.
-``mfc_top_eco`` and ``mfc_top_metal`` were not run in this build.
+``make signoff-mfc_top_metal SIGNOFF_OPTIONS=--record``: its frozen check
+stopped with "frozen.start is the final layout itself", as ``mfc_top_eco``'s
+does, since the top's own layout is the frozen one, copied. Its frozen row and
+the three goals that read it stand in ``signoff/pending`` with reasons
+starting 'tool:'; ``make eco_top_kept ECO_TOP_DIR=build/mfc_top_metal``
+passes and its self-test fails a cell moved by one database unit.
+``mfc_top_eco`` was not run in this build.
