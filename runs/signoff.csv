@@ -69,3 +69,17 @@ mfc_top_eco,setup_slack_ns,0.021558
 mfc_top_eco,synth_cells,18985
 mfc_top_eco,timed_endpoints,48858
 mfc_top_eco,wire_length_um,513467
+mfc_top_metal,bench_header_cycles,3.999
+mfc_top_metal,bench_latency_cycles,16
+mfc_top_metal,cell_area_um2,5448.71
+mfc_top_metal,core_area_um2,115362
+mfc_top_metal,die_area_um2,116868
+mfc_top_metal,excepted_endpoints,0
+mfc_top_metal,exceptions,1
+mfc_top_metal,hold_slack_ns,0.008255
+mfc_top_metal,period_ns,1
+mfc_top_metal,power_mw,96.001
+mfc_top_metal,setup_slack_ns,0.03161
+mfc_top_metal,synth_cells,18937
+mfc_top_metal,timed_endpoints,48858
+mfc_top_metal,wire_length_um,512652

@@ -218,4 +218,7 @@ does, since the top's own layout is the frozen one, copied. Its frozen row and
 the three goals that read it stand in ``signoff/pending`` with reasons
 starting 'tool:'; ``make eco_top_kept ECO_TOP_DIR=build/mfc_top_metal``
 passes and its self-test fails a cell moved by one database unit.
-``mfc_top_eco`` was not run in this build.
+The run ended ``SIGNOFF FAIL mfc_top_metal (not signed off): 28 passed;
+failed: frozen, goals``: it read the pending list before those rows were
+written; every other check passed, and ``--record`` wrote the level's first
+rows of ``runs/signoff.csv``. ``mfc_top_eco`` was not run in this build.
