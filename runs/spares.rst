@@ -221,4 +221,7 @@ passes and its self-test fails a cell moved by one database unit.
 The run ended ``SIGNOFF FAIL mfc_top_metal (not signed off): 28 passed;
 failed: frozen, goals``: it read the pending list before those rows were
 written; every other check passed, and ``--record`` wrote the level's first
-rows of ``runs/signoff.csv``. ``mfc_top_eco`` was not run in this build.
+rows of ``runs/signoff.csv``. Its power is 96.001 mW, the four pipes counted
+at the metal-ECO'd pipe's 19.81 mW each: 0.001 mW over the 96.0 mW target,
+which the frozen top with its 19.66 mW pipes meets at 95.39 mW. This stays
+open. ``mfc_top_eco`` was not run in this build.
