@@ -512,13 +512,21 @@ pipe's final layout and may change only wires and vias:
   reach the changed registers alone. Each fix must keep every pattern that
   already matches; fixes are taken one at a time, the one that mends the most
   patterns first, on 20,480 patterns, and the result must hold on a fresh
-  draw of as many. An AND is built as a NAND and an inverter, an OR as a NOR
-  and an inverter, and a complement of m that no start net carries as one
-  more inverter. Each gate takes the free spare of its kind (all inputs on the
-  tie net, output open) nearest to the mean place of the pins it connects,
-  and the stage reports the spares used and the wire to them. On the
-  release 1.1 ECO'd netlist the search found two fixes, one at each tag
-  position;
+  draw of as many. Each fix is built in the form of fewer spares: an AND as
+  a NAND and an inverter or, by De Morgan, as a NOR of the complements, an OR
+  as a NOR and an inverter or as a NAND of the complements. A complement
+  that a start net carries on every pattern is read from that net, and one
+  that none carries takes one more inverter; so an OR of n with the
+  complement of m is a NAND of m and an inverted n, two spares where the
+  first form takes three. Each fewer spare is one gate and one net less that
+  switch on the workload. A fix reads m from the start net nearest its
+  loads among those that carry m's value on every pattern under the same
+  structure rules. The spares of a fix come from the one group (all inputs
+  on the tie net, output open) that adds the least wire: the sum, over the
+  places the fix joins (the pins of n that keep it, the pins of m, and each
+  load it takes), of the distance from the gate to the nearest of them. The
+  stage reports the spares used and that wire. On the release 1.1 ECO'd
+  netlist the search found two fixes, one at each tag position;
 * changed wires lie on M2 to M4 and the vias V1 to V3, with the pads of
   the V1 vias on M1 (DR-30). M5, M6, V4 and V5, where the clock trunks, the
   straps and the long wires are, stay as they are. The search draws only on

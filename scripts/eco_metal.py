@@ -247,6 +247,25 @@ def held_nets(def_path, held):
     return found
 
 
+def component_places(def_path):
+    """The place of each component of the start layout, in database units."""
+    places = {}
+    with open(def_path) as handle:
+        text = handle.read()
+    start = text.find("\nCOMPONENTS ")
+    end = text.find("\nEND COMPONENTS", start)
+    if start < 0 or end < 0:
+        raise SystemExit(f"{def_path} has no COMPONENTS section")
+    for statement in text[start:end].split(";"):
+        match = re.search(r"-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                          statement, re.S)
+        if match:
+            places[match.group(1).replace("\\", "")] = (int(match.group(2)), int(match.group(3)))
+    if not places:
+        raise SystemExit(f"{def_path}: no placed component read")
+    return places
+
+
 def field_support(design, nets, pattern):
     """For each net, the registers of the chosen fields that it depends on."""
     support = {}
@@ -468,6 +487,42 @@ def main():
                   f"{', '.join(f'{c}/{p}' for c, p in twin['pins'])}, the same fix on the other register")
         fixes = fixes + twins
 
+    # A fix reads m from the nearest of the nets that carry m's value on every pattern, under the
+    # same structure rules as the search, so that its new wire is short: the wire that a change
+    # adds switches on every cycle that its net does.
+    places = component_places(args.def_file)
+
+    def wire_to(net, loads):
+        points = [places[cell] for cell, _ in ([start.driver[net]] if net in start.driver else []) + start.loads.get(net, [])
+                  if cell in places]
+        if not points:
+            return None
+        return sum(min(abs(x - lx) + abs(y - ly) for x, y in points) for lx, ly in loads)
+
+    by_value = {}
+    for net, value in masks:
+        by_value.setdefault(value, []).append(net)
+    for fix in fixes:
+        loads = [places[cell] for cell, _ in fix["pins"] if cell in places]
+        if not loads:
+            continue
+        value = start.signature(fix["m"])
+        first = wire_to(fix["m"], loads)
+        best = (first, fix["m"])
+        for net in sorted(by_value.get(value, [])):
+            if net in (fix["m"], fix["n"]) or (narrow is not None and net not in narrow):
+                continue
+            if args.bit_registers and sources[net] != sources[fix["n"]]:
+                continue
+            wire = wire_to(net, loads)
+            if wire is not None and (best[0] is None or wire < best[0]):
+                best = (wire, net)
+        if best[1] != fix["m"]:
+            print(f"eco metal: the fix on {fix['n']} reads {best[1]} for {fix['m']}, the same value on every "
+                  f"pattern, {best[0] / 1000:.1f} um from its loads for "
+                  f"{'no place' if first is None else f'{first / 1000:.1f} um'}")
+            fix["m"] = best[1]
+
     # the fixes on a fresh draw, which the search never saw
     check_start, check_patched, changed = draw(args.seed + 1000)
     if not set(changed) <= set(roots):
@@ -491,9 +546,12 @@ def main():
     for fix in fixes:
         entry = {key: fix[key] for key in ("n", "m", "invert_m", "op")}
         entry["pins"] = [list(pin) for pin in fix["pins"]]
-        complement = complements.get(~start.signature(fix["m"]) & eco_cones.MASK) if fix["invert_m"] else None
-        if complement:
-            entry["m_complement"] = complement
+        # start nets that carry the complement of n or m on every pattern, so that the stage can
+        # build the fix from fewer spares; the equivalence check proves the result
+        for key in ("n", "m"):
+            complement = complements.get(~start.signature(fix[key]) & eco_cones.MASK)
+            if complement:
+                entry[f"{key}_complement"] = complement
         result.append(entry)
     with open(args.out, "w") as out:
         json.dump({"roots": [list(r) for r in roots], "fixes": result}, out, indent=1, sort_keys=True)

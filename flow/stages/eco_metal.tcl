@@ -64,30 +64,40 @@ foreach inst [$block getInsts] {
 }
 puts "eco metal: [dict size $groups] spare groups with free spares"
 
-# The cells of the pins that a fix joins, for the place it wants
-proc pins_centre { nets pins } {
-  set points {}
-  foreach net $nets {
+# The places that a fix joins, one list for each: the pins of n that keep it (its driver and
+# the loads that the fix does not take), the pins of m, and each load that the fix takes. The
+# wire that a fix adds runs from its spares to the nearest place of each list.
+proc fix_places { n m pins } {
+  set moved {}
+  foreach pin $pins {
+    lappend moved "[[lindex $pin 0] getName]/[lindex $pin 1]"
+  }
+  set places {}
+  foreach net [list $n $m] {
+    set points {}
     foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
+      if { "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" ni $moved } {
         lappend points [center_of [$iterm getInst]]
       }
     }
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] {
+        set box [$pin getBBox]
+        lappend points [list [expr { ([$box xMin] + [$box xMax]) / 2.0 }] [expr { ([$box yMin] + [$box yMax]) / 2.0 }]]
+      }
+    }
+    lappend places $points
   }
   foreach pin $pins {
-    lappend points [center_of [lindex $pin 0]]
+    lappend places [list [center_of [lindex $pin 0]]]
   }
-  set x 0.0
-  set y 0.0
-  foreach point $points {
-    set x [expr { $x + [lindex $point 0] }]
-    set y [expr { $y + [lindex $point 1] }]
-  }
-  return [list [expr { $x / [llength $points] }] [expr { $y / [llength $points] }]]
+  return $places
 }
 
-# The nearest group that has a free spare of each kind asked for; the spares are taken
-proc take_spares { centre kinds } {
+# The group that has a free spare of each kind asked for and adds the least wire: the sum, over
+# the places that the fix joins, of the distance from its gate to the nearest point of each. The
+# spares are taken.
+proc take_spares { places kinds } {
   global groups
   set best ""
   dict for { group members } $groups {
@@ -112,7 +122,19 @@ proc take_spares { centre kinds } {
       continue
     }
     lassign [center_of [lindex $chosen 0]] x y
-    set distance [expr { abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]) }]
+    set distance 0.0
+    foreach points $places {
+      set nearest ""
+      foreach point $points {
+        set d [expr { abs($x - [lindex $point 0]) + abs($y - [lindex $point 1]) }]
+        if { $nearest eq "" || $d < $nearest } {
+          set nearest $d
+        }
+      }
+      if { $nearest ne "" } {
+        set distance [expr { $distance + $nearest }]
+      }
+    }
     if { $best eq "" || $distance < [lindex $best 0] } {
       set best [list $distance $group $chosen $left]
     }
@@ -166,39 +188,66 @@ foreach fix $metal_fixes {
     lappend pins [list $inst $pin_name]
   }
 
-  # AND as NAND and inverter, OR as NOR and inverter, and an inverter for a complement that no
-  # start net carries
-  set gate [expr { [dict get $fix op] eq "and" ? "NAND2x1" : "NOR2x1" }]
-  set kinds [list $gate INVx2]
-  set complement ""
-  if { [dict get $fix invert_m] } {
-    if { [dict exists $fix m_complement] && [dict get $fix m_complement] ne "" } {
-      set complement [find_net [dict get $fix m_complement]]
-    } else {
+  # Two forms, the one of fewer spares taken (the first on a tie): AND as NAND and inverter, OR
+  # as NOR and inverter; or, by De Morgan, AND as NOR and OR as NAND of the complements. A
+  # complement that no start net carries takes one more inverter.
+  set n_complement [expr { [dict exists $fix n_complement] ? [dict get $fix n_complement] : "" }]
+  set m_complement [expr { [dict exists $fix m_complement] ? [dict get $fix m_complement] : "" }]
+  set invert_m [dict get $fix invert_m]
+  set direct_cost [expr { 2 + ($invert_m && $m_complement eq "") }]
+  set complement_cost [expr { 1 + ($n_complement eq "") + (!$invert_m && $m_complement eq "") }]
+  set direct [expr { $direct_cost <= $complement_cost }]
+  if { $direct } {
+    set gate [expr { [dict get $fix op] eq "and" ? "NAND2x1" : "NOR2x1" }]
+    set kinds [list $gate INVx2]
+    # the gate's inputs: n, and m or its complement
+    set inputs [list [list $n "-"] [list $m [expr { $invert_m ? $m_complement : "-" }]]]
+  } else {
+    set gate [expr { [dict get $fix op] eq "and" ? "NOR2x1" : "NAND2x1" }]
+    set kinds [list $gate]
+    # the gate's inputs: the complement of n, and the complement of m's literal
+    set inputs [list [list $n $n_complement] [list $m [expr { $invert_m ? "-" : $m_complement }]]]
+  }
+  # an input given as "" needs an inverter spare: count them
+  foreach input $inputs {
+    if { [lindex $input 1] eq "" } {
       lappend kinds INVx2
     }
   }
-  lassign [take_spares [pins_centre [list $n $m] $pins] $kinds] group spares distance
+  lassign [take_spares [fix_places $n $m $pins] $kinds] group spares distance
   # spares are untouchable until a change takes them
   foreach inst $spares {
     $inst setDoNotTouch 0
   }
-  lassign $spares gate_inst inverter extra
+  set gate_inst [lindex $spares 0]
+  set extras [lrange $spares [expr { $direct ? 2 : 1 }] end]
   set name ${eco_prefix}metal_$index
-  set second $m
-  if { [dict get $fix invert_m] } {
-    if { $complement ne "" } {
-      set second $complement
+  # each input of the gate: the net itself ("-"), a start net that carries its complement, or
+  # an inverter spare on it ("")
+  set gate_nets {}
+  foreach input $inputs pin_name {A B} {
+    lassign $input net complement
+    if { $complement eq "-" } {
+      lappend gate_nets $net
+    } elseif { $complement ne "" } {
+      lappend gate_nets [find_net $complement]
     } else {
-      wire_input $extra A $m
-      set second [new_output $extra Y ${name}_m]
+      set extra [lindex $extras 0]
+      set extras [lrange $extras 1 end]
+      wire_input $extra A $net
+      lappend gate_nets [new_output $extra Y ${name}_$pin_name]
     }
   }
-  wire_input $gate_inst A $n
-  wire_input $gate_inst B $second
-  set inner [new_output $gate_inst Y ${name}_inner]
-  wire_input $inverter A $inner
-  set out [new_output $inverter Y $name]
+  wire_input $gate_inst A [lindex $gate_nets 0]
+  wire_input $gate_inst B [lindex $gate_nets 1]
+  if { $direct } {
+    set inner [new_output $gate_inst Y ${name}_inner]
+    set inverter [lindex $spares 1]
+    wire_input $inverter A $inner
+    set out [new_output $inverter Y $name]
+  } else {
+    set out [new_output $gate_inst Y $name]
+  }
   foreach pin $pins {
     lassign $pin inst pin_name
     set iterm [$inst findITerm $pin_name]
@@ -210,7 +259,7 @@ foreach fix $metal_fixes {
     lappend used [$inst getName]
     $inst setDoNotTouch 1
   }
-  puts $listing [format "fix %d: %s(%s, %s%s) into %s, from group %s at %.1f um: %s" $index [dict get $fix op] \
+  puts $listing [format "fix %d: %s(%s, %s%s) into %s, from group %s with about %.1f um of new wire: %s" $index [dict get $fix op] \
     [dict get $fix n] [expr { [dict get $fix invert_m] ? "~" : "" }] [dict get $fix m] \
     [join [lmap pin [dict get $fix pins] { join $pin / }] {, }] $group [ord::dbu_to_microns [expr { int($distance) }]] \
     [join [lmap inst $spares { $inst getName }] {, }]]
