@@ -364,7 +364,8 @@ its figure where a run has given one.
        that holds the byte; the stage reports the spares used and their
        distance before routing.
      - ``scripts/eco_metal.py`` on the ECO'd pipe: three fixes, eight spares
-       17 to 33 um away; the equivalence check of ``mfc_pipe_metal`` passes
+       17 to 33 um away (six once each fix takes the form of fewer spares,
+       runs/spares); the equivalence check of ``mfc_pipe_metal`` passes
        (an earlier form of the search found two fixes that matched every
        pattern and failed it); ``header_mpls`` +18.8 ps at SS in the flow's
        report
