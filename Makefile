@@ -813,7 +813,25 @@ METAL_CHECK_LEVELS := PIPE_LEVEL=mfc_pipe_metal TOP_LEVEL=mfc_top_metal FLAT_DIR
   GATESIM_DIR=$(BUILD)/gatesim_metal TARGETS_DIR=$(BUILD)/targets_metal
 metal_checks: metal
 	$(MAKE) --no-print-directory eco_top_kept eco_top_kept_selftest ECO_TOP_DIR=$(BUILD)/mfc_top_metal
+	$(MAKE) --no-print-directory changed_masks changed_masks_selftest
 	$(MAKE) --no-print-directory flat_timing gatesim targets $(METAL_CHECK_LEVELS)
+
+# The mask layers that the metal-only ECO changes, from each level's GDS before and after it,
+# every drawing layer compared through the hierarchy; a change outside the plan's layers fails
+METAL_MASKS := M1 V1 M2 V2 M3 V3 M4
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+LAYER_PROPERTIES := $(PLATFORM_DIR)/KLayout/asap7.lyp
+.PHONY: changed_masks changed_masks_selftest
+changed_masks: $(BUILD)/metal/changed_masks_mfc_pipe.txt $(BUILD)/metal/changed_masks_mfc_top.txt
+$(BUILD)/metal/changed_masks_%.txt: $(BUILD)/%_eco/final.gds $(BUILD)/%_metal/final.gds scripts/changed_masks.py
+	@mkdir -p $(@D)
+	$(KLAYOUT_PYTHON) scripts/changed_masks.py --before $< --after $(word 2,$^) --top $* --layers $(LAYER_PROPERTIES) \
+	  --allow $(METAL_MASKS) > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+	@cat $@
+changed_masks_selftest: $(BUILD)/mfc_pipe_metal/final.gds scripts/changed_masks.py
+	$(KLAYOUT_PYTHON) scripts/changed_masks.py --self-test $< --top mfc_pipe --layers $(LAYER_PROPERTIES) \
+	  --allow $(METAL_MASKS)
 
 # The targets that sign-off leaves to the project, on the routed layouts and both levels'
 # sign-off reports: pipe utilization, top channels, SLVT share, pin sides and order, and the
