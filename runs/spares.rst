@@ -225,3 +225,42 @@ rows of ``runs/signoff.csv``. Its power is 96.001 mW, the four pipes counted
 at the metal-ECO'd pipe's 19.81 mW each: 0.001 mW over the 96.0 mW target,
 which the frozen top with its 19.66 mW pipes meets at 95.39 mW. This stays
 open. ``mfc_top_eco`` was not run in this build.
+
+Power of the top with the metal-ECO'd pipes
+-------------------------------------------
+
+The top's figure is its own power and the pipe's sign-off power four times,
+so the 0.001 mW over the target is 0.26 uW a pipe. The power check's
+instance table of ``mfc_pipe_metal`` against ``mfc_pipe_eco``'s (the same
+workload, 11.8148 and 11.8108 mW of logic) put 1.10 uW of the pipe's 3.53 uW
+rise in the eight spares and about 1.5 uW in the four field flops whose
+outputs the fixes read (``input_data[96]``, ``[100]`` and the slot's
+``slot_data[96]``, ``[100]``), whose nets now run 17 to 33 um further to the
+spares; the rest is spread over the header registers and the compares they
+feed. Three changes to the fix's build, each aimed at a cause that the table
+shows:
+
+1. Fewer spares (commit 7697e9b). An OR of n with the complement of m had
+   taken a NOR2 and two inverters; as a NAND2 of m and an inverted n it takes
+   two spares, and an AND likewise as a NOR2 of the complements where that is
+   fewer. Six spares and 15 nets in place of eight and 17;
+   ``signoff run signoff/mfc_pipe_metal.toml --only power,equiv,frozen,goals``
+   on the result: equiv 6 of 6, frozen 9 of 9, goals 0 cells added, removed,
+   moved or resized, 15 nets rerouted, power 19.8141 mW against 19.8143 mW,
+   0.23 uW a pipe less. With the top's own share of the metal run (16.7437
+   mW) that makes 96.0001 mW, an estimate, since the top was not run on it.
+2. The spare group that adds the least wire (same commit): the sum, over
+   the places that a fix joins, of the distance from the gate to the nearest
+   point of each, in place of the distance to the mean place of the drivers
+   and loads. It chose the same three groups (53.0, 55.7 and 90.7 um of new
+   wire); the routed layout's nets are the same as in change 1, net for net.
+3. m from the nearest net that carries its value on every pattern (same
+   commit). The search's nets hold no second net equal to any n or m of the
+   three fixes, and only the one complement of m that fix 1 already reads,
+   so the fixes stayed as they were.
+
+The remaining 0.1 uW a pipe is the wire from the field flops to the nearest
+spare groups, which the spare lattice's pitch sets (the flops of the input
+register lie 45 um and more from the nearest group by the wire that fix 2
+adds), and the activity of the patched function. It stays open; the release
+run measures the top.
