@@ -270,3 +270,12 @@ SRAM figure rests on the macro's typical-only view.
      - 0
      - 0 beyond the stock rules
      - ECO'd pipe 4,632.9, metal-ECO'd 4,631.6 (28,419 cells)
+   * - release-1.2, make signoff --release on commit 3289440 from a clean clone
+     - all six levels
+     - GDS; SIGNOFF PASS mfc_pipe, mfc_top, mfc_pipe_eco, mfc_pipe_metal (0 cells added, removed, moved or resized, 15 nets rerouted); SIGNOFF FAIL mfc_top_eco and mfc_top_metal on their frozen check and the goals that read it (pending, tool); target check of the metal-ECO'd top fails on power, 96.0001 mW
+     - pipe +42.2, top +31.6, ECO'd pipe +41.6, metal-ECO'd pipe +38.1, flat +21.0, +20.1 and +9.9 (sign-off)
+     - 0
+     - pipe +6.7, top +8.3, ECO'd and metal-ECO'd pipe +7.7, flat +8.5, +8.2 and +8.2 (sign-off)
+     - 0
+     - 0 beyond the stock rules at every level
+     - pipe 4,579.4, ECO'd and metal-ECO'd pipe 4,631.6, top 5,448.7

@@ -222,3 +222,118 @@ Left out
 - The make rule for the ECO's cones ran the cone script again before the
   ECO's runs, and the frozen pipe's final stage reran once; both wrote the
   same files (the hashes above).
+
+Targets as the README listed them
+---------------------------------
+
+Release 1.0's column of the README's target table, moved here when release
+1.2 took its place there. In each cell the frozen design comes first and the
+ECO'd after the slash.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 1.0
+     - run
+   * - core clock at SS, setup
+     - 1.0 ns
+     - pipe +29.7 / +28.9 ps, top +40.4 ps, flat +29.7 / +27.0 ps
+     - the whole sign-off runs; ``make flat_timing``, ``make eco_checks``
+   * - hold at FF
+     - 0 ps with 8 ps uncertainty
+     - pipe +6.4 / +6.8 ps, top +3.0 ps, flat +3.6 ps
+     - the same runs
+   * - ``scan_en`` in the mode where it switches
+     - timed at the 5 ns shift clock
+     - untimed (held at 1 in shift, 0 in func)
+     - the whole runs' shift mode
+   * - latency, pipe port to pipe port
+     - 13 cycles
+     - 10
+     - the pipe's bench in its whole runs
+   * - latency, boundary to boundary
+     - 19 cycles
+     - 16
+     - the top's bench in its whole runs
+   * - cycles between headers at full load
+     - 4.0 with the 128-byte window
+     - 4.0 (pipe), 3.999 (top)
+     - the same bench runs
+   * - die area
+     - locked ceilings pipe 20,372 um2, top 119,864 um2; the configurations' goals at the outlines in use
+     - pipe 20,371.6 um2 (101.412 x 200.88 um), top 119,863.5 um2 (278.856 x 429.84 um)
+     - the whole runs
+   * - pipe cells
+     - about 26,000
+     - 23,991 synthesized, 31,930 placed / 24,388 and 32,421
+     - the pipe's whole runs
+   * - top's own cells
+     - about 19,000 (first estimate 16,000)
+     - 18,859 logic cells synthesized, 29,988 placed
+     - the top's whole runs
+   * - placed cells, four pipes and the top (taps and fill aside)
+     - about 120,000 in the plan; at most 145,000 for 1.1
+     - 157,708 / 159,672 (114,852 and 116,440 synthesized)
+     - ``make cell_count``, ``make targets``
+   * - hold buffers
+     - pipe at most 1,500, top at most 2,000 for 1.1
+     - pipe 3,764, top 4,387
+     - ``make cell_count``, ``make targets``
+   * - repair buffers, four pipes and the top
+     - none
+     - 16,889
+     - ``make cell_count``
+   * - pipe utilization
+     - 54% +- 1
+     - 53.77% / 54.06%
+     - the pipe's whole runs; ``make targets``
+   * - top channels
+     - at most 12 um
+     - 11.856 um between the pipes, 7.968 um and more to the die edge
+     - ``make targets``
+   * - SLVT share of cells
+     - at most 35%
+     - 9.13% pipe, 6.89% top's own, 8.70% over all levels / 9.19%, 8.76%
+     - ``make targets``
+   * - key and hash registers, setup slack at SS
+     - 70 ps in the frozen pipe
+     - +137.8 and +100.3 ps / +137.4 and +49.9 ps
+     - ``make margins-mfc_pipe``, ``make margins-mfc_pipe_eco``, ``make targets``
+   * - static IR drop, SRAMs at 2 mW
+     - 0.5% pipe, 2.5% top, 3% together
+     - 0.239% pipe, 1.435% top, 1.674% together / 0.243%, 1.438%, 1.680%
+     - the whole runs; ``make targets``
+   * - power at TT on the workload run
+     - top with its four pipes at most 96.0 mW for 1.1
+     - pipe 20.46 mW, top 98.82 mW / 20.63 and 99.49 mW
+     - the whole runs (estimates: the SRAM's power is the 2 mW of the plan); ``make targets``
+   * - leakage at SS
+     - none
+     - pipe 0.823 mW, top's own 0.277 mW, 3.570 mW with its four pipes (release 1.0's layouts rebuilt, runs/recovery run 0)
+     - ``make leakage``
+   * - layers
+     - pipe M1 to M6, top M1 to M7, M8 and M9 for power
+     - as the limit
+     - the routing checks of the whole runs
+   * - coverage of lines and branches
+     - 90% each
+     - 100% and 100% at both levels
+     - the whole runs
+   * - mutants
+     - 26 of 30 and 14 of 20 in control logic
+     - pipe 28 and 20, top 27 and 20
+     - the whole runs
+   * - scan
+     - 8 chains a pipe, 8 at the top, ``clk_reg`` alone in chain 39; top ``clk`` chains about 1,260 flops
+     - every chain shifts at its length (pipe 684 to 686 flops, top 1,260 to 1,262 and 183; ECO'd pipe 684 to 708)
+     - ``make gatesim``, ``make eco_checks``
+   * - the ECO's own goals, pipe
+     - cells added at most 4,000, removed at most 4,000, moved 0, resized 0, nets rerouted at most 9,000
+     - 3,355 added, 2,864 removed, 0 moved, 0 resized, 7,944 nets rerouted
+     - the ECO'd pipe's whole run
+   * - the ECO's own goals, top
+     - no cell added or removed, no net rerouted
+     - not measured by the command (pending, tool); the top's DEF and netlist equal the frozen ones byte for byte
+     - ``make eco_top_kept``
