@@ -479,6 +479,7 @@ package mfc_bench_pkg;
     bit malformed;
     bit disabled;
     bit complete;
+    longint offer_edge;
     longint first_edge;
     longint last_edge;
     longint start_edge;

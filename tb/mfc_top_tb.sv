@@ -83,6 +83,8 @@ class mfc_top_bench;
   logic [63:0] ts_base = 64'h0000_0456_7890_0000;
   logic [63:0] global_ts;
   logic [63:0] latest_start_ts = 64'd0;
+  bit real_time_stamps = 1'b0;
+  longint offer_edge [4];
 
   // expectations
   header_record pending [4][$];
@@ -114,6 +116,9 @@ class mfc_top_bench;
   int tie_count = 0;
   logic [63:0] last_result_ts = 64'd0;
   int last_result_pipe = -1;
+  bit keep_order = 1'b0;
+  header_record result_order [$];
+  header_record event_order [$];
   bit enabled_now [4];
   bit expect_kinds = 1'b1;
   logic [19:0] pw_low_now [4];
@@ -265,16 +270,31 @@ class mfc_top_bench;
   // earlier timestamp, or an equal one on a lower pipe, still waits for its
   // own entry in that stream, if that header started on or before the edge
   // on which the leaving entry's header started, or long enough before the
-  // entry reached the output.
+  // entry reached the output. A start beat that a port offers and the top
+  // has not taken yet counts from the edge on which it was first offered.
   function void check_order(header_record record, longint edge_index, bit events);
     header_record other;
     int p;
     logic [63:0] ts;
+    logic [63:0] offered_ts;
+    string stream;
+    stream = "result";
+    if (events) begin
+      stream = "event";
+    end
     p = record.port;
     ts = record.ts;
     for (int q = 0; q < 4; q++) begin
       if (q == p) begin
         continue;
+      end
+      if (beat_presented[q] && !beat_taken[q] && beat_queue[q][0].sop) begin
+        offered_ts = beat_queue[q][0].ts;
+        if (model.merge_before(offered_ts, q, ts, p)
+            && (offer_edge[q] <= record.offer_edge || offer_edge[q] <= edge_index - MERGE_MARGIN)) begin
+          fail($sformatf("%s of pipe %0d stamped base+%0d left while port %0d offered a start stamped base+%0d since edge %0d",
+                         stream, p, ts - ts_base, q, offered_ts - ts_base, offer_edge[q]));
+        end
       end
       other = null;
       if (events && event_pending[q].size() > 0) begin
@@ -540,8 +560,10 @@ class mfc_top_bench;
 
     // A start beat keeps the timestamp it was shown with, so the clock for
     // new starts stops while any start waits: a header that starts later
-    // never carries an earlier timestamp, and ties happen.
-    if (!waiting) begin
+    // never carries an earlier timestamp, and ties happen. With stamps on
+    // real time the clock never stops, as a MAC's nanosecond count, so a
+    // start refused on one port is older than a later start on another.
+    if (!waiting || real_time_stamps) begin
       global_ts = ts_base + 64'(e);
     end
 
@@ -555,6 +577,7 @@ class mfc_top_bench;
           beat_presented[q] = 1'b1;
           if (beat_queue[q][0].sop) begin
             beat_queue[q][0].ts = global_ts;
+            offer_edge[q] = e;
           end
         end
       end
@@ -635,11 +658,18 @@ class mfc_top_bench;
         record = frame[q].take(beat_queue[q][0], e);
         if (record != null) begin
           record.disabled = !enabled_now[q];
+          record.offer_edge = offer_edge[q];
           headers_started++;
-          if (record.ts < latest_start_ts) begin
+          if (real_time_stamps) begin
+            if (record.ts != ts_base + 64'(record.offer_edge)) begin
+              fail("bench: a start does not carry the edge on which it was first offered");
+            end
+          end else if (record.ts < latest_start_ts) begin
             fail("bench: a later start has an earlier timestamp");
           end
-          latest_start_ts = record.ts;
+          if (record.ts > latest_start_ts) begin
+            latest_start_ts = record.ts;
+          end
           pending[q].push_back(record);
           event_pending[q].push_back(record);
           if (measure_rate) begin
@@ -680,6 +710,9 @@ class mfc_top_bench;
           record.result_out = bus.res_data;
           record.result_seen = 1'b1;
           record.result_edge = e;
+          if (keep_order) begin
+            result_order.push_back(record);
+          end
           void'(pending[p].pop_front());
         end
       end
@@ -714,6 +747,9 @@ class mfc_top_bench;
         record.event_out = bus.evt_data;
         record.event_seen = 1'b1;
         record.event_edge = e;
+        if (keep_order) begin
+          event_order.push_back(record);
+        end
         void'(event_pending[p].pop_front());
       end
     end
@@ -1080,6 +1116,183 @@ class mfc_top_bench;
     end
     res_ready_percent = 100;
     evt_ready_percent = 100;
+  endtask
+
+  // Output order of a whole stream. The order is total, so an entry that
+  // comes after the greatest of the entries before it comes after each of
+  // them, and only a misplaced entry needs a look at every earlier one.
+  function void check_sorted(header_record order [$], string stream);
+    header_record greatest;
+    int wrong;
+    wrong = 0;
+    if (order.size() > 0) begin
+      greatest = order[0];
+    end
+    for (int j = 1; j < order.size(); j++) begin
+      if (model.merge_before(greatest.ts, greatest.port, order[j].ts, order[j].port)) begin
+        greatest = order[j];
+        continue;
+      end
+      for (int i = 0; i < j; i++) begin
+        if (!model.merge_before(order[i].ts, order[i].port, order[j].ts, order[j].port)) begin
+          wrong++;
+          if (wrong <= 4) begin
+            fail($sformatf("%s of pipe %0d stamped base+%0d left after that of pipe %0d stamped base+%0d", stream,
+                           order[j].port, order[j].ts - ts_base, order[i].port, order[i].ts - ts_base));
+          end
+        end
+      end
+    end
+    if (wrong > 4) begin
+      fail($sformatf("%0d pairs of %ss out of order in all", wrong, stream));
+    end
+    $display("%s order: %0d entries, %0d pairs out of order", stream, order.size(), wrong);
+  endfunction
+
+  // a header of one beat of 1 to 32 bytes, NOT_MPLS or TRUNCATED
+  function void send_short(int p, int gap = 0);
+    header_spec spec;
+    int natural_class;
+    spec = sized_flow(p, 1, natural_class);
+    spec.length = random_range(1, 32);
+    send(p, spec, next_tag++, natural_class, gap, 0, -1, chance(30));
+  endfunction
+
+  // One output stream held low while the other is taken, stamps on real
+  // time. Port 'blocked' sends new flows back to back, then short headers
+  // (and with the results held more new flows among them), until the held
+  // stream's entries fill its path and the top refuses one of its start
+  // beats. Port 'early' sends a few headers before that.
+  // Port 'late', idle until then, starts afterwards, so its stamps are later
+  // than the refused start's; its entries in the stream that is taken must
+  // wait until the refused header has been taken and its entry has left.
+  task automatic stalled_round(int round, bit hold_events, int blocked, int early, int late);
+    int refused;
+    int waited;
+    int count;
+    int late_tag;
+    header_record late_record;
+    logic [63:0] refused_ts;
+    string held;
+    held = "results";
+    if (hold_events) begin
+      held = "events";
+    end
+    wait_drained();
+    res_ready_percent = hold_events ? 100 : 0;
+    evt_ready_percent = hold_events ? 0 : 100;
+
+    // early port
+    count = random_range(1, 3);
+    for (int i = 0; i < count; i++) begin
+      send_flow(early, new_flow(early, KIND_IPV4), random_range(0, 6));
+    end
+
+    // Blocked port, kept busy until a beat has been refused for eight edges
+    // in a row, longer than any slot wait. The top may stop the port inside
+    // a header, and with the results held the refused start must be a new
+    // flow, whose miss event is the one to watch; until it is, the held
+    // stream is let go for one edge, which moves the port on by a beat or a
+    // header.
+    count = random_range(4, 8);
+    for (int i = 0; i < count; i++) begin
+      send_flow(blocked, new_flow(blocked, KIND_IPV4));
+    end
+    refused = 0;
+    waited = 0;
+    while (1) begin
+      if (beat_queue[blocked].size() < 4) begin
+        if (hold_events || chance(50)) begin
+          send_short(blocked);
+        end else begin
+          send_flow(blocked, new_flow(blocked, chance(30) ? KIND_IPV6 : KIND_IPV4));
+        end
+      end
+      step();
+      waited++;
+      if (beat_presented[blocked] && !beat_taken[blocked]) begin
+        refused++;
+      end else begin
+        refused = 0;
+      end
+      if (refused >= 8) begin
+        if (beat_queue[blocked][0].sop && (hold_events || beat_queue[blocked][0].expect_class inside {[1:5]})) begin
+          break;
+        end
+        res_ready_percent = 100;
+        evt_ready_percent = 100;
+        step();
+        res_ready_percent = hold_events ? 100 : 0;
+        evt_ready_percent = hold_events ? 0 : 100;
+        refused = 0;
+      end
+      if (waited > 2000) begin
+        fail($sformatf("bench: port %0d was never refused a start with the %s held", blocked, held));
+        break;
+      end
+    end
+    refused_ts = beat_queue[blocked][0].ts;
+
+    // late port
+    wait_edges(random_range(10, 60));
+    late_tag = next_tag;
+    if (hold_events) begin
+      send_short(late);
+    end else begin
+      send_flow(late, new_flow(late, KIND_IPV4));
+    end
+    count = random_range(0, 2);
+    for (int i = 0; i < count; i++) begin
+      if (chance(50)) begin
+        send_short(late);
+      end else begin
+        send_flow(late, new_flow(late, KIND_IPV4));
+      end
+    end
+    waited = 0;
+    while (beat_queue[late].size() > 0 && waited < 2000) begin
+      step();
+      waited++;
+    end
+    wait_edges(60);
+    late_record = null;
+    if (tag_record.exists(late_tag)) begin
+      late_record = tag_record[late_tag];
+    end
+    if (late_record == null) begin
+      fail($sformatf("bench: port %0d did not start after port %0d's refused start", late, blocked));
+    end else if (late_record.ts <= refused_ts) begin
+      fail($sformatf("bench: port %0d's start is not stamped after port %0d's refused start", late, blocked));
+    end else begin
+      $display("round %0d: %s held, port %0d refused a start stamped base+%0d, port %0d started at base+%0d",
+               round, held, blocked, refused_ts - ts_base, late, late_record.ts - ts_base);
+    end
+
+    // release
+    res_ready_percent = 100;
+    evt_ready_percent = 100;
+    wait_drained(8000);
+  endtask
+
+  // Both cases of a held output stream on every port in turn, the order of
+  // every pair of results and of miss events checked at the end
+  task automatic stalled_output();
+    int blocked [8] = '{1, 1, 0, 2, 3, 0, 2, 3};
+    int early [8] = '{2, 3, 3, 0, 1, 2, 3, 1};
+    int late [8] = '{0, 0, 2, 1, 2, 3, 1, 0};
+    wait_drained();
+    real_time_stamps = 1'b1;
+    keep_order = 1'b1;
+    result_order = {};
+    event_order = {};
+    for (int round = 0; round < 8; round++) begin
+      stalled_round(round, round % 2 == 0, blocked[round], early[round], late[round]);
+    end
+    wait_drained();
+    keep_order = 1'b0;
+    real_time_stamps = 1'b0;
+    check_sorted(result_order, "result");
+    check_sorted(event_order, "event");
   endtask
 
   // Flow cache cases on every pipe at once, with keys that the bench builds
@@ -1699,10 +1912,52 @@ class mfc_top_bench;
 
   // Runs
 
-  // all four ports at full rate; the power workload
-  task automatic run_workload();
+  // mean cycles between the starts taken on each port, the slowest port's
+  function real slowest_port(string load);
     real mean;
     real worst;
+    worst = 0.0;
+    for (int p = 0; p < 4; p++) begin
+      mean = real'(start_edges[p][start_edges[p].size() - 1] - start_edges[p][0]) / real'(start_edges[p].size() - 1);
+      $display("port %0d: %0.3f cycles between headers, %s", p, mean, load);
+      if (mean > worst) begin
+        worst = mean;
+      end
+    end
+    return worst;
+  endfunction
+
+  // The same flows as one beat of 1 to 32 bytes or as a whole window, even
+  // odds, so that short headers follow long ones
+  function void send_mixed(int p);
+    header_spec spec;
+    int index;
+    int natural_class;
+    if (chance(25)) begin
+      index = new_flow(p, random_kind(8));
+    end else begin
+      index = random_range(0, pool_spec[p].size() - 1);
+    end
+    spec = pool_spec[p][index].copy();
+    spec.length = chance(50) ? random_range(1, 32) : WINDOW;
+    natural_class = kind_class(pool_kind[p][index]);
+
+    // A flow of the short kind sent whole shows the IPv4 payload behind its
+    // usual cut, so the model alone gives its class.
+    if (pool_kind[p][index] == KIND_SHORT && spec.length > 32) begin
+      natural_class = 0;
+    end
+    send(p, spec, pool_tag[p][index], natural_class, 0, 0, -1, chance(30));
+  endfunction
+
+  // all four ports at full rate; the power workload
+  task automatic run_workload();
+    localparam int MIXED_SEED = 32'h6D69_7800;
+    localparam int MIXED_HEADERS = 1500;
+    real similar;
+    real mixed;
+    real worst;
+    int seed;
     configure_all();
     for (int p = 0; p < 4; p++) begin
       for (int i = 0; i < 150; i++) begin
@@ -1717,14 +1972,41 @@ class mfc_top_bench;
     end
     wait_drained(20000);
     measure_rate = 1'b0;
-    worst = 0.0;
+    similar = slowest_port("similar lengths");
+
+    // Mixed lengths with stamps on real time. The load draws its flows from
+    // its own seed, so its figure does not move with the traffic before it,
+    // and +mixed_seed picks another. That seed lies far from the small run
+    // seeds, because a run seeded alike would draw the same new flows again
+    // under other tags.
+    if (!$value$plusargs("mixed_seed=%d", seed)) begin
+      seed = 0;
+    end
+    void'($urandom(MIXED_SEED + seed));
+    real_time_stamps = 1'b1;
     for (int p = 0; p < 4; p++) begin
-      mean = real'(start_edges[p][start_edges[p].size() - 1] - start_edges[p][0]) / real'(start_edges[p].size() - 1);
-      $display("port %0d: %0.3f cycles between headers", p, mean);
-      if (mean > worst) begin
-        worst = mean;
+      pool_spec[p] = {};
+      pool_kind[p] = {};
+      pool_tag[p] = {};
+      for (int i = 0; i < 150; i++) begin
+        void'(new_flow(p, random_kind(0)));
+      end
+      start_edges[p] = {};
+    end
+    measure_rate = 1'b1;
+    for (int i = 0; i < MIXED_HEADERS; i++) begin
+      for (int p = 0; p < 4; p++) begin
+        send_mixed(p);
       end
     end
+    wait_drained(20000);
+    measure_rate = 1'b0;
+    real_time_stamps = 1'b0;
+    mixed = slowest_port("mixed lengths");
+
+    worst = similar > mixed ? similar : mixed;
+    $display("FIGURE header_cycles_similar %0.3f", similar);
+    $display("FIGURE header_cycles_mixed %0.3f", mixed);
     $display("FIGURE header_cycles %0.3f", worst);
     if (worst > real'(SLOT) + 0.05) begin
       fail($sformatf("a pipe takes a header every %0.3f cycles with all four loaded", worst));
@@ -1782,6 +2064,15 @@ class mfc_top_bench;
     end
     res_ready_percent = 100;
     evt_ready_percent = 100;
+    stalled_output();
+    latency_probe();
+    check_counters();
+  endtask
+
+  // one output stream held while the other flows, with refused starts
+  task automatic run_stalled_output();
+    configure_all();
+    stalled_output();
     latency_probe();
     check_counters();
   endtask
@@ -2234,6 +2525,7 @@ class mfc_top_bench;
     case (test_name)
       "workload": run_workload();
       "merge_order": run_merge_order();
+      "stalled_output": run_stalled_output();
       "staggered": run_staggered();
       "one_port_misses": run_one_port_misses();
       "core_reset": run_core_reset();
