@@ -1,11 +1,13 @@
-// Timestamps of one pipe's headers in flight, one FIFO for each merged stream.
-// Both FIFOs are pushed with the same start timestamp at the same edge, so they share one storage
-// array. A stream's count falls when its entry for the oldest header reaches the merge lane, and
-// the room for new starts follows the counts. Its read pointer moves only when the lane head takes
-// the entry, so the lane keeps no timestamp for the entry waiting behind its head; one slot beyond
-// the starts in flight holds it. For each stream the FIFO gives the timestamp that the lane head
-// loads on the coming edge: that of the entry it takes, else the oldest one in flight, which an
-// empty lane holds as its horizon.
+// Timestamps of one pipe's headers in flight, one FIFO for each merged stream. Both FIFOs are
+// pushed with the same start timestamp at the same edge, so they share one storage array. A start
+// beat that the port offers counts as in flight from the first edge that sees it, taken or not, so
+// a stream with nothing stored still has a horizon while the port refuses it. A stream's count
+// falls when its entry for the oldest header reaches the merge lane, and the room for new starts
+// follows the counts. Its read pointer moves only when the lane head takes the entry, so the lane
+// keeps no timestamp for the entry waiting behind its head; one slot beyond the starts in flight
+// holds it. For each stream the FIFO gives the timestamp that the lane head loads on the coming
+// edge: that of the entry it takes, else the oldest one in flight, which an empty lane holds as its
+// horizon.
 module mfc_inflight_fifo #(
   parameter int DEPTH = 6,
   parameter int STREAMS = 2
@@ -13,6 +15,7 @@ module mfc_inflight_fifo #(
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
+  input  logic offer,
   input  logic push,
   input  logic [63:0] push_ts,
   input  logic [STREAMS-1:0] arrive,
@@ -78,13 +81,13 @@ module mfc_inflight_fifo #(
           read_pointer[stream] <= (read_pointer[stream] == LAST_INDEX) ? '0 : read_pointer[stream] + 1'b1;
         end
         count[stream] <= count_next[stream];
-        oldest_valid[stream] <= count_next[stream] != '0;
+        oldest_valid[stream] <= count_next[stream] != '0 || offer;
       end
     end
 
     // timestamp for the lane head
-    // With nothing stored for the lane, the push of this edge becomes the oldest and is taken
-    // straight from the port.
+    // With nothing stored for the lane, the start beat at the port, taken on this edge or not, is
+    // the oldest, and its timestamp is taken straight from the port.
     assign head_ts_next[stream] = (count[stream] == '0 && !held[stream]) ? push_ts : stamp[read_pointer[stream]];
   end
 

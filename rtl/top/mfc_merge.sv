@@ -1,12 +1,13 @@
 // Timestamp-ordered merge of one stream (results or events) from the four pipes.
 // Each pipe has a lane of two entries, whose head takes its timestamp from the in-flight FIFO. A
-// lane's horizon is its head's timestamp, else the oldest timestamp still in flight toward it
-// (kept in the head's timestamp field while the lane is empty), else unbounded. The head of lane i
-// leaves when it is strictly earlier than the horizon of every lower lane and no later than that
-// of every higher lane, so at most one head leaves on an edge. The timestamps are compared a cycle
-// ahead, on the values that the lanes load on the coming edge, so the decision starts from
-// registered compare results. A leaving head goes to the stage register with its pipe number and
-// then to the output slice, except a progress marker, which is dropped once it has left.
+// lane's horizon is its head's timestamp, else the oldest timestamp still in flight toward it, a
+// start beat offered at the port counted as in flight (kept in the head's timestamp field while the
+// lane is empty), else unbounded. The head of lane i leaves when it is strictly earlier than the
+// horizon of every lower lane and no later than that of every higher lane, so at most one head
+// leaves on an edge. The timestamps are compared a cycle ahead, on the values that the lanes load
+// on the coming edge, so the decision starts from registered compare results. A leaving head goes
+// to the stage register with its pipe number and then to the output slice, except a progress
+// marker, which is dropped once it has left.
 module mfc_merge #(
   parameter int FIELD_BITS = 25,
   parameter int OUT_BITS = 96,

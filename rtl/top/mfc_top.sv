@@ -2,7 +2,9 @@
 // Each header bus runs through its input spine slices into its pipe, and each pipe's results and
 // events run through output slices into the two merges without their timestamps. The top records
 // the timestamp of every header start for each pipe and stream; a merge lane head takes it again
-// with the entry, and it gives the horizon of a lane whose next entry is still in flight.
+// with the entry, and it gives the horizon of a lane whose next entry is still in flight. A start
+// beat that a port offers and the top has not yet taken gives the horizon of a lane with nothing
+// in flight.
 // The AXI4-Lite slave runs on clk_reg and reaches the pipe pages through the register bridge.
 module mfc_top
   import mfc_pkg::*;
@@ -78,9 +80,9 @@ module mfc_top
   localparam int PIPES = 4;
   localparam int SPINE_STAGES = 3;
 
-  // Six starts in flight keep a port at one header a slot through the 16 or so cycles from its
-  // start to the merge lane.
-  localparam int INFLIGHT_DEPTH = 6;
+  // Ten starts in flight keep a port at one header a slot through the 16 to 19 cycles from its
+  // start to the merge lane and the wait there behind a longer header of another port.
+  localparam int INFLIGHT_DEPTH = 10;
 
   // header bus fields on the spine
   localparam int HEADER_BITS = 328;
@@ -187,6 +189,7 @@ module mfc_top
     localparam int OUTPUT_STAGES = SPINE_STAGES - INPUT_STAGES;
 
     logic clear_done;
+    logic header_offer;
     logic header_start;
     logic room_next;
 
@@ -200,7 +203,8 @@ module mfc_top
       end
     end
 
-    assign header_start = port_valid[pipe] & port_ready[pipe] & port_header[pipe][HEADER_SOP];
+    assign header_offer = port_valid[pipe] & port_header[pipe][HEADER_SOP];
+    assign header_start = header_offer & port_ready[pipe];
 
     mfc_inflight_fifo #(
       .DEPTH(INFLIGHT_DEPTH)
@@ -208,6 +212,7 @@ module mfc_top
       .clk(clk),
       .rst_n(core_reset_n),
       .scan_en(scan_en),
+      .offer(header_offer),
       .push(header_start),
       .push_ts(port_header[pipe][HEADER_TS_HIGH:HEADER_TS_LOW]),
       .arrive({event_arrive[pipe], result_arrive[pipe]}),
