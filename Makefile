@@ -178,6 +178,18 @@ $(BUILD)/%/route.stamp: $(BUILD)/%/global_route.odb FORCE
 $(BUILD)/%/routed.odb: $(BUILD)/%/route.stamp
 	$(call run_stage,$*,route,,$(call both_corners,$*))
 
+# 9a the top's hold on its routed layout's extracted wires; its final stage starts from there
+$(BUILD)/mfc_top/route_hold.stamp: $(BUILD)/mfc_top/routed.odb FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(PNR_HOLD_REPAIR_OPTIONS) $(LAYOUT_DONT_USE), $< $(call stage_inputs,mfc_top) $(FF_LIBS) \
+	  flow/stages/route_hold.tcl flow/lib/eco.tcl $(PLATFORM_DIR)/rcx_patterns.rules)
+
+$(BUILD)/mfc_top/held.odb: $(BUILD)/mfc_top/route_hold.stamp
+	$(call run_stage,mfc_top,route_hold,,$(call both_corners,mfc_top))
+
+$(BUILD)/mfc_top/final.stamp: $(BUILD)/mfc_top/held.odb FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(PNR_HOLD_REPAIR_OPTIONS) $(LAYOUT_DONT_USE), $< $(call stage_inputs,mfc_top) \
+	  flow/stages/final.tcl $(PLATFORM_DIR)/rcx_patterns.rules)
+
 # 10 final database, DEF, netlist and parasitics, DRC count and wire length
 $(BUILD)/%/final.stamp: $(BUILD)/%/routed.odb FORCE
 	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(PNR_HOLD_REPAIR_OPTIONS) $(LAYOUT_DONT_USE), $< $(call stage_inputs,$*) \

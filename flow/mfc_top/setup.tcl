@@ -139,6 +139,13 @@ set hold_slack_margin 5
 # (8.6 ps in the pipe's run 6 of runs/recovery). A margin of 15 ps took 1,440 hold buffers there.
 set route_hold_slack_margin 10
 
+# Hold on the routed layout's extracted wires, repaired to this margin (ps) by delay cells that
+# move at most eco_max_displacement (um) from where repair puts them. The global routes read the
+# wire from scan_in[35] to its chain's first register 17 ps slower than it was routed.
+set route_repair_hold_margin 5
+set eco_max_displacement 40
+set routed_stage held
+
 # hold repair alone may use the delay cells made for it
 set hold_delay_cells {*/HB?xp67_ASAP7_75t_*}
 

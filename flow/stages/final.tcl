@@ -4,7 +4,10 @@ source flow/lib/flow.tcl
 set block_name [setting BLOCK]
 source flow/$block_name/setup.tcl
 set ::clock_tree_built 1
-read_stage routed
+if { ![info exists routed_stage] } {
+  set routed_stage routed
+}
+read_stage $routed_stage
 set dir [setting RESULTS_DIR]
 set reports $dir/reports
 
