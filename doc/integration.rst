@@ -138,9 +138,16 @@ recovered flow, release 1.1 (runs/release-1.1 gave the same table).
 Header buses
 ------------
 
-Each port's header bus follows the valid/ready rule. The MAC must not let a
-port's timestamps decrease from one header to the next, and ``hdr_ts`` must
-follow real time in nanoseconds, as the specification's aging rules require.
+Each port's header bus follows the valid/ready rule, so a start beat keeps its
+``hdr_ts`` while it waits for ``hdr_ready``. The MAC must keep the timestamp
+rule of the specification's section "Header framing". On each port the
+timestamps never decrease from one header to the next, and each grows by at
+most the number of ``clk`` cycles between the first offers of the two start
+beats. A nanosecond count read when the start beat is first offered keeps it.
+A stamp taken on arrival keeps it only while the time from arrival to the
+first offer never shrinks from one header to the next. The specification's
+section "Flow cache" gives the timeouts that keep ages exact when headers wait
+for ``hdr_ready``.
 A port whose MAC stops in the middle of a header holds back the later results
 and events of the other ports until it resumes, since the merge cannot know
 that header's place in the order until it ends.

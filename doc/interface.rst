@@ -432,7 +432,9 @@ to ``AGING`` is taken only if its new timeout T and shift H leave
 ``2 T + P(H) < 4096``, where ``P(H) = (8192 >> H) + 2`` is one sweeper pass
 in ticks, or if T is 0. Otherwise ``AGING`` keeps its old value (the
 response is still OKAY), so software reads it back to see what is in force. A
-taken write that changes either field empties the flow cache.
+taken write that changes either field empties the flow cache. The
+specification's section "Flow cache" says which timeouts keep ages exact when
+headers wait for ``hdr_ready``.
 
 A write to ``CONTROL``, ``PW_LOW``, ``PW_HIGH`` or ``AGING`` takes effect on
 the edge that raises its ``reg_ack``. Every header whose first beat the pipe
@@ -470,7 +472,7 @@ Where requests meet
    * - requests
      - outcome
    * - a header's write and the sweeper's on one SRAM word
-     - the header's write stands; the sweeper drops its own write of that word, since the header's write has already emptied the expired entries. Results and events never depend on when the sweeper ran.
+     - the header's write stands; the sweeper drops its own write of that word, since the header's write has already emptied the expired entries. Within the aging rules of the specification's section "Flow cache", results and events never depend on when the sweeper ran.
    * - a header's write and the sweeper's on one SRAM, other words
      - the header writes first and the sweeper writes on the next edge on which no lookup reads or writes that SRAM
    * - a lookup reading a word that the sweeper is about to write
@@ -479,16 +481,16 @@ Where requests meet
      - the header sees the old or the new value, and every header that the pipe starts after the write's ``reg_ack`` sees the new one (see above)
    * - a write to ``CONTROL`` while a header is open
      - the header keeps the enable that it took with its first beat, and the new value applies from a later header
-   * - a complete AXI write (address and data taken) and a read held together while the slave is idle (no access running and no response waiting), also when the write's address and data and the read's address are taken on one edge
-     - the write goes first. The read starts once the write's response has been taken, and returns the register as the write left it.
-   * - an AXI read whose address is taken while the slave is idle, on an edge before the one that completes a write
-     - the read goes first and returns the value before the write
    * - AXI accesses that arrive while another one runs
-     - the slave holds at most one write address, one write data and one read address, and takes none while a pipe-page access crosses the bridge. It starts held accesses one at a time, a complete write before a read.
-   * - pipe-page access while ``rst_n`` is low
-     - SLVERR; a read returns zero. The global page answers as usual.
-   * - ``rst_n`` falls while a pipe-page access is pending or running
-     - the access ends with SLVERR and a read returns zero, unless the pipe answered it in the cycle before the reset reached the bridge (one ``clk`` cycle after the port), which gives the usual response. A write may or may not have been made, and the reset returns the page to its reset values either way.
+     - the slave holds at most one write address, one write data and one read address. Its ready outputs are registered, so it can still take accesses on the first ``clk_reg`` edge after a pipe-page access starts, and takes none from the second such edge up to and including the edge that raises that access's response. On each ``clk_reg`` edge at which it is idle (no access running and no response waiting before that edge), it starts one of the accesses that it took on earlier edges, a complete write before a read.
+   * - a complete AXI write (address and data taken) and a read of the same register, both held at an edge at which the slave is idle, also when the write's address and data and the read's address were taken on one edge
+     - the write goes first. The read starts once the write's response has been taken, and returns the register as the write left it.
+   * - an AXI read held at an edge at which the slave is idle, while the address or data of a write to the same register is still to come
+     - the read goes first and returns the value before the write
+   * - a pipe-page access that the slave starts on a ``clk_reg`` edge at which ``rst_n`` is low
+     - SLVERR, and a read returns zero. The pipe never sees the access. Only the starting edge counts, so an access taken while ``rst_n`` is low and started after it rises is carried out as usual. The global page answers as usual.
+   * - ``rst_n`` falls while a pipe-page access runs, which started on edge s with ``rst_n`` high and would have its response raised on edge s + 6 (counted in ``clk`` edges)
+     - SLVERR, and a read returns zero, if ``rst_n`` is low on any ``clk`` edge from s + 1 to s + 4. If it is low only from s + 5 on, the access gets its usual response. A write may or may not have been made, and the reset returns the page to its reset values either way.
    * - ``reg_req`` at the pipe port while ``rst_n`` is low, or with ``rst_n`` low at the edge that would raise its ``reg_ack``
      - no ``reg_ack`` and no write
    * - any access while ``rst_reg_n`` is low
@@ -499,6 +501,8 @@ Where requests meet
      - the ``clk`` half finishes the pipe access, discards its acknowledge and becomes idle; no later AXI access sees it
    * - two merge lanes with equal timestamps
      - the lower pipe number leaves first, in both streams, also when the lower pipe's header is still in flight
+   * - a start beat that the top refuses (``hdrN_ready`` low) while another port's header with a later timestamp is on its way out, for example with one output stalled
+     - the refused header's result and event leave first, in both streams, if the beat was offered on an edge before the one on which the later entry left its lane (see the specification's section "Merge")
    * - header ``valid`` while ``rst_n`` is low or the cache clear runs
      - ``hdrN_ready`` is low; nothing is taken
    * - a start (``hdr_sop``) while a header is open

@@ -124,8 +124,10 @@ beat taken on that edge is dropped with the other headers in flight.
 
 A core reset alone clears the pipes, the spine and the merge, drops every
 header in flight and restarts the flow-cache clear. The register block and
-its AXI port keep working, and an access to a pipe page during a core reset
-ends with SLVERR. ``hdr*_ready`` stays low during a core reset and during the
+its AXI port keep working. A pipe-page access that the slave starts on an edge
+at which ``rst_n`` is low ends with SLVERR, as does one that a core reset
+meets while it runs, up to two cycles before its response. The interface page
+gives the edges. ``hdr*_ready`` stays low during a core reset and during the
 cache clear after it (256 cycles, one word of every SRAM a cycle).
 
 A register reset alone clears the AXI slave and the global registers. The
@@ -140,8 +142,6 @@ creates or loses a pipe register access. The ``clk`` half stays busy until a
 pipe access that it started is acknowledged and then discards that
 acknowledge. After a register reset the AXI ready outputs stay low until the
 ``clk`` half is idle, so a late acknowledge never completes a later access.
-When the core reset hits a pipe access in progress, the ``clk_reg`` half ends
-it with SLVERR.
 
 Header framing
 --------------
@@ -155,9 +155,17 @@ exactly one result and exactly one entry on the event bus.
 
 The header's length L is 32 times the number of beats before its last beat,
 plus the last beat's ``hdr_bytes`` (0 and values above 32 count as 32), capped
-at W. Bytes at or beyond L read as zero during parsing. The timestamp is the
-``hdr_ts`` of the start beat. A header's last beat is its ``hdr_eop`` beat,
-or for a ``MALFORMED`` header the beat before the start that ended it.
+at W. Bytes at or beyond L read as zero during parsing. A header's last beat
+is its ``hdr_eop`` beat, or, for a header that a start ended, the beat before
+that start.
+
+The timestamp is the ``hdr_ts`` of the start beat, which the source holds from
+the first edge at which it offers that beat until the edge that takes it. On
+each port the timestamps never decrease from one header to the next, and each
+grows by at most the number of ``clk`` cycles between the first offers of the
+two start beats. A nanosecond count from a 1 GHz clock, read when the start
+beat is first offered, keeps this rule. A testbench that wants a long quiet
+gap must let the cycles pass.
 
 Window and slots
 ----------------
@@ -165,11 +173,13 @@ Window and slots
 W is the window in bytes (96, 128 or 160; the design uses 128) and S = W/32
 is the slot length in cycles. Every header owns one slot in the flow cache,
 and the lookups of two headers start at least S cycles apart. The pipeline
-starts a header at its last beat, or S cycles after the previous start,
-whichever is later. A complete header waits in the window for up to S - 1
-cycles with ``hdr_ready`` low. ``hdr_ready`` comes from a flop, so the window
-has one skid beat behind it. A header that needs no lookup still takes its
-slot.
+starts a header on the edge that takes its last beat, or S cycles after the
+previous start, whichever is later. A header that a start ended is complete
+only on the edge that takes that start, so its slot starts there at the
+earliest. A complete header waits in the window with ``hdr_ready`` low for up
+to S - 1 cycles behind the previous header, or S behind one that a start
+ended. ``hdr_ready`` comes from a flop, so the window has one skid beat behind
+it. A header that needs no lookup still takes its slot.
 
 The pipe accepts the first beat of a header only when the result FIFO and the
 event FIFO both have room for every header already started plus this one.
@@ -217,11 +227,15 @@ Counted in cycles after the edge that takes the last beat:
      - the result at ``res_data``
 
 That is 10 cycles from the last beat to the result, against the limit of 13.
-Waiting for a slot behind the previous header adds at most S - 1 = 3 cycles.
-A ``MALFORMED`` header is known to be complete only when the start that ends it
-arrives, so its result comes one cycle later. When headers arrive faster than
-one a slot for a while, a header can wait behind more than one, which is
-contention and outside the limit.
+A header that a start ended gets its result 10 cycles after the edge that
+takes that start, which is 11 cycles after its last beat when that start
+follows at once. Waiting for a slot behind the previous header adds at most S - 1 = 3
+cycles, or S behind a header that a start ended, since that header's slot
+starts on the edge that takes the next header's first beat. When headers
+arrive faster than one a slot for a while, a header can wait behind more than
+one. A header that waits for a slot meets contention, which the limit leaves
+out, and the measured latency likewise counts only headers that wait for no
+slot.
 
 Outer header
 ------------
@@ -393,8 +407,9 @@ Hash one is CRC-32C (reflected polynomial 0x82F63B78) and hash two is CRC-32
 0xFFFFFFFF, over the key bytes from byte 0, as the usual software routines
 compute them. Over the ASCII bytes "123456789" they give 0xE3069283 and
 0xCBF43926. Bits 7:0 of hash one index table 0 and bits 7:0 of hash two index
-table 1. The signature is bits 31:8 of hash one above bits 31:24 of hash two;
-a signature of zero is stored as one.
+table 1. The signature is bits 31:8 of hash one above bits 31:24 of hash two.
+A signature of zero is taken as one, for the key's compare and for the entry
+that it writes.
 
 Flow label in the key
 ^^^^^^^^^^^^^^^^^^^^^
@@ -484,11 +499,9 @@ timeout T not zero) its age is below T. A lookup treats every entry that is
 not live as empty. With aging off, ages are taken modulo 4,096 and serve only
 to choose the oldest victim.
 
-These rules hold only for a timestamp that follows real time. Between the
-first beats of two headers of a port, ``hdr_ts`` may grow by at most the
-number of ``clk`` cycles between them, as a nanosecond count from a 1 GHz
-clock does. A MAC timestamp satisfies this. A testbench that wants a long
-quiet gap must let the cycles pass.
+These rules count on the timestamp rule of `Header framing`_, under which a
+port's stamps grow no faster than the cycles between the first offers of its
+start beats.
 
 A lookup hits when a live entry's signature equals the key's; the first such
 entry in the order above wins. A hit rewrites that entry's stamp. A miss takes
@@ -504,7 +517,8 @@ Emptying keeps the generation.
 Emptying the cache
 ^^^^^^^^^^^^^^^^^^
 
-Age stamps wrap after 4,096 ticks, so these rules keep the arithmetic exact.
+Age stamps wrap after 4,096 ticks, so these rules keep the arithmetic exact,
+within the bounds given at the end of this section.
 
 * After ``rst_n`` the pipe writes every word of every SRAM to zero before it
   raises ``hdr_ready``, and the epoch restarts at 0.
@@ -529,8 +543,23 @@ Sweeper), so no stale entry survives to see its epoch again.
 
 Why twice the timeout: an entry first found expired by a lookup is younger
 than 2T, since the lookup before it was less than T earlier. From then on the
-sweeper or a lookup empties it within one pass, so every lookup sees it at an
-age below 2T + P(H), which is below the wrap.
+sweeper or a lookup empties it within one pass. If the header of that lookup
+went in without waiting, its beats taken one a cycle from the first offer of
+its start beat, the later lookups of that pass have stamps at most P(H) ticks
+further on, and every lookup sees the entry at an age below 2T + P(H), which
+is below the wrap.
+
+A header that waits after that first offer, for ``hdr_ready`` or for its own
+source, keeps the stamp of the offer. The next header's stamp can then be
+ahead of it by the wait, while its lookup comes only S cycles later. A step of
+T ticks or more between looked-up headers empties the cache, so the wait adds
+less than T ticks and the bound becomes 3T + P(H). A timeout with ``3 T + P(H) < 4096`` therefore keeps ages
+exact whatever the waits. With a longer timeout, which ``AGING`` still takes,
+a lookup just after such a wait can find an entry live although it is 4,096
+ticks or more old, when its age modulo 4,096 is below T. For example, with
+H = 3 and T = 1,534, a flow written at tick 0 hits again at tick 4,596 after
+lookups at ticks 1,530 and 3,063, when the second of them had its last beat
+held off by ``hdr_ready`` for 12,268 cycles while the outputs were stalled.
 
 Sweeper
 ^^^^^^^
@@ -545,8 +574,8 @@ changed. When a lookup writes the same word after the sweeper has read it, the
 sweeper drops its write. Each visit therefore takes at most 2S cycles, and a
 pass at most 8,192 cycles at S = 4.
 
-Results and events never depend on when the sweeper ran, so the reference
-model does not contain it.
+Within the bounds of `Emptying the cache`_, results and events never depend
+on when the sweeper ran, so the reference model does not contain it.
 
 SRAM schedule
 ^^^^^^^^^^^^^
@@ -595,7 +624,10 @@ lane FIFO for each pipe. For each pipe and stream the top also keeps a FIFO of
 the timestamps of headers in flight, pushed when a header starts at the
 subsystem input and popped when that stream's entry for it reaches the lane.
 A lane's horizon is its head's timestamp, else its oldest in-flight
-timestamp, else unbounded.
+timestamp, else the timestamp of a start beat that the port offers
+(``hdr*_valid`` and ``hdr*_sop`` high) and the top has not taken, else
+unbounded. Such a start beat counts from the first edge that sees it, whether
+the top refuses it for want of room or takes it.
 
 The head of lane i leaves when its timestamp is strictly earlier than the
 horizon of every lower-numbered lane and no later than the horizon of every
@@ -606,10 +638,15 @@ another port. The merge drops progress markers after ordering, and writes the
 pipe number into every result and event.
 
 A port whose MAC stops in the middle of a header holds back later results of
-the other ports until it resumes. Timestamps must not decrease from one header
-to the next on a port, and a header is expected to start at the subsystem
-input before any header with a later timestamp has left. Within those rules
-the output is sorted by timestamp and pipe number.
+the other ports until it resumes. The output is sorted by timestamp and pipe
+number when every port keeps the timestamp rule of `Header framing`_ and
+offers each start beat on an edge before the one on which an entry of another
+port's header with a later timestamp, or with an equal timestamp on a
+higher-numbered port, leaves its lane in either stream. An entry leaves its
+lane at least two cycles before it is valid at ``res_data`` or ``evt_data``,
+and more than ten cycles after the edge that takes its own start beat. A MAC
+that stamps each header with the nanosecond at which it first offers the
+start beat therefore keeps the rule, however long the top refuses that beat.
 
 Latency budget
 ^^^^^^^^^^^^^^
@@ -623,7 +660,7 @@ Register block
 ^^^^^^^^^^^^^^
 
 The AXI4-Lite slave runs on ``clk_reg`` with 32-bit data and a 16-bit address.
-It has one access in progress at a time. When a complete write (address and
-data) and a read are both pending while it is idle, it performs the write
-first. The global page is answered on ``clk_reg``. A pipe-page access crosses
-the bridge to the pipe's register bus on ``clk`` and back.
+It has one access in progress at a time, and the interface page gives the
+order in which it starts the accesses that it holds. The global page is
+answered on ``clk_reg``. A pipe-page access crosses the bridge to the pipe's
+register bus on ``clk`` and back.
