@@ -146,6 +146,13 @@ set route_repair_hold_margin 5
 set eco_max_displacement 40
 set routed_stage held
 
+# Pipe input pins where the top leaves less than the minimum input delay of the pipe's own
+# constraints get a delay cell beside them in the same stage. The ready flop of each south
+# pipe's event slice stands beside its pin: the flat timing's pipe budget check read 24.5 and
+# 33.2 ps at u_pipe3 and u_pipe2 evt_ready at FF against 35 ps, with over 550 ps of setup slack.
+set pipe_pin_delays {u_pipe2/evt_ready u_pipe3/evt_ready}
+set pipe_pin_delay_cell HB1xp67_ASAP7_75t_R
+
 # hold repair alone may use the delay cells made for it
 set hold_delay_cells {*/HB?xp67_ASAP7_75t_*}
 

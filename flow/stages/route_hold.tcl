@@ -1,6 +1,7 @@
 # Hold stage: hold at the fast corner on the routed layout's extracted wires, where the global
 # routes' estimate can read a long wire slower than it is routed. Ends short of the margin get
-# delay cells, which are placed among the fixed cells, and their nets are routed again.
+# delay cells, as do the pipe pins that the top's setup lists, which are placed among the fixed
+# cells, and their nets are routed again.
 source flow/lib/flow.tcl
 set block_name [setting BLOCK]
 source flow/$block_name/setup.tcl
@@ -21,7 +22,7 @@ set summary [open $reports/route_hold_summary.txt w]
 puts $summary [format "hold_wns_ps_before %.1f" $before_hold]
 
 # Extraction drops the router's patches, so a layout that needs nothing is copied unchanged.
-if { $before_hold >= $route_repair_hold_margin } {
+if { $before_hold >= $route_repair_hold_margin && [llength $pipe_pin_delays] == 0 } {
   puts $summary "cells_added 0"
   puts $summary "nets_rerouted 0"
   close $summary
@@ -37,6 +38,18 @@ set new_insts {}
 global_route -start_incremental
 set before [all_insts]
 repair_hold $route_repair_hold_margin
+
+# a delay cell beside each pipe pin that needs one, fed from the pin's own net
+set delay_cell [get_lib_cells $pipe_pin_delay_cell]
+unset_dont_use $delay_cell
+foreach name $pipe_pin_delays {
+  set pin [$block findITerm $name]
+  if { $pin eq "NULL" } {
+    error "route hold: no pin $name"
+  }
+  insert_buffer -buffer_cell $pipe_pin_delay_cell -load_pins [get_pins $name] -buffer_name pipe_pin_delay
+}
+set_dont_use $delay_cell
 note_new_cells $before
 legalize
 route_touched
