@@ -34,11 +34,10 @@ matter. The design uses only the rising edges of ``clk_reg`` and gates none of
 its flops, so the quarter duty cycle that a clock gate gives is as good as a
 half. The two clocks are timed as synchronous. Every path between them is
 timed to the next edge of the capturing clock, and there are no synchronizers.
-With the recovered flow's layouts the worst of these paths leave 11.3 ps of
-hold slack at FF for a ``clk_reg`` edge that arrives early and 37.8 ps for one
-that arrives late, beyond the 8 ps hold uncertainty, and more than 260 ps of
-setup slack at
-SS. That is the skew that the chip may leave between the two ports
+With the delivered layouts the worst of these paths leave 18.0 ps of hold
+slack at FF for a ``clk_reg`` edge that arrives early and 39.4 ps for one that
+arrives late, beyond the 8 ps hold uncertainty, and more than 310 ps of setup
+slack at SS. That is the skew that the chip may leave between the two ports
 (``clocks.txt`` of each ``make flat_timing`` run).
 
 In scan shift ``clk`` runs at 200 MHz, and ``clk_reg`` may run at that rate
@@ -113,10 +112,11 @@ Minimum delays are 0. Every input is expected to be driven like a BUFx4 and
 every output to drive about 5 fF.
 
 Inside the subsystem every pipe port has 60% of the period outside the pipe
-(600 ps in func, 3 ns in shift). Both sides of the boundary are flops, and
-each port group's minimum delay is the least that the top leaves outside any
-of its pins in the four placed copies at FF, less 10 ps kept for later
-changes of the top (``rst_n`` keeps -30 ps): 10 ps on the header inputs,
+(600 ps in func, 3 ns in shift). Both sides of the boundary are flops. Each
+port group's minimum delay was set, when the pipe was frozen, to the least
+that the top then left outside any of its pins in the four placed copies at
+FF, less 10 ps kept for later changes of the top (``rst_n`` keeps -30 ps), and
+the top's layout must leave at least that much: 10 ps on the header inputs,
 5 ps on ``hdr_ready``, 20 ps and 5 ps on the register bus, 35 ps on
 ``evt_ready`` and 25 ps on ``res_ready``, -15 ps on the event and result
 outputs, -15 ps on the scan inputs and -5 ps on the scan outputs. The pipe's
@@ -130,8 +130,8 @@ names share a prefix, and ``clk`` and ``rst_n`` belong to none. Shift setup
 figures include the 5 ns period. ``make flat_timing`` generates the table
 (``scripts/pipe_budgets.py``), fails if a group lacks a path, a figure is
 negative or the top leaves less than a group's minimum budget, and ``make
-pipe-budgets`` copies it here. The figures below are from the layouts of the
-recovered flow, release 1.1 (runs/release-1.1 gave the same table).
+pipe-budgets`` copies it here. The figures below are from the delivered
+layouts (runs/merge-order).
 
 .. include:: pipe_budgets.inc
 
@@ -177,13 +177,13 @@ the routed layouts into the sign-off configurations.
      - where the top's M7 straps cross the pipe's M6 pins, at the same points in all four copies
      - 333, 370
      - 0.5%
-     - 0.421% (VDD, under a clock tree buffer)
+     - 0.437% (VDD, under a clock tree buffer)
 
 The chip must feed each rail at least at the bump points above. The drop in
 the chip's own grid above M9 is outside these figures. Sign-off takes the drop
-at the power of the benches' workload at TT, 19.7 mW a pipe and 95.3 mW for
+at the power of the benches' workload at TT, 19.7 mW a pipe and 95.1 mW for
 the subsystem, with 2 mW added to each SRAM, and the top counts each pipe at
-its own run's power. Together the two drops come to 1.997% of the 3%.
+its own run's power. Together the two drops come to 2.012% of the 3%.
 
 Scan
 ----
@@ -270,15 +270,15 @@ are estimates:
    :header-rows: 1
 
    * - figure
-     - value on the recovered flow's frozen layouts
+     - value on the delivered frozen layouts
    * - setup of paths out of and into an SRAM, at SS
-     - +89.0 ps (read data into the sweeper), +109.3 ps (write data)
+     - +101.6 ps (read data into the sweeper), +148.7 ps (write data)
    * - hold of paths into and out of an SRAM, at FF
-     - +17.5 ps (write data), +127.4 ps (read data capture)
+     - +22.0 ps (write data), +145.8 ps (read data capture)
    * - power, at TT
-     - 19.7 mW a pipe, 95.3 mW for the subsystem
+     - 19.7 mW a pipe, 95.1 mW for the subsystem
    * - static IR drop
-     - 0.421% in the pipe, 1.576% in the top
+     - 0.437% in the pipe, 1.576% in the top
 
 The SRAM figures come from ``srams.txt`` of each ``make flat_timing`` run. No
 path through a port group or between the two clocks touches an SRAM, so the

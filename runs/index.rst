@@ -279,3 +279,12 @@ SRAM figure rests on the macro's typical-only view.
      - 0
      - 0 beyond the stock rules at every level
      - pipe 4,579.4, ECO'd and metal-ECO'd pipe 4,631.6, top 5,448.7
+   * - merge-order, the top laid out again with the merge repair and ten-start FIFOs, make signoff --record (development build)
+     - all six levels, the pipe and its ECOs kept
+     - GDS; SIGNOFF PASS mfc_pipe, mfc_top, mfc_pipe_eco, mfc_pipe_metal; SIGNOFF OPEN mfc_top_eco and mfc_top_metal on their 'tool:' rows; target checks pass at all three designs
+     - pipe +42.2, top +33.3, ECO'd pipe +41.6, metal-ECO'd pipe +38.1, flat +23.2, +23.6 and +9.9 (sign-off)
+     - 0
+     - pipe +6.7, top +7.4, ECO'd and metal-ECO'd pipe +7.7, flat +7.5 with each (sign-off)
+     - 0
+     - 0 beyond the stock rules at every level
+     - pipe 4,579.4, ECO'd and metal-ECO'd pipe 4,631.6, top 5,969.8 (29,626 cells, 1,483 hold buffers)

@@ -245,3 +245,118 @@ Left out
   the ECO's own checks, and under ``make cell_count leakage``), the make quirk
   noted before; each time it wrote the same files (compared above after the
   last rerun).
+
+Targets as the README listed them
+---------------------------------
+
+Release 1.1's column of the README's target table, moved here when the layout
+after release 1.2 took a column there. In each cell the frozen design comes
+first and the flow-label ECO'd after the slash.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 1.1
+     - run
+   * - core clock at SS, setup
+     - 1.0 ns
+     - pipe +29.4 / +27.7 ps, top +21.6 / +21.6 ps, flat +13.9 / +14.8 ps
+     - the whole sign-off runs; ``make flat_timing``, ``make eco_checks``
+   * - hold at FF
+     - 0 ps with 8 ps uncertainty
+     - pipe +7.6 / +6.8 ps, top +6.3 / +6.3 ps, flat +6.2 / +6.2 ps
+     - the same runs
+   * - ``scan_en`` in the mode where it switches
+     - timed at the 5 ns shift clock
+     - timed in shift from its port with the shift budget: worst shift setup at SS +1,238.6 ps in the pipe (``scan_en`` to ``u_sram_gate3``), +1,658.2 ps at the top (``scan_en`` to ``u_pipe0``)
+     - the whole runs' shift mode
+   * - latency, pipe port to pipe port
+     - 13 cycles
+     - 10
+     - the pipe's bench in its whole runs
+   * - latency, boundary to boundary
+     - 19 cycles
+     - 16
+     - the top's bench in its whole runs
+   * - cycles between headers at full load
+     - 4.0 with the 128-byte window
+     - 4.0 (pipe), 3.999 (top)
+     - the same bench runs
+   * - die area
+     - locked ceilings pipe 20,372 um2, top 119,864 um2; the configurations' goals at the outlines in use
+     - pipe 19,765.6 um2 (100.008 x 197.64 um), top 116,867.7 um2 (276.048 x 423.36 um)
+     - the whole runs
+   * - pipe cells
+     - about 26,000
+     - 23,948 synthesized, 27,355 placed / 24,559 and 27,784
+     - the pipe's whole runs
+   * - top's own cells
+     - about 19,000 (first estimate 16,000)
+     - 18,956 logic cells synthesized, 27,249 placed
+     - the top's whole runs
+   * - placed cells, four pipes and the top (taps and fill aside)
+     - about 120,000 in the plan; at most 145,000 for 1.1
+     - 136,669 / 138,385 (114,777 and 117,056 synthesized)
+     - ``make cell_count``, ``make targets``
+   * - hold buffers
+     - pipe at most 1,500, top at most 2,000 for 1.1
+     - pipe 387 (261 on input ports, 6 into SRAMs, 106 on scan inputs, 14 between registers), top 1,348 (1,248 on input ports, 95 on scan inputs, 5 between registers); ECO'd pipe 400
+     - ``make cell_count``, ``make targets``
+   * - repair buffers, four pipes and the top
+     - none
+     - 12,958
+     - ``make cell_count``
+   * - pipe utilization
+     - 54% +- 1
+     - 53.43% / 53.71%
+     - the pipe's whole runs; ``make targets``
+   * - top channels
+     - at most 12 um
+     - 11.832 um between the pipes, 7.992 um and more to the die edge
+     - ``make targets``
+   * - SLVT share of cells
+     - at most 35%
+     - 5.41% pipe, 1.84% top's own, 4.70% over all levels / 5.40% and 4.70%
+     - ``make targets``
+   * - key and hash registers, setup slack at SS
+     - 70 ps in the frozen pipe
+     - +119.4 and +80.6 ps / +81.7 and +19.7 ps
+     - ``make margins-mfc_pipe``, ``make margins-mfc_pipe_eco``, ``make targets``
+   * - static IR drop, SRAMs at 2 mW
+     - 0.5% pipe, 2.5% top, 3% together
+     - 0.421% pipe, 1.576% top, 1.997% together / 0.432%, 1.580%, 2.012%
+     - the whole runs; ``make targets``
+   * - power at TT on the workload run
+     - top with its four pipes at most 96.0 mW for 1.1
+     - pipe 19.67 mW, top 95.34 mW / 19.83 and 95.96 mW
+     - the whole runs (estimates: the SRAM's power is the 2 mW of the plan); ``make targets``
+   * - leakage at SS
+     - none
+     - pipe 0.725 mW, top's own 0.173 mW, 3.074 mW with its four pipes (0.516 mW a pipe is the SRAMs' typical view)
+     - ``make leakage``
+   * - layers
+     - pipe M1 to M6, top M1 to M7, M8 and M9 for power
+     - as the limit
+     - the routing checks of the whole runs
+   * - coverage of lines and branches
+     - 90% each
+     - 100% and 100% at both levels
+     - the whole runs
+   * - mutants
+     - 26 of 30 and 14 of 20 in control logic
+     - pipe 28 and 20, top 27 and 20
+     - the whole runs
+   * - scan
+     - 8 chains a pipe, 8 at the top, ``clk_reg`` alone in chain 39; top ``clk`` chains about 1,260 flops
+     - every chain shifts at its length (the same lengths, now ordered by clock leaf; ECO'd pipe 684 to 708)
+     - ``make gatesim``, ``make eco_checks``
+   * - the ECO's own goals, pipe
+     - cells added at most 4,000, removed at most 4,000, moved 0, resized 0, nets rerouted at most 9,000
+     - 3,294 added, 2,865 removed, 0 moved, 0 resized, 8,086 nets rerouted
+     - the ECO'd pipe's whole run
+   * - the ECO's own goals, top
+     - no cell added or removed, no net rerouted
+     - not measured by the command (pending, tool; tried again at 1.6d); the top's DEF and netlist equal the frozen ones byte for byte
+     - ``make eco_top_kept``
