@@ -147,5 +147,7 @@ typical-only view and are estimates.
 Not run
 -------
 
-No release run from a clean clone was made of this layout, and ``make
-handoff`` was not run on it.
+No release run from a clean clone was made of this layout, and the build
+was not compared with a second one. ``make handoff`` on commit 79f8d22 in the
+same build wrote the views of all six levels (exit 0, about 15 minutes; its
+manifest names that commit and a clean tree).
