@@ -855,21 +855,21 @@ class mfc_pipe_bench;
     kept = model.read_register(INDEX_AGING);
     reg_write(INDEX_AGING, {10'd0, 6'd10, 4'd0, 12'd3000});
     reg_expect(INDEX_AGING, kept);
-    set_aging(1022, 2);
-    reg_expect(INDEX_AGING, 32'h0002_03FE);
-    reg_write(INDEX_AGING, 32'h0002_03FF);
-    reg_expect(INDEX_AGING, 32'h0002_03FE);
+    set_aging(681, 2);
+    reg_expect(INDEX_AGING, 32'h0002_02A9);
+    reg_write(INDEX_AGING, 32'h0002_02AA);
+    reg_expect(INDEX_AGING, 32'h0002_02A9);
     flow_a = new_flow(KIND_IPV4);
     pool_spec[flow_a].padding = 120;
     flow_b = new_flow(KIND_PW_IPV6);
     start = next_tick() + 2;
     wait_tick(start);
     send_flow(flow_a, 0, WINDOW, 0);
-    wait_tick(start + 1012);
+    wait_tick(start + 671);
     send_flow(flow_b, 0, WINDOW, 0);
     wait_drained();
     first_a = tag_record[pool_tag[flow_a]];
-    wait_tick(start + 4096 + 800);
+    wait_tick(start + 4096 + 500);
     send_flow(flow_a, 0, WINDOW, 0);
     wait_drained();
     second_a = tag_record[pool_tag[flow_a]];
@@ -909,7 +909,7 @@ class mfc_pipe_bench;
     longint back;
     longint written;
     int flow;
-    set_aging(1000, 2);
+    set_aging(681, 2);
     solver = new(pw_low_now, pw_high_now);
     for (int k = 0; k < 16; k++) begin
       traffic[k] = solved(solver, 64'h0000_00FF_0000_0000, 8'(128 + k / 2), 8'd0);
@@ -943,7 +943,7 @@ class mfc_pipe_bench;
       end else begin
         send_tick(traffic[flow % 16], traffic_tags[flow % 16], tick, flow < 16 ? 0 : 1, 1'b0);
         flow++;
-        tick += random_range(20, 60);
+        tick += random_range(10, 40);
       end
     end
     wait_drained();
@@ -1059,9 +1059,9 @@ class mfc_pipe_bench;
     int pool_first;
     configure(20'd1000, 20'd1999, 32'h000A_0000);
 
-    // the review's case: a timeout of 1,000 ticks of 4 ns, and F back
-    // after 4,200 ticks, which is 104 ticks on in 12 bits
-    set_aging(1000, 2);
+    // the review's case: a timeout of 681 ticks of 4 ns, G back after
+    // 600, and F back after 4,200 ticks, which is 104 ticks on in 12 bits
+    set_aging(681, 2);
     flow_f = new_flow(KIND_IPV4);
     flow_g = new_flow(KIND_PW_IPV4);
     send_flow(flow_f, 0, WINDOW, 0);
@@ -1070,10 +1070,10 @@ class mfc_pipe_bench;
     send_flow(flow_f, 0, WINDOW, 1);
     send_flow(flow_g, 0, WINDOW, 0);
     wait_drained();
-    wait_edges(3500);
+    wait_edges(2400);
     send_flow(flow_g, 0, WINDOW, 1);
     wait_drained();
-    wait_edges(4200 * 4 - 3500);
+    wait_edges(4200 * 4 - 2400);
     send_flow(flow_f, 0, WINDOW, 0);
     send_flow(flow_g, 0, WINDOW, 0);
     send_flow(flow_f, 8, WINDOW, 1);
@@ -1102,7 +1102,7 @@ class mfc_pipe_bench;
 
     // a hot flow on every slot for more than a sweeper pass, with others
     // that come back before or after the timeout
-    set_aging(1000, 2);
+    set_aging(681, 2);
     hot = new_flow(KIND_IPV4);
     pool_first = pool_spec.size();
     for (int i = 0; i < 50; i++) begin
@@ -1764,12 +1764,12 @@ class mfc_pipe_bench;
       reg_expect(index, 32'd0);
     end
 
-    // AGING takes a timeout only when a whole sweeper pass fits below the wrap
+    // AGING takes a timeout T only when 3T and a whole sweeper pass fit below the wrap
     reg_write(INDEX_AGING, 32'hFFD4_F000);
     reg_check(INDEX_AGING);
     for (int i = 0; i < 10; i++) begin
       pass_ticks = (8192 >> shifts[i]) + 2;
-      limit = (4095 - pass_ticks) / 2;
+      limit = (4095 - pass_ticks) / 3;
       for (int candidate = 0; candidate < 6; candidate++) begin
         timeout = candidate < 4 ? limit - 1 + candidate : (candidate == 4 ? 1 : 4095);
         if (timeout < 1 || timeout > 4095) begin
@@ -1778,7 +1778,7 @@ class mfc_pipe_bench;
         value = {10'd0, 6'(shifts[i]), 4'd0, 12'(timeout)};
         reg_write(INDEX_AGING, value);
         reg_check(INDEX_AGING);
-        if ((model.read_register(INDEX_AGING) == value) != (2 * timeout + pass_ticks < 4096)) begin
+        if ((model.read_register(INDEX_AGING) == value) != (3 * timeout + pass_ticks < 4096)) begin
           fail($sformatf("model takes AGING %h against the rule", value));
         end
       end

@@ -27,7 +27,7 @@ endinterface
 // which come on odd-numbered clk edges.
 class mfc_top_bench;
 
-  localparam longint WATCHDOG_EDGES = 120000;
+  localparam longint WATCHDOG_EDGES = 160000;
   localparam int DRAIN_EDGES = 8000;
   localparam int CLEAR_EDGES = 256;
   localparam int STALL_WINDOW = 40;
@@ -85,6 +85,12 @@ class mfc_top_bench;
   logic [63:0] latest_start_ts = 64'd0;
   bit real_time_stamps = 1'b0;
   longint offer_edge [4];
+
+  // the timestamp rule on each port, checked while stamp_rule is set
+  bit stamp_rule = 1'b0;
+  bit rule_started [4];
+  logic [63:0] rule_ts [4];
+  longint rule_edge [4];
 
   // expectations
   header_record pending [4][$];
@@ -576,7 +582,9 @@ class mfc_top_bench;
         end else begin
           beat_presented[q] = 1'b1;
           if (beat_queue[q][0].sop) begin
-            beat_queue[q][0].ts = global_ts;
+            if (beat_queue[q][0].auto_ts) begin
+              beat_queue[q][0].ts = global_ts;
+            end
             offer_edge[q] = e;
           end
         end
@@ -669,6 +677,16 @@ class mfc_top_bench;
           end
           if (record.ts > latest_start_ts) begin
             latest_start_ts = record.ts;
+          end
+          if (stamp_rule) begin
+            if (rule_started[q]
+                && (record.ts < rule_ts[q] || record.ts - rule_ts[q] > 64'(record.offer_edge - rule_edge[q]))) begin
+              fail($sformatf("bench: port %0d start stamped %0d, first offered at edge %0d, after one stamped %0d at edge %0d",
+                             q, record.ts, record.offer_edge, rule_ts[q], rule_edge[q]));
+            end
+            rule_started[q] = 1'b1;
+            rule_ts[q] = record.ts;
+            rule_edge[q] = record.offer_edge;
           end
           pending[q].push_back(record);
           event_pending[q].push_back(record);
@@ -951,7 +969,7 @@ class mfc_top_bench;
   endfunction
 
   function void send(int p, header_spec spec, int tag, int natural_class, int gap = 0, int max_length = 0,
-                     int expect_hit = -1, bit odd = 1'b0);
+                     int expect_hit = -1, bit odd = 1'b0, bit auto_ts = 1'b1, logic [63:0] ts = 64'd0);
     logic [7:0] bytes [$];
     spec.build(bytes);
     if (max_length > 0 && (spec.field_end <= max_length || spec.field_end > WINDOW)) begin
@@ -959,7 +977,7 @@ class mfc_top_bench;
         void'(bytes.pop_back());
       end
     end
-    make_beats(beat_queue[p], bytes, 64'd0, 1'b1, tag, class_for(p, spec, natural_class, bytes.size()),
+    make_beats(beat_queue[p], bytes, ts, auto_ts, tag, class_for(p, spec, natural_class, bytes.size()),
                enabled_now[p] ? expect_hit : -1, gap, odd);
   endfunction
 
@@ -1150,12 +1168,12 @@ class mfc_top_bench;
   endfunction
 
   // a header of one beat of 1 to 32 bytes, NOT_MPLS or TRUNCATED
-  function void send_short(int p, int gap = 0);
+  function void send_short(int p, int gap = 0, bit auto_ts = 1'b1, logic [63:0] ts = 64'd0);
     header_spec spec;
     int natural_class;
     spec = sized_flow(p, 1, natural_class);
     spec.length = random_range(1, 32);
-    send(p, spec, next_tag++, natural_class, gap, 0, -1, chance(30));
+    send(p, spec, next_tag++, natural_class, gap, 0, -1, chance(30), auto_ts, ts);
   endfunction
 
   // One output stream held low while the other is taken, stamps on real
@@ -1802,7 +1820,7 @@ class mfc_top_bench;
     header_record second_a;
     for (int p = 0; p < 4; p++) begin
       sweep_port[p] = (p < 2) != swap;
-      configure(p, pw_low_now[p], pw_high_now[p], sweep_port[p] ? 32'h0002_03E8 : 32'h0002_03FE);
+      configure(p, pw_low_now[p], pw_high_now[p], sweep_port[p] ? 32'h0002_0294 : 32'h0002_02A9);
       tracker[p].enabled = 1'b0;
     end
     for (int k = 0; k < 16; k++) begin
@@ -1834,10 +1852,10 @@ class mfc_top_bench;
         end
       end else begin
         plan.push_back(planned_t'{start + 50, p, 64});
-        plan.push_back(planned_t'{start + 50 + 1012, p, 65});
-        plan.push_back(planned_t'{start + 50 + 1100, p, -1});
-        plan.push_back(planned_t'{start + 50 + 4096 + 600, p, -2});
-        plan.push_back(planned_t'{start + 50 + 4096 + 800, p, 64});
+        plan.push_back(planned_t'{start + 50 + 671, p, 65});
+        plan.push_back(planned_t'{start + 50 + 760, p, -1});
+        plan.push_back(planned_t'{start + 50 + 4096 + 300, p, -2});
+        plan.push_back(planned_t'{start + 50 + 4096 + 500, p, 64});
       end
     end
     plan.sort() with (item.tick);
@@ -1889,7 +1907,7 @@ class mfc_top_bench;
         send(port, random_flow(random_kind(100), pw_low_now[port], pw_high_now[port]), next_tag++, 0);
       end
       traffic_count[port]++;
-      next_traffic[port] = next_tick(2) + random_range(20, 60);
+      next_traffic[port] = next_tick(2) + random_range(10, 40);
     end
     wait_drained();
     for (int p = 0; p < 4; p++) begin
@@ -1900,6 +1918,209 @@ class mfc_top_bench;
         end
       end
     end
+  endtask
+
+  // AGING at shift 3 takes a timeout T only while 3T + P(3) stays below
+  // 4,096, and the bench finds the largest T it takes by writes and
+  // read-backs. At that T pipe 0 alone sends flow X, then flow Y T - 4 ticks
+  // later, then short headers with Y's stamp while the results are held,
+  // until the port stops. Flow Z, stamped T - 1 ticks after Y, is first
+  // offered 8(T - 1) cycles after the last short header and waits at the
+  // input until the results go again. X follows Z's last beat, first offered
+  // 8(T - 1) cycles after Z and stamped T - 1 ticks after it. Each lookup
+  // comes less than T after the one before, but X is then 3T - 6 ticks old,
+  // so it must miss into its own entry at the next generation and send a
+  // miss event.
+  task automatic aging_wait(key_solver solver);
+    localparam int SHIFT = 3;
+    localparam int RELEASE_LEAD = 16;
+    int low;
+    int high;
+    int middle;
+    int largest;
+    int timeout;
+    int step_edges;
+    int natural_class;
+    int fillers;
+    int low_edges;
+    int waited;
+    int tag_x;
+    int tag_y;
+    int tag_z;
+    int last_filler;
+    logic [31:0] value;
+    logic [7:0] index_x;
+    longint target_z;
+    longint target_x;
+    logic [63:0] ts_z;
+    logic [63:0] ts_x;
+    header_spec spec_x;
+    header_spec spec_y;
+    header_spec spec_z;
+    header_record first_x;
+    header_record record_y;
+    header_record filler;
+    header_record record_z;
+    header_record second_x;
+    wait_drained();
+    tracker[0].enabled = 1'b0;
+
+    // Starts keep the timestamp rule from here to the end of the run.
+    stamp_rule = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      rule_started[p] = 1'b0;
+    end
+
+    // largest timeout taken at the shift, by bisection over 1 to 4095
+    low = 0;
+    high = 4096;
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      value = {10'd0, 6'(SHIFT), 4'd0, 12'(middle)};
+      pipe_write(0, INDEX_AGING, value);
+      axi_read(pipe_address(0, INDEX_AGING));
+      if (got_rdata == value) begin
+        low = middle;
+      end else begin
+        high = middle;
+      end
+    end
+    largest = (4095 - ((8192 >> SHIFT) + 2)) / 3;
+    $display("FIGURE aging_wait_timeout %0d", low);
+    if (low != largest) begin
+      fail($sformatf("AGING at shift %0d takes timeouts up to %0d, not %0d", SHIFT, low, largest));
+    end
+    if (low == 0) begin
+      return;
+    end
+    timeout = low;
+    step_edges = (timeout - 1) << SHIFT;
+
+    // Aging goes off and on again, so that the cache is empty for X even
+    // when the last write of the search took this timeout.
+    configure(0, pw_low_now[0], pw_high_now[0], {10'd0, 6'(SHIFT), 4'd0, 12'd0});
+    configure(0, pw_low_now[0], pw_high_now[0], {10'd0, 6'(SHIFT), 4'd0, 12'(timeout)});
+
+    // X, IPv4 over two labels
+    spec_x = sized_flow(0, 2, natural_class);
+    spec_x.labels.push_back(plain_label(pw_low_now[0], pw_high_now[0]));
+    tag_x = next_tag++;
+    send(0, spec_x, tag_x, natural_class, 0, 0, 0);
+    wait_drained();
+    first_x = tag_record[tag_x];
+
+    // Y and Z in buckets of their own
+    index_x = first_x.result_out[73:66];
+    spec_y = solved(solver, 64'h0000_00FF_0000_0000, index_x + 8'd85, 8'd0);
+    spec_z = solved(solver, 64'h0000_00FF_0000_0000, index_x + 8'd170, 8'd0);
+    tag_y = next_tag++;
+    tag_z = next_tag++;
+    wait_tick(longint'(first_x.ts >> SHIFT) + timeout - 4, SHIFT, 1'b1, 0);
+    send(0, spec_y, tag_y, 2, 0, 0, 0);
+    res_ready_percent = 0;
+    while (!tag_record.exists(tag_y)) begin
+      step();
+    end
+    record_y = tag_record[tag_y];
+
+    // Each short header goes out only when the idle port is ready, so that
+    // every one of them is taken before the port stops.
+    fillers = 0;
+    low_edges = 0;
+    waited = 0;
+    last_filler = -1;
+    while (low_edges < 8 * SLOT && waited < 4000) begin
+      if (beat_queue[0].size() == 0 && bus.hdr_ready[0]) begin
+        last_filler = next_tag;
+        send_short(0, 0, 1'b0, record_y.ts);
+        fillers++;
+      end
+      step();
+      waited++;
+      low_edges = beat_queue[0].size() == 0 && !bus.hdr_ready[0] ? low_edges + 1 : 0;
+    end
+    if (last_filler < 0 || !tag_record.exists(last_filler) || low_edges < 8 * SLOT) begin
+      fail($sformatf("bench: port 0 took %0d short headers and was not stopped", fillers));
+      res_ready_percent = 100;
+      return;
+    end
+    filler = tag_record[last_filler];
+
+    // Z, held at the input
+    target_z = filler.offer_edge + step_edges;
+    ts_z = record_y.ts + 64'(step_edges);
+    while (bus.edge_count + 2 < target_z) begin
+      step();
+    end
+    send(0, spec_z, tag_z, 2, 0, 0, 0, 1'b0, 1'b0, ts_z);
+
+    // results released shortly before X is due
+    target_x = target_z + step_edges;
+    while (bus.edge_count + 2 < target_x - RELEASE_LEAD) begin
+      step();
+    end
+    res_ready_percent = 100;
+    while (!ports_free(0)) begin
+      step();
+    end
+    if (bus.edge_count + 2 > target_x) begin
+      fail("bench: flow Z was taken too late for flow X");
+    end
+    while (bus.edge_count + 2 < target_x) begin
+      step();
+    end
+    ts_x = ts_z + 64'(step_edges);
+    send(0, spec_x, tag_x, natural_class, 0, 0, 0, 1'b0, 1'b0, ts_x);
+
+    // The stamp clock goes on from X's stamp, which is behind the cycle
+    // count by the time that the short headers took, so that later starts
+    // keep the rule.
+    ts_base = ts_x - 64'(target_x);
+
+    // X's result, and its miss event if one comes, before the checks
+    waited = 0;
+    while ((tag_record[tag_x] == first_x || !tag_record[tag_x].result_seen || tag_record[tag_x].event_edge < 0)
+           && waited < 400) begin
+      step();
+      waited++;
+    end
+    second_x = tag_record[tag_x];
+    record_z = tag_record[tag_z];
+    if (second_x == first_x || !second_x.result_seen) begin
+      fail("flow X got no result");
+      return;
+    end
+    if (record_z.offer_edge != target_z || record_z.first_edge - record_z.offer_edge < step_edges - RELEASE_LEAD
+        || second_x.offer_edge != target_x) begin
+      fail("bench: flows Z and X were not offered as planned");
+    end
+    if ((record_y.ts >> SHIFT) - (first_x.ts >> SHIFT) != 64'(timeout - 4)
+        || (record_z.ts >> SHIFT) - (record_y.ts >> SHIFT) != 64'(timeout - 1)
+        || (second_x.ts >> SHIFT) - (record_z.ts >> SHIFT) != 64'(timeout - 1)) begin
+      fail("bench: flows Y, Z and X were not stamped as planned");
+    end
+    $display("aging wait: timeout %0d ticks at shift %0d, %0d short headers, Z held %0d cycles, X offered %0d cycles after Z's last beat",
+             timeout, SHIFT, fillers, record_z.first_edge - record_z.offer_edge, second_x.offer_edge - record_z.last_edge);
+    $display("FIGURE aging_wait_age_ticks %0d", (second_x.ts >> SHIFT) - (first_x.ts >> SHIFT));
+
+    // outcomes at the ports
+    if (first_x.result_out[88] || record_y.result_out[88] || record_z.result_out[88]) begin
+      fail($sformatf("a new flow hit: X %0d, Y %0d, Z %0d", first_x.result_out[88], record_y.result_out[88],
+                     record_z.result_out[88]));
+    end
+    if (second_x.result_out[88]) begin
+      fail($sformatf("flow X hit %0d ticks after it was written, with its old ID %h",
+                     (second_x.ts >> SHIFT) - (first_x.ts >> SHIFT), second_x.result_out[83:64]));
+    end else if (second_x.result_out[74:64] != first_x.result_out[74:64]
+                 || second_x.result_out[83:75] != first_x.result_out[83:75] + 9'd1) begin
+      fail($sformatf("flow X came back with ID %h after %h", second_x.result_out[83:64], first_x.result_out[83:64]));
+    end
+    if (second_x.event_edge < 0 || second_x.event_out[105] || second_x.event_out[104]
+        || second_x.event_out[83:64] != second_x.result_out[83:64]) begin
+      fail($sformatf("no miss event left for flow X's ID %h (event %h)", second_x.result_out[83:64],
+                     second_x.event_out));
+    end
+    wait_drained();
   endtask
 
   // ranges and aging as configure_all sets them, with the flow tracker left
@@ -2073,6 +2294,17 @@ class mfc_top_bench;
   task automatic run_stalled_output();
     configure_all();
     stalled_output();
+    latency_probe();
+    check_counters();
+  endtask
+
+  // the largest timeout at shift 3, and a lookup held at the input under it
+  task automatic run_aging_wait();
+    key_solver solver;
+    configure_all();
+    solver = new(20'd1000, 20'd10999);
+    aging_wait(solver);
+    restore_configuration();
     latency_probe();
     check_counters();
   endtask
@@ -2404,7 +2636,7 @@ class mfc_top_bench;
     header_spec spec;
     configure_all();
     for (int round = 0; round < 8; round++) begin
-      timeout = round == 7 ? 1022 : 50 + 25 * round;
+      timeout = round == 7 ? 681 : 50 + 25 * round;
       for (int p = 0; p < 4; p++) begin
         configure(p, pw_low_now[p], pw_high_now[p], {10'd0, 6'd2, 4'd0, 12'(timeout)});
         tracker[p].enabled = 1'b0;
@@ -2447,7 +2679,8 @@ class mfc_top_bench;
   endtask
 
   // Flow cache cases on every pipe: signatures, victims, expiry, label
-  // decodes and the two cases across a stamp wrap
+  // decodes, the two cases across a stamp wrap and a lookup held at the
+  // input at the largest timeout
   task automatic run_cache();
     key_solver solver;
     configure_all();
@@ -2463,6 +2696,7 @@ class mfc_top_bench;
     expired_entries(solver);
     expiry_bits(solver);
     wrap_cases(solver, 1'b0);
+    aging_wait(solver);
     restore_configuration();
     latency_probe();
     check_counters();
@@ -2526,6 +2760,7 @@ class mfc_top_bench;
       "workload": run_workload();
       "merge_order": run_merge_order();
       "stalled_output": run_stalled_output();
+      "aging_wait": run_aging_wait();
       "staggered": run_staggered();
       "one_port_misses": run_one_port_misses();
       "core_reset": run_core_reset();

@@ -18,7 +18,7 @@ case $bench in
     rtl="$(ls rtl/common/*.sv rtl/pipe/*.sv 2>/dev/null | grep -v mfc_pkg.sv || true)"
     ;;
   top)
-    tests="workload merge_order stalled_output staggered one_port_misses core_reset register_reset register_reset_read axi disabled random quiet_port cache"
+    tests="workload merge_order stalled_output aging_wait staggered one_port_misses core_reset register_reset register_reset_read axi disabled random quiet_port cache"
     rtl="$(ls rtl/common/*.sv rtl/pipe/*.sv rtl/top/*.sv 2>/dev/null | grep -v mfc_pkg.sv || true)"
     ;;
   *)

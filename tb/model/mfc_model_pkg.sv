@@ -107,7 +107,7 @@ package mfc_model_pkg;
       return 1'b1;
     end
     pass_ticks = (PASS_CYCLES >> shift) + 2;
-    return 2 * int'(timeout) + pass_ticks < 4096;
+    return 3 * int'(timeout) + pass_ticks < 4096;
   endfunction
 
   class mfc_pipe_model;

@@ -489,8 +489,8 @@ module mfc_model_selftest;
     expect_hit(flow_c, 10400 * tick, CLASS_CODE_IPV4, bucket_id(7, 0), "after backwards");
 
     // refused and unchanged writes
-    model.write_register(3, 32'h0002_03FF);
-    check_value({320'd0, model.read_register(3)}, {320'd0, 32'h0004_0064}, "2T + P = 4096 refused");
+    model.write_register(3, 32'h0002_02AA);
+    check_value({320'd0, model.read_register(3)}, {320'd0, 32'h0004_0064}, "3T + P = 4096 refused");
     model.write_register(3, 32'hFFC4_F064);
     check_value({320'd0, model.read_register(3)}, {320'd0, 32'h0004_0064}, "unused AGING bits");
     model.write_register(3, 32'h0000_0001);
@@ -501,8 +501,8 @@ module mfc_model_selftest;
     expect_hit(flow_c, 10401 * tick, CLASS_CODE_IPV4, bucket_id(7, 0), "after refused writes");
 
     // accepted changes
-    model.write_register(3, 32'h0002_03FE);
-    check_value({320'd0, model.read_register(3)}, {320'd0, 32'h0002_03FE}, "2T + P = 4094 taken");
+    model.write_register(3, 32'h0002_02A9);
+    check_value({320'd0, model.read_register(3)}, {320'd0, 32'h0002_02A9}, "3T + P = 4093 taken");
     expect_miss(flow_c, 10402 * tick, CLASS_CODE_IPV4, bucket_id(8, 0), 1'b0, 20'd0, "after AGING change");
     model.write_register(3, 32'h0000_0000);
     check_value({320'd0, model.read_register(3)}, 352'd0, "aging off at shift 0");
