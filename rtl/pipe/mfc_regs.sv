@@ -48,7 +48,7 @@ module mfc_regs
     request_data <= reg_wdata;
   end
 
-  // AGING acceptance: H at most 52, and 2T + P(H) < 4096 with P(H) = (8192 >> H) + 2, or T = 0
+  // AGING acceptance: H at most 52, and 3T + P(H) < 4096 with P(H) = (8192 >> H) + 2, or T = 0
   logic write_strobe;
   logic [STAMP_BITS-1:0] new_timeout;
   logic [5:0] new_shift;
@@ -61,7 +61,7 @@ module mfc_regs
   assign new_timeout = request_data[11:0];
   assign new_shift = request_data[21:16];
   assign pass_ticks = (new_shift > 6'd13) ? 15'd2 : (15'd8192 >> new_shift) + 15'd2;
-  assign aging_span = {2'b00, new_timeout, 1'b0} + pass_ticks;
+  assign aging_span = {2'b00, new_timeout, 1'b0} + {3'b000, new_timeout} + pass_ticks;
   assign aging_taken = write_strobe & (request_address == REG_AGING) & (new_shift <= 6'd52) & ((new_timeout == '0) | (aging_span < 15'd4096));
   assign aging_differs = (new_timeout != timeout) | (new_shift != stamp_shift);
 
