@@ -145,9 +145,7 @@ timestamps never decrease from one header to the next, and each grows by at
 most the number of ``clk`` cycles between the first offers of the two start
 beats. A nanosecond count read when the start beat is first offered keeps it.
 A stamp taken on arrival keeps it only while the time from arrival to the
-first offer never shrinks from one header to the next. The specification's
-section "Flow cache" gives the timeouts that keep ages exact when headers wait
-for ``hdr_ready``.
+first offer never shrinks from one header to the next.
 A port whose MAC stops in the middle of a header holds back the later results
 and events of the other ports until it resumes, since the merge cannot know
 that header's place in the order until it ends.

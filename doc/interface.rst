@@ -429,12 +429,14 @@ The global page is reset by ``rst_reg_n`` alone.
 
 The pipe page is reset by ``rst_n`` alone. Unused bits read as zero. A write
 to ``AGING`` is taken only if its new timeout T and shift H leave
-``2 T + P(H) < 4096``, where ``P(H) = (8192 >> H) + 2`` is one sweeper pass
+``3 T + P(H) < 4096``, where ``P(H) = (8192 >> H) + 2`` is one sweeper pass
 in ticks, or if T is 0. Otherwise ``AGING`` keeps its old value (the
 response is still OKAY), so software reads it back to see what is in force. A
-taken write that changes either field empties the flow cache. The
-specification's section "Flow cache" says which timeouts keep ages exact when
-headers wait for ``hdr_ready``.
+taken write that changes either field empties the flow cache. So the largest
+timeout is 681 ticks at H = 2, 1,023 at H = 3 and 1,193 at H = 4, and with any
+timeout that ``AGING`` takes a flow that comes back T ticks or more after its
+entry was last written misses, however long its header or an earlier one
+waited for ``hdr_ready``.
 
 A write to ``CONTROL``, ``PW_LOW``, ``PW_HIGH`` or ``AGING`` takes effect on
 the edge that raises its ``reg_ack``. Every header whose first beat the pipe

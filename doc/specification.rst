@@ -518,7 +518,7 @@ Emptying the cache
 ^^^^^^^^^^^^^^^^^^
 
 Age stamps wrap after 4,096 ticks, so these rules keep the arithmetic exact,
-within the bounds given at the end of this section.
+within the bound given at the end of this section.
 
 * After ``rst_n`` the pipe writes every word of every SRAM to zero before it
   raises ``hdr_ready``, and the epoch restarts at 0.
@@ -529,9 +529,9 @@ within the bounds given at the end of this section.
   T is 0, and the first looked-up header after a reset has no previous one.
 * A write that changes ``AGING`` empties the cache for every header that
   starts after its acknowledge.
-* The ``AGING`` register takes only a timeout that leaves
-  ``2 T + P(H) < 4096``, where ``P(H) = (8192 >> H) + 2`` bounds one sweeper
-  pass (8,192 cycles) in ticks.
+* The ``AGING`` register takes only the timeouts that keep every age below the
+  wrap, as the argument below shows; the interface page (pipe page) gives its
+  rule.
 
 Emptying is done at once, by adding one to the 11-bit epoch at the lookup of
 the header that needs it, so that header waits for nothing. One lookup adds at
@@ -541,25 +541,18 @@ after 2,048 more emptyings, which take at least 2,048 lookups and so
 8,192 cycles at S = 4. The sweeper visits every word well within that (see
 Sweeper), so no stale entry survives to see its epoch again.
 
-Why twice the timeout: an entry first found expired by a lookup is younger
-than 2T, since the lookup before it was less than T earlier. From then on the
-sweeper or a lookup empties it within one pass. If the header of that lookup
-went in without waiting, its beats taken one a cycle from the first offer of
-its start beat, the later lookups of that pass have stamps at most P(H) ticks
-further on, and every lookup sees the entry at an age below 2T + P(H), which
-is below the wrap.
-
-A header that waits after that first offer, for ``hdr_ready`` or for its own
-source, keeps the stamp of the offer. The next header's stamp can then be
-ahead of it by the wait, while its lookup comes only S cycles later. A step of
-T ticks or more between looked-up headers empties the cache, so the wait adds
-less than T ticks and the bound becomes 3T + P(H). A timeout with ``3 T + P(H) < 4096`` therefore keeps ages
-exact whatever the waits. With a longer timeout, which ``AGING`` still takes,
-a lookup just after such a wait can find an entry live although it is 4,096
-ticks or more old, when its age modulo 4,096 is below T. For example, with
-H = 3 and T = 1,534, a flow written at tick 0 hits again at tick 4,596 after
-lookups at ticks 1,530 and 3,063, when the second of them had its last beat
-held off by ``hdr_ready`` for 12,268 cycles while the outputs were stalled.
+Why three times the timeout: an entry first found expired by a lookup is
+younger than 2T, since the lookup before it was less than T earlier. From then
+on the sweeper or a lookup empties it within one pass. A header keeps the
+stamp of its start beat's first offer however long it then waits, for
+``hdr_ready`` or for its own source, so the next looked-up header can be
+almost T ticks ahead only S cycles later; a step of T ticks or more would have
+emptied the cache. That header was first offered after the beats of the one
+before it were taken, so the lookups in the rest of the pass have stamps at
+most P(H) = (8192 >> H) + 2 ticks further on, which bounds one pass of
+8,192 cycles in ticks. Every lookup therefore sees the entry at an age below
+3T + P(H), which the rule of ``AGING`` keeps below the wrap, whatever the
+waits.
 
 Sweeper
 ^^^^^^^
@@ -574,7 +567,7 @@ changed. When a lookup writes the same word after the sweeper has read it, the
 sweeper drops its write. Each visit therefore takes at most 2S cycles, and a
 pass at most 8,192 cycles at S = 4.
 
-Within the bounds of `Emptying the cache`_, results and events never depend
+Under the rules of `Emptying the cache`_, results and events never depend
 on when the sweeper ran, so the reference model does not contain it.
 
 SRAM schedule
