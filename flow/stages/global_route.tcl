@@ -34,11 +34,29 @@ report_stage global_route
 
 # The router accepts a route with overflow, so the stage counts it from the final report.
 # Detailed routing starts only on a route without overflow and with slack near the target.
-if { ![regexp {Final congestion report:.*?\nTotal\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} \
-  $route_log -> overflow] } {
-  error "global route: no final congestion report in the router's output"
+proc route_overflow { route_log } {
+  if { ![regexp {Final congestion report:.*?\nTotal\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} \
+    $route_log -> overflow] } {
+    error "global route: no final congestion report in the router's output"
+  }
+  return $overflow
+}
+set overflow [route_overflow $route_log]
+set incremental_overflow $overflow
+
+# The incremental session reroutes the repaired nets and their neighbours in a few passes
+# only. Where that leaves overflow, the whole netlist is routed again, with the congestion
+# iterations that cleared the first route.
+if { $overflow > 0 } {
+  utl::teeStringBegin
+  global_route -verbose -congestion_report_file $reports/global_route_congestion.rpt
+  set route_log [utl::teeStringEnd]
+  estimate_parasitics -global_routing
+  set overflow [route_overflow $route_log]
+  report_stage global_route
 }
 set summary [open $reports/global_route_summary.txt a]
+puts $summary "overflow after the incremental route $incremental_overflow"
 puts $summary "overflow $overflow"
 close $summary
 if { $overflow > 0 } {
