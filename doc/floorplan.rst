@@ -427,7 +427,7 @@ G the group's number), which the flow, the checks and the ECO scripts read.
      - 1.5% of 23,914
      - 28 um
    * - top
-     - x = 122.5 and 153.5 um, y = 17.0 + 32.4 j um, over the spine
+     - x = 123.5 and 152.5 um, y = 17.0 + 32.4 j um, over the spine
      - 26
      - 260
      - 1.4% of 18,956
@@ -440,11 +440,9 @@ point with none within two rows stays empty. In the pipe the points of the
 two SRAM columns fall inside the SRAMs but for the gap between the SRAM rows.
 The bound is the largest Manhattan distance from any logic cell's centre to
 the centre of the nearest spare of each kind: half the pitch in x and in y,
-half a group and a little for the row search: 23 um in the pipe, and 32 um
+half a group and a little for the row search: 23 um in the pipe, and 33 um
 inside the top's spine, where the scan port cells north of the pipes at the
-spine's corners reach 44 um (design review DR-32). The top's two columns
-stand 14.5 um inside the spine's edges: a group's inverters lie at its west
-end, so the east column's inverters bound the east corners' port cells. It covers the pipe's
+spine's corners reach 44 um (design review DR-32). It covers the pipe's
 parser, key and hash logic in the east band, the read capture in the
 channel, and the top's spine from its header pins to the merge.
 

@@ -88,7 +88,10 @@ Outlines
 
 These are release 1.1's outlines. Release 1.0's were 101.412 x 200.88 um and
 278.856 x 429.84 um, which the locked die-area goals keep as ceilings; the
-sign-off configurations set their own goals at the outlines above.
+sign-off configurations set their own goals at the outlines above. The
+outlines are frozen: the pipe's floorplan keeps its core of 724 rows of
+1,812 sites whatever size the sizing rule gives for later RTL, and reports
+that size beside it.
 
 Clocks, modes and resets
 ------------------------

@@ -38,6 +38,15 @@ puts [format "floorplan: cells %.0f um2 with scan (%d flops) and %.0f%% growth, 
 puts [format "floorplan: core %.3f x %.3f um (%d rows of %d sites) for %.0f%% utilization" \
   $core_width $core_height $rows $sites [expr { $utilization * 100 }]]
 
+# the frozen outline stands in for the derived one
+if { [info exists frozen_core] } {
+  lassign $frozen_core rows sites
+  set core_height [expr { $rows * $row_height }]
+  set core_width [expr { $sites * $site_width }]
+  puts [format "floorplan: frozen core %.3f x %.3f um (%d rows of %d sites), %.1f%% utilization of the derived area" \
+    $core_width $core_height $rows $sites [expr { 100.0 * $core_area * $utilization / ($core_width * $core_height) }]]
+}
+
 set die_width [expr { $core_width + 2 * $core_space }]
 set die_height [expr { $core_height + 2 * $core_space }]
 initialize_floorplan -site asap7sc7p5t \

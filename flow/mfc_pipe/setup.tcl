@@ -10,6 +10,10 @@ set aspect_ratio 2.0
 # grew 18.5%, mostly hold buffers for the -30 ps port budgets.
 set cell_growth 0.108
 set core_space 1.08
+# The outline is frozen with the RTL (specification, Outlines): 724 rows of 1,812 sites, the core
+# that the sizing above gave for release 1.1, which the floorplan keeps while later RTL changes
+# move the derived size (it reports both)
+set frozen_core {724 1812}
 set row_height 0.27
 set site_width 0.054
 

@@ -96,10 +96,7 @@ set spare_cells {
 }
 set spare_tie TIELOx1_ASAP7_75t_L
 set spare_row_search 2
-# The two columns stand 14.5 um inside the spine's edges. The farthest logic cells are the scan
-# port cells north and south of the pipes at the spine's corners, and a group's inverters lie
-# at its west end, so the east column's inverters set the bound at the east corners.
-set spare_lattice {122.5 17.0 31.0 32.4}
+set spare_lattice {123.5 17.0 29.0 32.4}
 set spare_region {108.024 0.0 168.048 423.36}
 
 # global placement
