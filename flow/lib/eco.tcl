@@ -94,4 +94,24 @@ proc route_touched { } {
   lassign [split $signal_layers -] bottom_layer top_layer
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $reports/eco_drc.rpt -verbose 1
+
+  # The router stops where its count of violations no longer falls; a second call goes on from
+  # the same wires. A route that keeps violations after it stops the stage.
+  set violations [route_violations eco_route_check]
+  if { $violations > 0 } {
+    puts "eco route: $violations violations after the first call, routing on from its wires"
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+      -output_drc $reports/eco_drc_second.rpt -verbose 1
+    set violations [route_violations eco_route_second_check]
+  }
+  if { $violations > 0 } {
+    error "eco route: $violations violations left after the second call"
+  }
+}
+
+# the router's checker on the wires as they stand
+proc route_violations { marker } {
+  global reports
+  drt::check_drc -output_file $reports/$marker.rpt -marker_name $marker
+  return [[[ord::get_db_block] findMarkerCategory $marker] getMarkerCount]
 }
