@@ -82,8 +82,7 @@ VIEWS := $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(SS_LIBS) $(MACRO_LIBS)
 run_stage = BLOCK=$(or $(TOP_$(1)),$(1)) RESULTS_DIR=$(BUILD)/$(1) SDC_FILE=$(SDC_$(1)) NETLIST=$(BUILD)/$(1)/synth.v \
   LIB_FILES="$(SS_LIBS) $(MACRO_LIBS) $(BLOCK_LIBS_$(1))" \
   SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(MACRO_LEFS) $(BLOCK_LEFS_$(1))" \
-  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" HOLD_REPAIR_OPTIONS="$(PNR_HOLD_REPAIR_OPTIONS)" \
-  FROZEN_REPAIR_OPTIONS="$(PNR_FROZEN_REPAIR_OPTIONS)" $(4) \
+  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" HOLD_REPAIR_OPTIONS="$(PNR_HOLD_REPAIR_OPTIONS)" $(4) \
   $(PNR_RUN) -log $(BUILD)/$(1)/reports/$(or $(3),$(2)).log flow/stages/$(2).tcl > /dev/null \
   || { tail -20 $(BUILD)/$(1)/reports/$(or $(3),$(2)).log; exit 1; }
 
@@ -595,7 +594,7 @@ $(BUILD)/mfc_pipe_eco/eco_routed.odb: $(BUILD)/mfc_pipe_eco/eco.stamp
 
 # setup repaired on the extracted ECO layout at the slow corner, on the ECO's cells alone
 $(BUILD)/mfc_pipe_eco/eco_repair.stamp: $(BUILD)/mfc_pipe_eco/eco_routed.odb FORCE
-	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(PNR_HOLD_REPAIR_OPTIONS) $(PNR_FROZEN_REPAIR_OPTIONS) $(LAYOUT_DONT_USE), $< $(call stage_inputs,mfc_pipe) \
+	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(PNR_HOLD_REPAIR_OPTIONS) $(LAYOUT_DONT_USE), $< $(call stage_inputs,mfc_pipe) \
 	  flow/stages/eco_repair.tcl flow/lib/eco.tcl flow/mfc_pipe/eco.tcl $(PLATFORM_DIR)/rcx_patterns.rules)
 
 $(BUILD)/mfc_pipe_eco/routed.odb: $(BUILD)/mfc_pipe_eco/eco_repair.stamp
@@ -943,8 +942,7 @@ handoff_corner_libs = $(call corner_libs,$(2)) $(MACRO_LIBS) $(call handoff_bloc
 handoff_run = BLOCK=$(call handoff_design,$(1)) DATABASE=$(BUILD)/$(1)/final.odb \
   SDC_FILE=constraints/$(call handoff_design,$(1)).sdc LIB_FILES="$(call handoff_corner_libs,$(1),SS)" \
   SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(MACRO_LEFS) $(call handoff_block_views,$(1),.lef)" \
-  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" HOLD_REPAIR_OPTIONS="$(PNR_HOLD_REPAIR_OPTIONS)" \
-  FROZEN_REPAIR_OPTIONS="$(PNR_FROZEN_REPAIR_OPTIONS)" $(4) \
+  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" HOLD_REPAIR_OPTIONS="$(PNR_HOLD_REPAIR_OPTIONS)" $(4) \
   $(PNR_RUN) -log $(HANDOFF_DIR)/work/$(1)/$(3).log flow/stages/$(2).tcl > /dev/null \
   || { tail -20 $(HANDOFF_DIR)/work/$(1)/$(3).log; exit 1; }
 

@@ -51,8 +51,7 @@ write_spef $reports/eco_repair.spef
 read_spef -corner [setting CORNERS] $reports/eco_repair.spef
 hold_frozen 1
 set before [all_insts]
-# the frozen cells stay where they stand: the router's options that keep repair from moving cells
-repair_timing -setup -setup_margin $eco_route_setup_margin -skip_buffer_removal {*}[tool_options FROZEN_REPAIR_OPTIONS]
+repair_timing -setup -setup_margin $eco_route_setup_margin -skip_buffer_removal
 note_new_cells $before
 hold_frozen 0
 legalize
