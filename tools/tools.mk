@@ -14,9 +14,6 @@ PNR_RUN = $(PNR) -threads $(THREADS) -no_init -no_splash -exit
 # Hold repair pads the ends that already meet its margin unless told not to: at the top that
 # took 1,401 buffers for 52 failing ends on global routes.
 PNR_HOLD_REPAIR_OPTIONS = -hold_missed_only
-# Setup repair also moves cells (for shorter wires, along late paths, off sagging supply rails)
-# unless told not to; an ECO's repair on the frozen layout must leave the frozen cells in place.
-PNR_FROZEN_REPAIR_OPTIONS = -skip_cell_moves
 
 # simulation and equivalence
 SIM = poppy
