@@ -51,7 +51,18 @@ write_spef $reports/eco_repair.spef
 read_spef -corner [setting CORNERS] $reports/eco_repair.spef
 hold_frozen 1
 set before [all_insts]
+# The repair places its buffers by shifting the cells beside them; frozen cells stand firm.
+set firm {}
+dict for { inst _ } $frozen_insts {
+  if { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus FIRM
+    lappend firm $inst
+  }
+}
 repair_timing -setup -setup_margin $eco_route_setup_margin -skip_buffer_removal
+foreach inst $firm {
+  $inst setPlacementStatus PLACED
+}
 note_new_cells $before
 hold_frozen 0
 legalize
