@@ -34,9 +34,9 @@ matter. The design uses only the rising edges of ``clk_reg`` and gates none of
 its flops, so the quarter duty cycle that a clock gate gives is as good as a
 half. The two clocks are timed as synchronous. Every path between them is
 timed to the next edge of the capturing clock, and there are no synchronizers.
-With the delivered layouts the worst of these paths leave 18.0 ps of hold
-slack at FF for a ``clk_reg`` edge that arrives early and 39.4 ps for one that
-arrives late, beyond the 8 ps hold uncertainty, and more than 310 ps of setup
+With the delivered layouts the worst of these paths leave 16.8 ps of hold
+slack at FF for a ``clk_reg`` edge that arrives early and 24.9 ps for one that
+arrives late, beyond the 8 ps hold uncertainty, and more than 260 ps of setup
 slack at SS. That is the skew that the chip may leave between the two ports
 (``clocks.txt`` of each ``make flat_timing`` run).
 
@@ -131,7 +131,7 @@ figures include the 5 ns period. ``make flat_timing`` generates the table
 (``scripts/pipe_budgets.py``), fails if a group lacks a path, a figure is
 negative or the top leaves less than a group's minimum budget, and ``make
 pipe-budgets`` copies it here. The figures below are from the delivered
-layouts (runs/merge-order).
+layouts (runs/aging-rule).
 
 .. include:: pipe_budgets.inc
 
@@ -170,18 +170,18 @@ the routed layouts into the sign-off configurations.
      - the chip's M9 bumps: VDD at x = 25 + 50i and y = 25 + 50j um from the die's corner, VSS 25 um further in x and y, each on the nearest M9 strap of its rail
      - 48, 40
      - 2.5%
-     - 1.576% (VDD)
+     - 1.559% (VDD)
    * - pipe
      - where the top's M7 straps cross the pipe's M6 pins, at the same points in all four copies
      - 333, 370
      - 0.5%
-     - 0.437% (VDD, under a clock tree buffer)
+     - 0.449% (VDD, under a clock tree buffer)
 
 The chip must feed each rail at least at the bump points above. The drop in
 the chip's own grid above M9 is outside these figures. Sign-off takes the drop
-at the power of the benches' workload at TT, 19.7 mW a pipe and 95.1 mW for
+at the power of the benches' workload at TT, 19.8 mW a pipe and 96.01 mW for
 the subsystem, with 2 mW added to each SRAM, and the top counts each pipe at
-its own run's power. Together the two drops come to 2.012% of the 3%.
+its own run's power. Together the two drops come to 2.008% of the 3%.
 
 Scan
 ----
@@ -212,18 +212,18 @@ chain at its length.
    * - 32 to 37
      - top
      - ``clk``
-     - 1,262, 1,262, then 1,260 each
+     - 1,410 each
    * - 38
      - top
      - ``clk``
-     - 1,261, ending on an inverter
+     - 1,409, ending on an inverter
    * - 39
      - top
      - ``clk_reg``
      - 183, ending on an inverter
 
-A scan load therefore takes 1,262 shift cycles, 6.3 us at 200 MHz. The
-chains hold 21,900 pipe flops and 9,008 top flops.
+A scan load therefore takes 1,410 shift cycles, 7.05 us at 200 MHz. The
+chains hold 21,900 pipe flops and 10,052 top flops.
 
 Flow-label ECO
 --------------
@@ -244,7 +244,7 @@ view of the pipe is then rebuilt from the ECO'd layout.
    * - pipe netlist, parasitics and GDS
      - rebuilt, with every cell that the change does not touch in its place
    * - pipe scan chains
-     - the ECO's 42 new flops join chains 2 to 5 two at a time, which then hold 690, 708, 688 and 692 flops; the other four keep their lengths
+     - the ECO's 42 new flops join chains 1 to 4, which then hold 688, 694, 708 and 688 flops; the other four keep their lengths
    * - top
      - its own layout stands, since the pipe's outline and pins do not change. Its GDS and flat timing are redone with the ECO'd pipe.
 
@@ -262,7 +262,8 @@ Estimates
 
 The SRAM has a typical-only timing view, so sign-off derates its delays by
 10% each way, and its power is an assumption. These figures rest on it and
-are estimates:
+are estimates (the flow's timing session of each corner on the routed pipe's
+parasitics, with that derate):
 
 .. list-table::
    :header-rows: 1
@@ -270,13 +271,13 @@ are estimates:
    * - figure
      - value on the delivered frozen layouts
    * - setup of paths out of and into an SRAM, at SS
-     - +101.6 ps (read data into the sweeper), +148.7 ps (write data)
+     - +95.0 ps (read data into the sweeper), +82.6 ps (write data)
    * - hold of paths into and out of an SRAM, at FF
-     - +22.0 ps (write data), +145.8 ps (read data capture)
+     - +17.8 ps (write data), +111.0 ps (read data capture)
    * - power, at TT
-     - 19.7 mW a pipe, 95.1 mW for the subsystem
+     - 19.8 mW a pipe, 96.01 mW for the subsystem
    * - static IR drop
-     - 0.437% in the pipe, 1.576% in the top
+     - 0.449% in the pipe, 1.559% in the top
 
 The SRAM figures come from ``srams.txt`` of each ``make flat_timing`` run. No
 path through a port group or between the two clocks touches an SRAM, so the
