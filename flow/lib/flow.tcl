@@ -365,6 +365,16 @@ proc clock_parent_net { net } {
   return ""
 }
 
+# Whether a net has a cell's output on it (the clock port's net has none)
+proc clock_net_driven { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 # A timing pin by its full name, whose brackets would otherwise be read as a pattern
 proc timing_pin { name } {
   set pin [get_pins [string map {[ \\[ ] \\]} $name]]
@@ -422,7 +432,11 @@ proc plan_clock_gates { gates clock aims offsets } {
       set best ""
       set net $home
       set level 0
-      while { [set parent [clock_parent_net $net]] ne "" } {
+      # The clock port's own net stays the root buffer's alone: a gate's buffer hung there took
+      # 130 um of wire onto the port and made every register of the pipe 35 ps later at SS
+      # (the root buffer's input at 29 ps for 6.5), which the gate's own lag, judged against
+      # aims taken before the move and on placement parasitics, did not show.
+      while { [set parent [clock_parent_net $net]] ne "" && [clock_net_driven $parent] } {
         incr level
         $input disconnect
         $input connect $parent
