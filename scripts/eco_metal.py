@@ -298,7 +298,7 @@ def field_support(design, nets, pattern):
     return {net: of(net) for net in nets}
 
 
-def find_fixes(cone, targets, masks, limit, held=frozenset(), narrow=None, sources=None):
+def find_fixes(cone, targets, masks, limit, held=frozenset(), narrow=None, sources=None, blocked=None):
     fixes = []
     for _ in range(limit):
         now = cone.simulate({}, fixes)
@@ -310,6 +310,9 @@ def find_fixes(cone, targets, masks, limit, held=frozenset(), narrow=None, sourc
         best = None
         for net, pins in sorted(cone.pure.items()):
             if net in held or (narrow is not None and net not in narrow):
+                continue
+            # a net that a fix already replaced at its loads takes no second fix there
+            if any(fix["n"] == net for fix in fixes):
                 continue
             value = cone.net_value(net, fixes)
             flipped = ~value & eco_cones.MASK
@@ -326,6 +329,8 @@ def find_fixes(cone, targets, masks, limit, held=frozenset(), narrow=None, sourc
                 if m_net == net or m_net in held or (narrow is not None and m_net not in narrow):
                     continue
                 if sources is not None and sources[m_net] != sources[net]:
+                    continue
+                if blocked is not None and blocked(net, m_net):
                     continue
                 for invert in (False, True):
                     m = (~m_value & eco_cones.MASK) if invert else m_value
@@ -439,7 +444,67 @@ def main():
         # the same registers, so that the mask follows the same selection as the bit it masks
         sources = {net: frozenset(re.sub(r"\[\d+\][^\[]*$", "", cell) for cell in support[net]) for net in nets}
         print(f"eco metal: {len(narrow)} nets depend on one bit of the fields")
-    fixes, wrong = find_fixes(cone, targets, masks, args.limit, held, narrow, sources if args.bit_registers else None)
+    def twin_nets(n, m):
+        """The nets of the same fix on the other register of the pair, or None where n and m are
+        not both bits of one register of the pair."""
+        first, second = args.pair
+        names = []
+        for net in (n, m):
+            driver = start.driver.get(net)
+            if not driver or not start.is_boundary(driver[0]):
+                return None
+            cell, pin = driver
+            for one, other in ((first, second), (second, first)):
+                if one in cell:
+                    twin_cell = cell.replace(one, other)
+                    if twin_cell in start.cells:
+                        names.append(start.cells[twin_cell][1].get(pin))
+                    break
+        if len(names) != 2 or None in names:
+            return None
+        return names
+
+    # A fix between bits of one register of the pair is taken only where the same fix on the
+    # other register can be made too: on the ECO'd pipe laid out with the 3T + P(H) rule, the
+    # search took a fix whose twin had wires on a held layer, went on without the twin, and
+    # the result failed the equivalence check on all four changed registers.
+    # The twin's m may be read from another net of the start layout with the same value, or the
+    # complement, on every pattern, where m itself has wires on a held layer (the input
+    # register's outputs run on M5 to the window). The equivalence check proves the result.
+    unheld_by_value = {}
+    for net, value in masks:
+        unheld_by_value.setdefault(value, []).append(net)
+
+    def twin_m_source(twin_m, invert):
+        """(net, invert) that gives twin_m's value without a held net, or None."""
+        if twin_m not in held:
+            return twin_m, invert
+        # first the output of a buffer or an inverter on twin_m itself, which is its value or its
+        # complement by structure
+        for cell, _ in sorted(start.loads.get(twin_m, [])):
+            master, pins = start.cells[cell]
+            kind = re.match(r"(BUF|INV)x", master)
+            outputs = [net for pin, net in pins.items() if directions[master][pin] == "OUTPUT"]
+            if kind and len(outputs) == 1 and outputs[0] not in held:
+                return outputs[0], invert if kind.group(1) == "BUF" else not invert
+        value = start.signature(twin_m)
+        same = sorted(unheld_by_value.get(value, []))
+        if same:
+            return same[0], invert
+        other = sorted(unheld_by_value.get(~value & eco_cones.MASK, []))
+        if other:
+            return other[0], not invert
+        return None
+
+    blocked = None
+    if args.pair:
+        def blocked(n, m):
+            names = twin_nets(n, m)
+            if names is None:
+                return False
+            return names[0] in held or not cone.pure.get(names[0]) or twin_m_source(names[1], False) is None
+    fixes, wrong = find_fixes(cone, targets, masks, args.limit, held, narrow, sources if args.bit_registers else None,
+                              blocked)
     if wrong:
         for fix in fixes:
             print(f"eco metal: found {fix['op']}({fix['n']}, {'~' if fix['invert_m'] else ''}{fix['m']}) into "
@@ -458,29 +523,25 @@ def main():
         first, second = args.pair
         twins = []
         for fix in fixes:
-            names = []
-            for net in (fix["n"], fix["m"]):
-                driver = start.driver.get(net)
-                if not driver or not start.is_boundary(driver[0]):
-                    break
-                cell, pin = driver
-                for one, other in ((first, second), (second, first)):
-                    if one in cell:
-                        twin_cell = cell.replace(one, other)
-                        if twin_cell in start.cells:
-                            names.append(start.cells[twin_cell][1].get(pin))
-                        break
-            if len(names) != 2 or None in names:
+            names = twin_nets(fix["n"], fix["m"])
+            if names is None:
                 continue
             twin_n, twin_m = names
-            if twin_n in held or twin_m in held:
-                print(f"eco metal: the same fix on the other register would join {twin_n} and {twin_m}, "
-                      f"and one of them has wires on a held layer")
-                continue
+            source = twin_m_source(twin_m, fix["invert_m"])
+            if twin_n in held or source is None:
+                raise SystemExit(f"eco metal: the same fix on the other register would join {twin_n} and {twin_m}, "
+                                 f"and one of them has wires on a held layer")
+            if source[0] != twin_m:
+                print(f"eco metal: the same fix on the other register reads {'~' if source[1] != fix['invert_m'] else ''}"
+                      f"{source[0]} for {twin_m}, which has wires on a held layer")
+            twin_m, twin_invert = source
             pins = cone.pure.get(twin_n)
-            if not pins or any(f["n"] == twin_n for f in fixes + twins):
+            if not pins:
+                raise SystemExit(f"eco metal: the same fix on the other register: {twin_n} has no loads that "
+                                 f"reach the changed registers alone")
+            if any(f["n"] == twin_n for f in fixes + twins):
                 continue
-            twin = {"n": twin_n, "m": twin_m, "invert_m": fix["invert_m"], "op": fix["op"], "pins": sorted(pins)}
+            twin = {"n": twin_n, "m": twin_m, "invert_m": twin_invert, "op": fix["op"], "pins": sorted(pins)}
             twin["value"] = cone.fix_value(twin, fixes + twins)
             twins.append(twin)
             print(f"eco metal: {twin['op']}({twin_n}, {'~' if twin['invert_m'] else ''}{twin_m}) into "
