@@ -178,16 +178,17 @@ $(BUILD)/%/route.stamp: $(BUILD)/%/global_route.odb FORCE
 $(BUILD)/%/routed.odb: $(BUILD)/%/route.stamp
 	$(call run_stage,$*,route,,$(call both_corners,$*))
 
-# 9a the top's hold on its routed layout's extracted wires; its final stage starts from there
-$(BUILD)/mfc_top/route_hold.stamp: $(BUILD)/mfc_top/routed.odb FORCE
-	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(PNR_HOLD_REPAIR_OPTIONS) $(LAYOUT_DONT_USE), $< $(call stage_inputs,mfc_top) $(FF_LIBS) \
+# 9a each level's hold on its routed layout's extracted wires; its final stage starts from there
+HELD_STAMPS := $(foreach b,$(BLOCKS),$(BUILD)/$(b)/route_hold.stamp)
+$(HELD_STAMPS): $(BUILD)/%/route_hold.stamp: $(BUILD)/%/routed.odb FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(PNR_HOLD_REPAIR_OPTIONS) $(LAYOUT_DONT_USE), $< $(call stage_inputs,$*) $(FF_LIBS) \
 	  flow/stages/route_hold.tcl flow/lib/eco.tcl $(PLATFORM_DIR)/rcx_patterns.rules)
 
-$(BUILD)/mfc_top/held.odb: $(BUILD)/mfc_top/route_hold.stamp
-	$(call run_stage,mfc_top,route_hold,,$(call both_corners,mfc_top))
+$(foreach b,$(BLOCKS),$(BUILD)/$(b)/held.odb): $(BUILD)/%/held.odb: $(BUILD)/%/route_hold.stamp
+	$(call run_stage,$*,route_hold,,$(call both_corners,$*))
 
-$(BUILD)/mfc_top/final.stamp: $(BUILD)/mfc_top/held.odb FORCE
-	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(PNR_HOLD_REPAIR_OPTIONS) $(LAYOUT_DONT_USE), $< $(call stage_inputs,mfc_top) \
+$(foreach b,$(BLOCKS),$(BUILD)/$(b)/final.stamp): $(BUILD)/%/final.stamp: $(BUILD)/%/held.odb FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(PNR_HOLD_REPAIR_OPTIONS) $(LAYOUT_DONT_USE), $< $(call stage_inputs,$*) \
 	  flow/stages/final.tcl $(PLATFORM_DIR)/rcx_patterns.rules)
 
 # 10 final database, DEF, netlist and parasitics, DRC count and wire length
@@ -195,8 +196,9 @@ $(BUILD)/%/final.stamp: $(BUILD)/%/routed.odb FORCE
 	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(PNR_HOLD_REPAIR_OPTIONS) $(LAYOUT_DONT_USE), $< $(call stage_inputs,$*) \
 	  flow/stages/final.tcl $(PLATFORM_DIR)/rcx_patterns.rules)
 
+# the ECO levels' final stages start from their own routed databases
 $(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.stamp
-	$(call run_stage,$*,final)
+	$(call run_stage,$*,final,,ROUTED_STAGE=$(if $(filter $*,$(BLOCKS)),held,routed))
 
 # Setup slack at SS into the pipe's key and hash registers, which the ECO's key change
 # reaches; the plan keeps 70 ps there

@@ -130,6 +130,14 @@ set hold_slack_margin 5
 # with 5 ps the pipe's worst hold fell from +5.2 ps on global routes to -3.4 ps routed at FF.
 set route_hold_slack_margin 12
 
+# Hold on the routed layout's extracted wires, repaired to this margin (ps) by delay cells that
+# move at most eco_max_displacement (um) from where repair puts them. The global routes read
+# the path from scan_in[5] to its chain's first register 14 ps slower than it was routed
+# (+12 ps there, -2.3 ps routed at FF). The pipe has no pins of its own that take a delay cell.
+set route_repair_hold_margin 5
+set eco_max_displacement 40
+set pipe_pin_delays {}
+
 # hold repair alone may use the delay cells made for it
 set hold_delay_cells {*/HB?xp67_ASAP7_75t_*}
 

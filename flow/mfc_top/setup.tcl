@@ -144,7 +144,6 @@ set route_hold_slack_margin 10
 # wire from scan_in[35] to its chain's first register 17 ps slower than it was routed.
 set route_repair_hold_margin 5
 set eco_max_displacement 40
-set routed_stage held
 
 # Pipe input pins where the top leaves less than the minimum input delay of the pipe's own
 # constraints get a delay cell beside them in the same stage. The ready flop of each south

@@ -4,10 +4,9 @@ source flow/lib/flow.tcl
 set block_name [setting BLOCK]
 source flow/$block_name/setup.tcl
 set ::clock_tree_built 1
-if { ![info exists routed_stage] } {
-  set routed_stage routed
-}
-read_stage $routed_stage
+# the routed stage that the level's flow ends with (held for the frozen levels, whose hold
+# stage works on the routed layout's extracted wires)
+read_stage [setting ROUTED_STAGE]
 set dir [setting RESULTS_DIR]
 set reports $dir/reports
 

@@ -40,8 +40,10 @@ set before [all_insts]
 repair_hold $route_repair_hold_margin
 
 # a delay cell beside each pipe pin that needs one, fed from the pin's own net
-set delay_cell [get_lib_cells $pipe_pin_delay_cell]
-unset_dont_use $delay_cell
+if { [llength $pipe_pin_delays] } {
+  set delay_cell [get_lib_cells $pipe_pin_delay_cell]
+  unset_dont_use $delay_cell
+}
 foreach name $pipe_pin_delays {
   set pin [$block findITerm $name]
   if { $pin eq "NULL" } {
@@ -49,7 +51,9 @@ foreach name $pipe_pin_delays {
   }
   insert_buffer -buffer_cell $pipe_pin_delay_cell -load_pins [get_pins $name] -buffer_name pipe_pin_delay
 }
-set_dont_use $delay_cell
+if { [llength $pipe_pin_delays] } {
+  set_dont_use $delay_cell
+}
 note_new_cells $before
 legalize
 route_touched
