@@ -273,7 +273,12 @@ SS, and the flow-label ECO's key-to-hash paths, which take the derate on the
 whole unshared clock path, missed setup by 45 ps (runs/spares). A gate moved
 up the tree now hangs on a buffer of its own (``clock_gate_buffer``), placed
 halfway between the driver of the net that it joins and the gate, and every
-level up to the root is tried, the one nearest the aim kept. The mean then
+level up to the root buffer's output is tried, the one nearest the aim kept.
+The clock port's own net stays the root buffer's alone: a gate's buffer hung
+there puts its wire on the port and makes every register later, which the
+gate's own gap, judged against aims taken before the move, does not show (an
+SRAM gate of the pipe laid out with the 3T + P(H) rule went there, and the
+mean arrival at SS rose by 38 ps in the final layout). The mean then
 stayed at 222 ps, and the SRAM gates ended 24 to 34 ps behind their aim at SS
 (39 to 46 at FF), the buffer's stage costing what a level gains: the SRAMs are
 clocked about 10 ps ahead of the registers' mean at SS instead of 40, and
@@ -525,8 +530,15 @@ pipe's final layout and may change only wires and vias:
   on the tie net, output open) that adds the least wire: the sum, over the
   places the fix joins (the pins of n that keep it, the pins of m, and each
   load it takes), of the distance from the gate to the nearest of them. The
-  stage reports the spares used and that wire. On the release 1.1 ECO'd
-  netlist the search found two fixes, one at each tag position;
+  stage reports the spares used and that wire. The field bytes come from
+  the input register or the window slot, one at a time, so a fix between
+  bits of one of them is made between the same bits of the other too, and
+  the search takes no fix whose twin cannot be made. Where the twin's m has
+  wires on a held layer, the twin reads the buffer or inverter that the
+  start layout already has on that net (as the complement, behind an
+  inverter). On the ECO'd pipe the search finds three fixes: two on the
+  window slot's ethertype bits and the twin of one on the input register's,
+  built from six spares of two groups;
 * changed wires lie on M2 to M4 and the vias V1 to V3, with the pads of
   the V1 vias on M1 (DR-30). M5, M6, V4 and V5, where the clock trunks, the
   straps and the long wires are, stay as they are. The search draws only on

@@ -288,12 +288,12 @@ SRAM figure rests on the macro's typical-only view.
      - 0
      - 0 beyond the stock rules at every level
      - pipe 4,579.4, ECO'd and metal-ECO'd pipe 4,631.6, top 5,969.8 (29,626 cells, 1,483 hold buffers)
-   * - aging-rule, every level laid out again with the AGING rule 3T + P(H) < 4096, make signoff --record (development build)
+   * - aging-rule, every level laid out again with the AGING rule 3T + P(H) < 4096, make signoff --record on commit 95fecd0 (development build)
      - all six levels
-     - GDS; SIGNOFF PASS mfc_pipe, mfc_top, mfc_pipe_eco; SIGNOFF OPEN mfc_top_eco on its 'tool:' rows; SIGNOFF FAIL mfc_pipe_metal (equiv, rtl) and mfc_top_metal (levels); power and, with ECO'd pipes, placed cells over target
-     - pipe +43.9, top +21.0, ECO'd pipe +42.0, metal-ECO'd pipe +38.3, flat +18.9, +17.3 and +11.1 (sign-off)
+     - GDS; SIGNOFF PASS mfc_pipe, mfc_top, mfc_pipe_eco, mfc_pipe_metal; SIGNOFF OPEN mfc_top_eco and mfc_top_metal on their 'tool:' rows; targets 14 of 14 frozen, power over target with the ECO'd pipes (96.30 and 96.31 mW)
+     - pipe +49.7, top +12.8, ECO'd pipe +39.8, metal-ECO'd pipe +39.8, flat +6.4, +6.2 and +4.7 (sign-off)
      - 0
-     - pipe +6.1, top +9.0, ECO'd pipe +6.6, metal-ECO'd pipe +6.8, flat +8.9 and +7.5 with each (sign-off)
+     - pipe +6.6, top +5.0, ECO'd pipe +6.9, metal-ECO'd pipe +7.1, flat +5.3 with each (sign-off)
      - 0
      - 0 beyond the stock rules at every level
-     - pipe 4,584.1 (28,221 placed cells, 510 hold buffers), top 30,926 placed cells, 1,772 hold buffers
+     - pipe 4,583.4 (28,187 placed cells, 444 hold buffers), top 29,938 placed cells, 1,727 hold buffers
