@@ -145,6 +145,13 @@ with the SRAMs clocked last, the view's insertion delay ran to an SRAM clock
 pin and would have clocked the pipes about 118 ps early. ``clk_reg`` gets
 delay cells at its root, so it reaches its registers within 5 ps of ``clk``.
 
+Registers that load only on some edges sit behind clock gates of their own,
+so that the part of each tree that clocks every edge stays small. In the
+pipe page (``mfc_regs``) the settings open on a write, each counter on the
+edge that counts, the captured request on a request and the read data on the
+two edges after one; the pulses, the request flag, the acknowledge and the
+AGING change flag run on every edge. Every gate is open throughout reset.
+
 Test structure
 --------------
 

@@ -205,6 +205,7 @@ module mfc_pipe
   mfc_regs u_regs (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .reg_req(reg_req),
     .reg_we(reg_we),
     .reg_addr(reg_addr),

@@ -4,6 +4,7 @@ module mfc_regs
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic reg_req,
   input  logic reg_we,
@@ -28,11 +29,21 @@ module mfc_regs
   output logic aging_change
 );
 
+  // Registers that change only on an access or an event hold behind clock gates, open on those
+  // edges and throughout reset; the pulses, the request and the acknowledge run on every edge.
   // port flops
   logic request;
   logic request_write;
   logic [7:0] request_address;
   logic [31:0] request_data;
+  logic request_clock;
+
+  clock_gate u_request_gate (
+    .clk(clk),
+    .enable(reg_req),
+    .test_enable(scan_en),
+    .gated_clk(request_clock)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -42,7 +53,7 @@ module mfc_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge request_clock) begin
     request_write <= reg_we;
     request_address <= reg_addr;
     request_data <= reg_wdata;
@@ -65,15 +76,23 @@ module mfc_regs
   assign aging_taken = write_strobe & (request_address == REG_AGING) & (new_shift <= 6'd52) & ((new_timeout == '0) | (aging_span < 15'd4096));
   assign aging_differs = (new_timeout != timeout) | (new_shift != stamp_shift);
 
-  // settings
-  always_ff @(posedge clk) begin
+  // settings, written by the register bus alone
+  logic settings_clock;
+
+  clock_gate u_settings_gate (
+    .clk(clk),
+    .enable(~rst_n | write_strobe),
+    .test_enable(scan_en),
+    .gated_clk(settings_clock)
+  );
+
+  always_ff @(posedge settings_clock) begin
     if (!rst_n) begin
       enable <= 1'b1;
       pw_low <= '0;
       pw_high <= '0;
       timeout <= '0;
       stamp_shift <= 6'd10;
-      aging_change <= 1'b0;
     end else begin
       if (write_strobe && request_address == REG_CONTROL) begin
         enable <= request_data[0];
@@ -88,6 +107,13 @@ module mfc_regs
         timeout <= new_timeout;
         stamp_shift <= new_shift;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aging_change <= 1'b0;
+    end else begin
       aging_change <= aging_taken & aging_differs;
     end
   end
@@ -108,21 +134,43 @@ module mfc_regs
       hit_pulse <= 1'b0;
       miss_pulse <= 1'b0;
       eviction_pulse <= 1'b0;
-      headers <= '0;
-      hits <= '0;
-      misses <= '0;
-      evictions <= '0;
     end else begin
       header_pulse <= count_header;
       hit_pulse <= count_hit;
       miss_pulse <= count_miss;
       eviction_pulse <= count_eviction;
-      headers <= headers + 32'(header_pulse);
-      hits <= hits + 32'(hit_pulse);
-      misses <= misses + 32'(miss_pulse);
-      evictions <= evictions + 32'(eviction_pulse);
     end
   end
+
+  // each counter behind its own gate, open on the edges that count
+  logic [3:0] count_pulse;
+
+  assign count_pulse = {eviction_pulse, miss_pulse, hit_pulse, header_pulse};
+
+  for (genvar counter = 0; counter < 4; counter++) begin : g_count
+    logic count_clock;
+    logic [31:0] count;
+
+    clock_gate u_count_gate (
+      .clk(clk),
+      .enable(~rst_n | count_pulse[counter]),
+      .test_enable(scan_en),
+      .gated_clk(count_clock)
+    );
+
+    always_ff @(posedge count_clock) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else begin
+        count <= count + 32'd1;
+      end
+    end
+  end
+
+  assign headers = g_count[0].count;
+  assign hits = g_count[1].count;
+  assign misses = g_count[2].count;
+  assign evictions = g_count[3].count;
 
   // read data and acknowledge, two cycles after the request
   logic [31:0] read_value;
@@ -145,9 +193,26 @@ module mfc_regs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reg_ack <= 1'b0;
-      reg_rdata <= '0;
     end else begin
       reg_ack <= request;
+    end
+  end
+
+  // Read data change only on the edge after a request (its value) and on the one after that
+  // (back to zero); on the other edges they load the zero that they hold.
+  logic read_clock;
+
+  clock_gate u_read_gate (
+    .clk(clk),
+    .enable(~rst_n | request | reg_ack),
+    .test_enable(scan_en),
+    .gated_clk(read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    if (!rst_n) begin
+      reg_rdata <= '0;
+    end else begin
       reg_rdata <= (request & ~request_write) ? read_value : 32'd0;
     end
   end
