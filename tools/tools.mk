@@ -14,6 +14,9 @@ PNR_RUN = $(PNR) -threads $(THREADS) -no_init -no_splash -exit
 # Hold repair pads the ends that already meet its margin unless told not to: at the top that
 # took 1,401 buffers for 52 failing ends on global routes.
 PNR_HOLD_REPAIR_OPTIONS = -hold_missed_only
+# The ECO's second setup repair runs at laypnr's higher effort (set_effort, its own command),
+# from this hook
+PNR_ECO_REPAIR_HOOK = tools/eco_repair_effort.tcl
 
 # simulation and equivalence
 SIM = poppy
