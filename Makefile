@@ -597,10 +597,12 @@ $(BUILD)/mfc_pipe_eco/eco_routed.odb: $(BUILD)/mfc_pipe_eco/eco.stamp
 # setup repaired on the extracted ECO layout at the slow corner, on the ECO's cells alone
 $(BUILD)/mfc_pipe_eco/eco_repair.stamp: $(BUILD)/mfc_pipe_eco/eco_routed.odb FORCE
 	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(PNR_HOLD_REPAIR_OPTIONS) $(LAYOUT_DONT_USE), $< $(call stage_inputs,mfc_pipe) \
-	  flow/stages/eco_repair.tcl flow/lib/eco.tcl flow/mfc_pipe/eco.tcl $(PLATFORM_DIR)/rcx_patterns.rules)
+	  flow/stages/eco_repair.tcl flow/lib/eco.tcl flow/mfc_pipe/eco.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
+	  $(PNR_ECO_REPAIR_HOOK))
 
 $(BUILD)/mfc_pipe_eco/routed.odb: $(BUILD)/mfc_pipe_eco/eco_repair.stamp
-	$(call run_stage,mfc_pipe_eco,eco_repair,,CORNERS=SS LIB_FILES_SS="$(SS_LIBS) $(MACRO_LIBS)")
+	$(call run_stage,mfc_pipe_eco,eco_repair,,CORNERS=SS LIB_FILES_SS="$(SS_LIBS) $(MACRO_LIBS)" \
+	  ECO_REPAIR_HOOK="$(PNR_ECO_REPAIR_HOOK)")
 
 # The frozen cells that the ECO takes out, for the ECO's sign-off, which must match the run
 .PHONY: eco-frozen eco_frozen_check

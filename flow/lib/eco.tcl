@@ -115,3 +115,89 @@ proc route_violations { marker } {
   drt::check_drc -output_file $reports/$marker.rpt -marker_name $marker
   return [[[ord::get_db_block] findMarkerCategory $marker] getMarkerCount]
 }
+
+# Setup on the worst path by load isolation: while the worst path misses the target (ps), the
+# net on it with the most loads off the path that may change hands those loads to a new
+# buffer at their mean place, so that its driver sees the path's load alone. A buffer that
+# does not raise the worst slack by half a ps is taken out again, and its net not tried
+# again. Ends when the worst path meets the target, no net on it is left, or at the limit.
+proc isolate_loads { target limit master } {
+  set block [ord::get_db_block]
+  set done [dict create]
+  set added 0
+  set tried 0
+  while { $added < $limit && $tried < 4 * $limit } {
+    incr tried
+    set pe [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+    set slack [get_property $pe slack]
+    if { $slack >= $target } {
+      break
+    }
+    set end [get_full_name [get_property $pe endpoint]]
+    set points [lmap pt [get_property $pe points] { get_property $pt pin }]
+    set best ""
+    set best_loads 0
+    for { set k 0 } { $k < [llength $points] - 1 } { incr k } {
+      set pin [lindex $points $k]
+      if { [get_property $pin direction] ne "output" } {
+        continue
+      }
+      set name [get_full_name $pin]
+      set cut [string last / $name]
+      set iterm [[$block findInst [string range $name 0 [expr { $cut - 1 }]]] \
+        findITerm [string range $name [expr { $cut + 1 }] end]]
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [dict exists $done [$net getName]] || [$net isDoNotTouch] } {
+        continue
+      }
+      set next [get_full_name [lindex $points [expr { $k + 1 }]]]
+      set loads {}
+      foreach it [$net getITerms] {
+        if { [$it isInputSignal] && ![[$it getInst] isDoNotTouch]
+          && "[[$it getInst] getName]/[[$it getMTerm] getName]" ne $next } {
+          lappend loads $it
+        }
+      }
+      if { [llength $loads] >= 2 && [llength $loads] > $best_loads } {
+        set best_loads [llength $loads]
+        set best [list $net $loads]
+      }
+    }
+    if { $best eq "" } {
+      puts [format "eco repair: no net left to isolate on the path to %s at %.1f ps" $end $slack]
+      break
+    }
+    lassign $best net loads
+    dict set done [$net getName] 1
+    set x 0
+    set y 0
+    foreach it $loads {
+      lassign [[$it getInst] getLocation] lx ly
+      set x [expr { $x + $lx }]
+      set y [expr { $y + $ly }]
+    }
+    set x [ord::dbu_to_microns [expr { $x / [llength $loads] }]]
+    set y [ord::dbu_to_microns [expr { $y / [llength $loads] }]]
+    set pins [lmap it $loads {
+      get_pins [string map {[ \\[ ] \\]} "[[$it getInst] getName]/[[$it getMTerm] getName]"]
+    }]
+    if { [catch { insert_buffer -buffer_cell $master -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_iso_$added -net_name eco_iso_net_$added } buffer] } {
+      puts "eco repair: [$net getName] takes no buffer: $buffer"
+      continue
+    }
+    set after [get_property [lindex [find_timing_paths -path_delay max -group_path_count 1] 0] slack]
+    if { $after < $slack + 0.5 } {
+      remove_buffers [get_full_name $buffer]
+      puts [format "eco repair: %d loads of %s: worst %.1f to %.1f ps from %s, taken out" \
+        [llength $loads] [$net getName] $slack $after $end]
+      continue
+    }
+    incr added
+    puts [format "eco repair: %d loads of %s behind a buffer: worst %.1f to %.1f ps from %s" \
+      [llength $loads] [$net getName] $slack $after $end]
+  }
+  set worst [get_property [lindex [find_timing_paths -path_delay max -group_path_count 1] 0] slack]
+  puts [format "eco repair: %d buffers isolate loads, worst setup slack %.1f ps" $added $worst]
+  return $added
+}

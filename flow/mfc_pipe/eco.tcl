@@ -24,6 +24,11 @@ set eco_chain_group 2
 # frozen wires, the repaired nets lost 15 ps into the hash register from a margin of 15 ps.
 set eco_route_setup_margin 40
 
+# Load isolation between the two repairs: its target (ps), its most buffers, and their cell
+set eco_isolation_target 15
+set eco_isolation_limit 250
+set eco_isolation_buffer BUFx4_ASAP7_75t_R
+
 # Metal-only ECO: the layers on which its changed nets are routed again; M5, M6 and the vias
 # V4 and V5 keep every shape of the start layout (doc/floorplan.rst, The metal-only ECO)
 set metal_eco_layers M2-M4

@@ -60,6 +60,15 @@ dict for { inst _ } $frozen_insts {
   }
 }
 repair_timing -setup -setup_margin $eco_route_setup_margin -skip_buffer_removal
+# The repair sizes the new cells and stops short of the margin, where the paths' frozen drivers
+# carry loads off the path (on the pipe of commit 81a6312, 10 ps under zero into the walker's
+# and the hash registers). Load isolation takes the worst of them past zero, and a second
+# repair, at the effort that the tools' hook sets, then sizes the new cells to the margin.
+isolate_loads $eco_isolation_target $eco_isolation_limit $eco_isolation_buffer
+foreach hook [tool_options ECO_REPAIR_HOOK] {
+  source $hook
+}
+repair_timing -setup -setup_margin $eco_route_setup_margin -skip_buffer_removal
 foreach inst $firm {
   $inst setPlacementStatus PLACED
 }
