@@ -188,16 +188,26 @@ foreach fix $metal_fixes {
     lappend pins [list $inst $pin_name]
   }
 
-  # Two forms, the one of fewer spares taken (the first on a tie): AND as NAND and inverter, OR
-  # as NOR and inverter; or, by De Morgan, AND as NOR and OR as NAND of the complements. A
-  # complement that no start net carries takes one more inverter.
+  # Three forms, the one of fewer spares taken: AND as NAND and inverter, OR as NOR and
+  # inverter; by De Morgan, AND as NOR and OR as NAND of the complements; and AND as an AO22
+  # whose second pair stays on the tie-low net, one cell, where n passes one stage fewer than
+  # through a NAND and an inverter (on the pipe of commit 81a6312 those two spares left the
+  # path into header_mpls 9.2 ps short at sign-off). A complement that no start net carries
+  # takes one more inverter. On a tie the complements' form comes first, then the AO22.
   set n_complement [expr { [dict exists $fix n_complement] ? [dict get $fix n_complement] : "" }]
   set m_complement [expr { [dict exists $fix m_complement] ? [dict get $fix m_complement] : "" }]
   set invert_m [dict get $fix invert_m]
   set direct_cost [expr { 2 + ($invert_m && $m_complement eq "") }]
   set complement_cost [expr { 1 + ($n_complement eq "") + (!$invert_m && $m_complement eq "") }]
-  set direct [expr { $direct_cost <= $complement_cost }]
-  if { $direct } {
+  set and_or_cost [expr { [dict get $fix op] eq "and" ? 1 + ($invert_m && $m_complement eq "") : 1000 }]
+  set and_or [expr { $and_or_cost < $complement_cost && $and_or_cost <= $direct_cost }]
+  set direct [expr { !$and_or && $direct_cost <= $complement_cost }]
+  if { $and_or } {
+    set gate AO22x1
+    set kinds [list $gate]
+    # the gate's first pair: n, and m or its complement
+    set inputs [list [list $n "-"] [list $m [expr { $invert_m ? $m_complement : "-" }]]]
+  } elseif { $direct } {
     set gate [expr { [dict get $fix op] eq "and" ? "NAND2x1" : "NOR2x1" }]
     set kinds [list $gate INVx2]
     # the gate's inputs: n, and m or its complement
@@ -238,8 +248,13 @@ foreach fix $metal_fixes {
       lappend gate_nets [new_output $extra Y ${name}_$pin_name]
     }
   }
-  wire_input $gate_inst A [lindex $gate_nets 0]
-  wire_input $gate_inst B [lindex $gate_nets 1]
+  if { $and_or } {
+    wire_input $gate_inst A1 [lindex $gate_nets 0]
+    wire_input $gate_inst A2 [lindex $gate_nets 1]
+  } else {
+    wire_input $gate_inst A [lindex $gate_nets 0]
+    wire_input $gate_inst B [lindex $gate_nets 1]
+  }
   if { $direct } {
     set inner [new_output $gate_inst Y ${name}_inner]
     set inverter [lindex $spares 1]
