@@ -525,13 +525,17 @@ pipe's final layout and may change only wires and vias:
   already matches; fixes are taken one at a time, the one that mends the most
   patterns first, on 20,480 patterns, and the result must hold on a fresh
   draw of as many. Each fix is built in the form of fewer spares: an AND as
-  a NAND and an inverter or, by De Morgan, as a NOR of the complements, an OR
-  as a NOR and an inverter or as a NAND of the complements. A complement
-  that a start net carries on every pattern is read from that net, and one
-  that none carries takes one more inverter; so an OR of n with the
-  complement of m is a NAND of m and an inverted n, two spares where the
-  first form takes three. Each fewer spare is one gate and one net less that
-  switch on the workload. A fix reads m from the start net nearest its
+  a NAND and an inverter, as one AO22 whose second pair stays on the tie-low
+  net, or, by De Morgan, as a NOR of the complements; an OR as a NOR and an
+  inverter or as a NAND of the complements. A complement that a start net
+  carries on every pattern is read from that net, and one that none carries
+  takes one more inverter; so an OR of n with the complement of m is a NAND
+  of m and an inverted n, two spares where the first form takes three. On a
+  tie the complements' form comes first, then the AO22. Each fewer spare is
+  one gate and one net less that switch on the workload, and the AO22 puts
+  one stage less on its inputs' paths than the NAND and inverter (the path
+  into ``header_mpls`` through the AND fix met setup in sign-off so, and
+  missed it by 9.2 ps with the two spares). A fix reads m from the start net nearest its
   loads among those that carry m's value on every pattern under the same
   structure rules. The spares of a fix come from the one group (all inputs
   on the tie net, output open) that adds the least wire: the sum, over the

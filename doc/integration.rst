@@ -34,9 +34,9 @@ matter. The design uses only the rising edges of ``clk_reg`` and gates none of
 its flops, so the quarter duty cycle that a clock gate gives is as good as a
 half. The two clocks are timed as synchronous. Every path between them is
 timed to the next edge of the capturing clock, and there are no synchronizers.
-With the delivered layouts the worst of these paths leave 17.5 ps of hold
-slack at FF for a ``clk_reg`` edge that arrives early and 30.8 ps for one that
-arrives late, beyond the 8 ps hold uncertainty, and more than 330 ps of setup
+With the delivered layouts the worst of these paths leave 27.5 ps of hold
+slack at FF for a ``clk_reg`` edge that arrives early and 21.6 ps for one that
+arrives late, beyond the 8 ps hold uncertainty, and more than 280 ps of setup
 slack at SS. That is the skew that the chip may leave between the two ports
 (``clocks.txt`` of each ``make flat_timing`` run).
 
@@ -131,7 +131,7 @@ figures include the 5 ns period. ``make flat_timing`` generates the table
 (``scripts/pipe_budgets.py``), fails if a group lacks a path, a figure is
 negative or the top leaves less than a group's minimum budget, and ``make
 pipe-budgets`` copies it here. The figures below are from the delivered
-layouts (runs/aging-rule).
+layouts (runs/page-gates).
 
 .. include:: pipe_budgets.inc
 
@@ -170,18 +170,18 @@ the routed layouts into the sign-off configurations.
      - the chip's M9 bumps: VDD at x = 25 + 50i and y = 25 + 50j um from the die's corner, VSS 25 um further in x and y, each on the nearest M9 strap of its rail
      - 48, 40
      - 2.5%
-     - 1.554% (VDD)
+     - 1.482% (VDD)
    * - pipe
      - where the top's M7 straps cross the pipe's M6 pins, at the same points in all four copies
      - 333, 370
      - 0.5%
-     - 0.451% (VSS, under a clock tree buffer)
+     - 0.451% (VDD)
 
 The chip must feed each rail at least at the bump points above. The drop in
 the chip's own grid above M9 is outside these figures. Sign-off takes the drop
-at the power of the benches' workload at TT, 19.8 mW a pipe and 95.69 mW for
+at the power of the benches' workload at TT, 19.3 mW a pipe and 94.22 mW for
 the subsystem, with 2 mW added to each SRAM, and the top counts each pipe at
-its own run's power. Together the two drops come to 2.005% of the 3%.
+its own run's power. Together the two drops come to 1.934% of the 3%.
 
 Scan
 ----
@@ -244,7 +244,7 @@ view of the pipe is then rebuilt from the ECO'd layout.
    * - pipe netlist, parasitics and GDS
      - rebuilt, with every cell that the change does not touch in its place
    * - pipe scan chains
-     - the ECO's 42 new flops join chains 2 to 4, which then hold 700, 704 and 690 flops; the other five keep their lengths
+     - the ECO's 42 new flops join chains 2 to 4, which then hold 704, 702 and 688 flops; the other five keep their lengths
    * - top
      - its own layout stands, since the pipe's outline and pins do not change. Its GDS and flat timing are redone with the ECO'd pipe.
 
@@ -271,13 +271,13 @@ parasitics, with that derate):
    * - figure
      - value on the delivered frozen layouts
    * - setup of paths out of and into an SRAM, at SS
-     - +152.9 ps (read data into the sweeper), +132.5 ps (write data)
+     - +122.4 ps (read data into the sweeper), +92.2 ps (write data)
    * - hold of paths into and out of an SRAM, at FF
-     - +17.8 ps (write data), +149.7 ps (read data capture)
+     - +26.7 ps (write data), +140.5 ps (read data capture)
    * - power, at TT
-     - 19.8 mW a pipe, 95.69 mW for the subsystem
+     - 19.3 mW a pipe, 94.22 mW for the subsystem
    * - static IR drop
-     - 0.451% in the pipe, 1.554% in the top
+     - 0.451% in the pipe, 1.482% in the top
 
 The SRAM figures come from ``srams.txt`` of each ``make flat_timing`` run. No
 path through a port group or between the two clocks touches an SRAM, so the

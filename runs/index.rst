@@ -297,3 +297,12 @@ SRAM figure rests on the macro's typical-only view.
      - 0
      - 0 beyond the stock rules at every level
      - pipe 4,583.4 (28,187 placed cells, 444 hold buffers), top 29,938 placed cells, 1,727 hold buffers
+   * - page-gates, every level laid out again with the pipe page's clock gates, make signoff --record on commits 81a6312 (frozen levels) and 749dc75 (ECO levels; development build)
+     - all six levels
+     - GDS; SIGNOFF PASS mfc_pipe, mfc_top, mfc_pipe_eco, mfc_pipe_metal; SIGNOFF OPEN mfc_top_eco on its 'tool:' rows; SIGNOFF FAIL mfc_top_metal on slack (the metal-ECO'd pipe's view, minimum period 1,024.6 ps) besides its 'tool:' rows; targets 14 of 14 at all three designs (power 94.22, 94.84 and 94.85 mW)
+     - pipe +47.5, top +22.6, ECO'd pipe +42.1, metal-ECO'd pipe +3.1, flat +14.6, +13.8 and -24.6 (sign-off; flat in the flow's timing)
+     - 0 (flat with the metal-ECO'd pipes: 1 run fails)
+     - pipe +9.8, top +4.5, ECO'd and metal-ECO'd pipe +9.9, flat +6.5 with each (sign-off)
+     - 0
+     - 0 beyond the stock rules at every level
+     - pipe 4,584.6 (28,058 placed cells, 380 hold buffers), top 30,118 placed cells, 1,677 hold buffers
