@@ -750,29 +750,15 @@ $(BUILD)/mfc_pipe_metal/fixes.tcl: $(BUILD)/mfc_pipe_metal/synth.v $(BUILD)/mfc_
 	mv $@.tmp $@
 	cat $(@D)/reports/fixes.txt
 
-# the loads that move behind spare buffers, from the ECO'd pipe's extracted timing at SS
-$(BUILD)/mfc_pipe_metal/plan.stamp: $(BUILD)/mfc_pipe_eco/final.odb $(BUILD)/mfc_pipe_metal/fixes.tcl FORCE
+# the fixes wired from spares on the ECO'd pipe's routed database; then the frozen flow's final
+# stages
+$(BUILD)/mfc_pipe_metal/metal.stamp: $(BUILD)/mfc_pipe_eco/final.odb $(BUILD)/mfc_pipe_metal/fixes.tcl FORCE
 	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(LAYOUT_DONT_USE), $(BUILD)/mfc_pipe_eco/final.def \
-	  $(BUILD)/mfc_pipe_eco/final.spef $(BUILD)/mfc_pipe_metal/fixes.tcl $(call stage_inputs,mfc_pipe) \
-	  flow/stages/eco_metal_plan.tcl flow/mfc_pipe/eco.tcl flow/mfc_pipe/eco_metal.tcl)
-
-$(BUILD)/mfc_pipe_metal/plan.tcl: $(BUILD)/mfc_pipe_metal/plan.stamp
-	$(call run_stage,mfc_pipe_metal,eco_metal_plan,,CORNERS=SS LIB_FILES_SS="$(SS_LIBS) $(MACRO_LIBS)" \
-	  START_DB=$(BUILD)/mfc_pipe_eco/final.odb START_SPEF=$(BUILD)/mfc_pipe_eco/final.spef \
-	  FIXES=$(BUILD)/mfc_pipe_metal/fixes.tcl PLAN=$@)
-	cat $(BUILD)/mfc_pipe_metal/reports/eco_metal_plan.txt
-
-# the fixes and the plan's isolations wired from spares on the ECO'd pipe's routed database;
-# then the frozen flow's final stages
-$(BUILD)/mfc_pipe_metal/metal.stamp: $(BUILD)/mfc_pipe_eco/final.odb $(BUILD)/mfc_pipe_metal/fixes.tcl \
-  $(BUILD)/mfc_pipe_metal/plan.tcl FORCE
-	$(call stamp,$(TOOL_VERSIONS) $(PNR_RUN) $(LAYOUT_DONT_USE), $(BUILD)/mfc_pipe_eco/final.def \
-	  $(BUILD)/mfc_pipe_metal/fixes.tcl $(BUILD)/mfc_pipe_metal/plan.tcl $(call stage_inputs,mfc_pipe) \
-	  flow/stages/eco_metal.tcl flow/mfc_pipe/eco.tcl flow/mfc_pipe/eco_metal.tcl)
+	  $(BUILD)/mfc_pipe_metal/fixes.tcl $(call stage_inputs,mfc_pipe) flow/stages/eco_metal.tcl flow/mfc_pipe/eco.tcl)
 
 $(BUILD)/mfc_pipe_metal/routed.odb: $(BUILD)/mfc_pipe_metal/metal.stamp
 	$(call run_stage,mfc_pipe_metal,eco_metal,,$(call both_corners,mfc_pipe) START_DB=$(BUILD)/mfc_pipe_eco/final.odb \
-	  FIXES=$(BUILD)/mfc_pipe_metal/fixes.tcl PLAN=$(BUILD)/mfc_pipe_metal/plan.tcl)
+	  FIXES=$(BUILD)/mfc_pipe_metal/fixes.tcl)
 
 # the metal-only ECO keeps the ECO'd pipe's scan chains as they are
 $(BUILD)/mfc_pipe_metal/reports/scan_chains.txt: $(BUILD)/mfc_pipe_eco/reports/scan_chains.txt

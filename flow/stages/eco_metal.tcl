@@ -6,7 +6,6 @@ source flow/lib/flow.tcl
 set block_name [setting BLOCK]
 source flow/$block_name/setup.tcl
 source flow/$block_name/eco.tcl
-source flow/$block_name/eco_metal.tcl
 set ::clock_tree_built 1
 read_design [setting START_DB]
 set dir [setting RESULTS_DIR]
@@ -15,7 +14,6 @@ file mkdir $reports
 set block [ord::get_db_block]
 set db [ord::get_db]
 source [setting FIXES]
-source [setting PLAN]
 
 proc db_name { name } {
   return [string map {[ \\[ ] \\]} $name]
@@ -282,48 +280,6 @@ foreach fix $metal_fixes {
     [join [lmap inst $spares { $inst getName }] {, }]]
   incr index
 }
-
-# The plan's load isolations (flow/stages/eco_metal_plan.tcl): each net's listed loads move to
-# the output of a free spare buffer on it, from the group that adds the least wire to the net's
-# driver and those loads.
-set isolation 0
-foreach entry $metal_isolations {
-  set net [find_net [dict get $entry net]]
-  set places {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      lappend places [list [center_of [$iterm getInst]]]
-    }
-  }
-  set moved {}
-  foreach pin [dict get $entry pins] {
-    lassign $pin cell pin_name
-    set inst [$block findInst [db_name $cell]]
-    if { $inst eq "NULL" } {
-      error "eco metal: the layout has no cell $cell"
-    }
-    set iterm [$inst findITerm $pin_name]
-    if { [$iterm getNet] ne $net } {
-      error "eco metal: $cell/$pin_name is not on [$net getName] in the layout"
-    }
-    lappend moved $iterm
-    lappend places [list [center_of $inst]]
-  }
-  lassign [take_spares $places [list $eco_metal_isolation_cell]] group spares distance
-  set buffer [lindex $spares 0]
-  $buffer setDoNotTouch 0
-  wire_input $buffer A $net
-  set out [new_output $buffer Y ${eco_prefix}metal_isolation_$isolation]
-  foreach iterm $moved {
-    $iterm disconnect
-    $iterm connect $out
-  }
-  $buffer setDoNotTouch 1
-  lappend used [$buffer getName]
-  puts $listing [format "isolation %d: %d loads of %s behind %s, from group %s with about %.1f um of new wire" \
-    $isolation [llength $moved] [$net getName] [$buffer getName] $group [ord::dbu_to_microns [expr { int($distance) }]]]
-  incr isolation
-}
 close $listing
 
 # Every net that the fixes touch is routed again on the layers that may change, and every other
@@ -362,7 +318,6 @@ check_supplies
 
 set summary [open $reports/eco_metal_summary.txt w]
 puts $summary "fixes [llength $metal_fixes]"
-puts $summary "isolations $isolation"
 puts $summary "spares_used [llength $used]"
 puts $summary "nets_rerouted [llength $rerouted]"
 close $summary
