@@ -417,9 +417,11 @@ $(foreach run,$(FLAT_RUNS),$(eval $(call flat_timing_run,$(word 1,$(subst _, ,$(
 
 # the check of every run against the pipe's own routed figures
 FLAT_PIPE_SUMMARIES := $(foreach corner,$(REPORT_CORNERS),$(BUILD)/$(PIPE_LEVEL)/reports/final_$(corner)_summary.txt)
+# A miss that can't be met stands in signoff/pending as FLAT_DIR's name:MODE_CORNER:SIDE.
 $(FLAT_DIR)/check.txt: $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run)/summary.txt) $(FLAT_PIPE_SUMMARIES) \
-  scripts/check_flat_timing.py
+  scripts/check_flat_timing.py signoff/pending
 	$(PYTHON) scripts/check_flat_timing.py --pipe-reports $(BUILD)/$(PIPE_LEVEL)/reports \
+	  --listed signoff/pending --name $(notdir $(FLAT_DIR)) \
 	  $(addprefix $(FLAT_DIR)/,$(FLAT_RUNS)) > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
 	cat $@
@@ -453,6 +455,20 @@ flat_timing_selftest: $(FLAT_LEVELS) $(FLAT_PIPE_SUMMARIES) tests/cases/flat_tim
 	  $(FLAT_SELFTEST_DIR)/short_SS > $(FLAT_SELFTEST_DIR)/short_check.txt; then \
 	  echo "flat timing self-test: the check passed a run that fails setup"; exit 1; fi
 	grep -q '^FAIL short_SS: setup WNS -' $(FLAT_SELFTEST_DIR)/short_check.txt
+	printf '%s\n' 'selftest:short_SS:setup -1.0 ps at 1 endpoints, a row better than the run' \
+	  'selftest:func_FF:setup -1.0 ps at 1 endpoints, a row for a run that passes' > $(FLAT_SELFTEST_DIR)/listed
+	if $(PYTHON) scripts/check_flat_timing.py --pipe-reports $(BUILD)/$(PIPE_LEVEL)/reports \
+	  --listed $(FLAT_SELFTEST_DIR)/listed --name selftest $(FLAT_SELFTEST_DIR)/short_SS $(FLAT_DIR)/func_FF \
+	  > $(FLAT_SELFTEST_DIR)/listed_check.txt; then \
+	  echo "flat timing self-test: the check passed listed misses that are worse or gone"; exit 1; fi
+	grep -q '^FAIL listed: selftest:short_SS:setup is worse than its row' $(FLAT_SELFTEST_DIR)/listed_check.txt
+	grep -q '^FAIL listed: selftest:func_FF:setup no longer fails' $(FLAT_SELFTEST_DIR)/listed_check.txt
+	printf '%s\n' 'selftest:short_SS:setup the figure left out' > $(FLAT_SELFTEST_DIR)/listed
+	if $(PYTHON) scripts/check_flat_timing.py --pipe-reports $(BUILD)/$(PIPE_LEVEL)/reports \
+	  --listed $(FLAT_SELFTEST_DIR)/listed --name selftest $(FLAT_SELFTEST_DIR)/short_SS \
+	  > $(FLAT_SELFTEST_DIR)/listed_check.txt; then \
+	  echo "flat timing self-test: the check read a listed miss without its figure"; exit 1; fi
+	grep -q '^FAIL listed: .* does not start with its figure' $(FLAT_SELFTEST_DIR)/listed_check.txt
 	if $(PYTHON) scripts/pipe_budgets.py --config signoff/mfc_pipe.toml --out $(FLAT_SELFTEST_DIR)/short_budgets.inc \
 	  --setup func=$(FLAT_SELFTEST_DIR)/short_SS --hold func=$(FLAT_DIR)/func_FF \
 	  --setup shift=$(FLAT_DIR)/shift_SS --hold shift=$(FLAT_DIR)/shift_FF > $(FLAT_SELFTEST_DIR)/short_budgets.txt; then \
@@ -462,7 +478,7 @@ flat_timing_selftest: $(FLAT_LEVELS) $(FLAT_PIPE_SUMMARIES) tests/cases/flat_tim
 	  PIPE_SPEF=$(BUILD)/mfc_top/final.spef); then \
 	  echo "flat timing self-test: the session read a pipe SPEF that does not fit"; exit 1; fi
 	grep -q 'parasitics: STA-' $(FLAT_SELFTEST_DIR)/func_SS.log
-	echo "flat timing self-test: both bad inputs fail, the budget table too" > $(FLAT_SELFTEST_DIR)/result.txt
+	echo "flat timing self-test: both bad inputs fail, the budget table too, and listed misses that are worse, gone or without a figure" > $(FLAT_SELFTEST_DIR)/result.txt
 	cat $(FLAT_SELFTEST_DIR)/result.txt
 
 # Gate-level checks of the routed netlists: a scan shift through every chain, and a four-state

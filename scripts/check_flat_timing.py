@@ -1,5 +1,11 @@
 #!/usr/bin/env python3
-"""Holds the flat timing of the top and its pipe copies to zero negative slack."""
+"""Holds the flat timing of the top and its pipe copies to zero negative slack.
+
+A miss that can't be met stands as a row of the open-items list (--listed), keyed
+NAME:MODE_CORNER:SIDE, whose reason starts with its figure, as in '-24.6 ps at 4 endpoints'. The
+run's slack faults on that side then print as a listed miss, as long as the worst slack and the
+count of failing endpoints are no worse than the row's figure and nothing fails across a pipe's
+boundary. A row whose run no longer fails, or whose figure can't be read, is a fault."""
 
 import argparse
 import re
@@ -53,9 +59,41 @@ SLACK_LINE = re.compile(r"\s*(%s)\s+slack \((MET|VIOLATED)\)" % NUMBER)
 class Faults:
     def __init__(self):
         self.items = []
+        self.slack = {}
 
-    def add(self, run, text):
+    def add(self, run, text, side=None):
+        """A fault; side names a slack fault that a listed miss of that side may cover."""
         self.items.append(f"{run}: {text}")
+        if side:
+            self.slack.setdefault((run, side), []).append(len(self.items) - 1)
+
+
+LISTED_FIGURE = re.compile(r"(-\d+(?:\.\d+)?) ps at (\d+) endpoints?\b")
+
+
+def read_listed(path, name, faults):
+    """The rows of the open-items list for NAME: {(run, side): (slack, endpoints, reason)}."""
+    listed = {}
+    if not path.is_file():
+        faults.add("listed", f"missing open-items list {path}")
+        return listed
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        key, _, reason = line.strip().partition(" ")
+        parts = key.split(":")
+        if parts[0] != name:
+            continue
+        if len(parts) != 3 or parts[2] not in SIDES:
+            faults.add("listed", f"{path} line {number}: key {key} is not {name}:MODE_CORNER:SIDE")
+            continue
+        figure = LISTED_FIGURE.match(reason.strip())
+        if not figure:
+            faults.add("listed", f"{path} line {number}: the reason does not start with its figure, "
+                       "'SLACK ps at N endpoints'")
+            continue
+        listed[(parts[1], parts[2])] = (float(figure.group(1)), int(figure.group(2)), reason.strip())
+    return listed
 
 
 def read_lines(path, faults, run):
@@ -122,11 +160,11 @@ def check_summary(run_dir, summary, faults):
         tns = number(summary, f"{side}_tns_ps", faults, run)
         count = number(summary, f"{side}_violations", faults, run)
         if wns is not None and wns < 0:
-            faults.add(run, f"{side} WNS {wns:.1f} ps")
+            faults.add(run, f"{side} WNS {wns:.1f} ps", side)
         if tns is not None and tns < 0:
-            faults.add(run, f"{side} TNS {tns:.1f} ps")
+            faults.add(run, f"{side} TNS {tns:.1f} ps", side)
         if count:
-            faults.add(run, f"{side} fails at {count:.0f} endpoints")
+            faults.add(run, f"{side} fails at {count:.0f} endpoints", side)
         figures[side] = (wns, tns, count)
 
         for kind in CLASSES:
@@ -144,7 +182,7 @@ def check_summary(run_dir, summary, faults):
             if slack is not None:
                 inside.append(slack)
                 if slack < 0:
-                    faults.add(run, f"{side} inside {copy}: {slack:.1f} ps")
+                    faults.add(run, f"{side} inside {copy}: {slack:.1f} ps", side)
         figures[(side, "inside")] = min(inside) if inside else None
     if not any(key.startswith("mean_clock_arrival_ps_") for key in summary):
         faults.add(run, "summary lacks the mean clock arrival")
@@ -242,9 +280,10 @@ def check_paths(run_dir, summary, faults):
             faults.add(run, f"{name} holds no path")
             continue
         failing = [slack for slack in slacks if slack < 0]
-        if failing:
-            faults.add(run, f"{name} shows {len(failing)} failing paths, the worst {min(failing):.1f} ps")
         side = "hold" if "hold" in name else "setup"
+        if failing:
+            faults.add(run, f"{name} shows {len(failing)} failing paths, the worst {min(failing):.1f} ps",
+                       None if name.startswith("boundary") else side)
         if name.startswith("boundary"):
             listed = [summary.get(f"boundary_{side}_wns_ps_{kind}", "none") for kind in CLASSES]
             listed = [float(value) for value in listed if value != "none"]
@@ -283,9 +322,16 @@ def main():
     parser.add_argument("--pipe-reports", type=Path, required=True,
                         help="the pipe's routed reports, with final_CORNER_summary.txt")
     parser.add_argument("runs", type=Path, nargs="+", help="folders MODE_CORNER that the flat timing wrote")
+    parser.add_argument("--listed", type=Path, help="the open-items list, whose rows NAME:MODE_CORNER:SIDE "
+                        "stand for misses that can't be met")
+    parser.add_argument("--name", help="the name of these runs in the open-items list")
     options = parser.parse_args()
+    if bool(options.listed) != bool(options.name):
+        parser.error("--listed and --name go together")
 
     faults = Faults()
+    listed = read_listed(options.listed, options.name, faults) if options.listed else {}
+    run_figures = {}
     columns = []
     for run_dir in options.runs:
         if not run_dir.is_dir():
@@ -300,6 +346,7 @@ def main():
         check_paths(run_dir, summary, faults)
         figures["alone"] = pipe_alone(options.pipe_reports, summary.get("corner", ""), faults)
         columns.append((run_dir.name.replace("_", " "), figures))
+        run_figures[run_dir.name] = figures
 
     rows = [("copies", lambda f: str(len(f["copies"])))]
     for side in SIDES:
@@ -325,11 +372,48 @@ def main():
     for label, value in rows:
         print(f"{label:32}" + "".join(f"{value(figures):>12}" for _, figures in columns))
 
-    for fault in faults.items:
+    # listed misses: a run's slack faults on one side, no worse than the row's figure
+    covered = set()
+    misses = []
+    for (run, side), (slack, endpoints, reason) in sorted(listed.items()):
+        key = f"{options.name}:{run}:{side}"
+        figures = run_figures.get(run)
+        if figures is None:
+            faults.add("listed", f"{key} names a run that was not checked")
+            continue
+        indices = faults.slack.get((run, side), [])
+        if not indices:
+            faults.add("listed", f"{key} no longer fails: remove its row")
+            continue
+        wns, _, count = figures[side]
+        boundary = [figures[(side, kind)] for kind in CLASSES if figures[(side, kind)] is not None]
+        worse = []
+        if wns is None or wns < slack - 0.05:
+            worse.append(f"WNS {text(wns)} ps against {slack:.1f}")
+        if count is None or count > endpoints:
+            worse.append(f"{text(count, 0)} failing endpoints against {endpoints}")
+        if boundary and min(boundary) < 0:
+            worse.append(f"a boundary path at {min(boundary):.1f} ps")
+        if worse:
+            faults.add("listed", f"{key} is worse than its row: {', '.join(worse)}")
+            continue
+        covered.update(indices)
+        misses.append((key, reason, [faults.items[index] for index in indices]))
+
+    for key, reason, items in misses:
+        print(f"MISS {key} (listed: {reason})")
+        for item in items:
+            print(f"  {item}")
+    left = [fault for index, fault in enumerate(faults.items) if index not in covered]
+    for fault in left:
         print(f"FAIL {fault}")
-    if faults.items:
-        print(f"flat timing: {len(faults.items)} faults")
+    if left:
+        print(f"flat timing: {len(left)} faults")
         return 1
+    if misses:
+        print(f"flat timing: {len(misses)} listed {'misses' if len(misses) != 1 else 'miss'}, "
+              "none worse than its row, and no other fault")
+        return 0
     print("flat timing: every run finished without negative slack")
     return 0
 
