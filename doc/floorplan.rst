@@ -573,6 +573,19 @@ pipe's final layout and may change only wires and vias:
   The tag decode feeds the header registers only; the walker's slot selection
   reads those registers one cycle later.
 
+The path from ``u_front.u_window.input_valid`` to
+``u_front.u_outer.header_mpls`` through the AND fix meets setup at SS in the
+metal-ECO'd pipe's own sign-off (+3.1 ps) and misses it by 24.6 ps in the
+router's final timing. The pipe's timing views are written from the router's
+extraction, so the SS view gives a minimum period of 1,024.6 ps: the
+min_period check of ``mfc_top_metal`` and the flat setup of the metal-ECO'd
+pipes at SS are misses in the pending list, with that figure. The fix reads
+m through the inverter ``_35940_``, since the net before it has wires on M5;
+its AO22 is the spare nearest to its driver and loads; and the free spare
+buffers nearest to the path's cells stand 10 to 30 um from them, so that
+moving the path's off-path loads behind them adds more wire than it takes
+load off (-44.6 ps).
+
 Its sign-off configuration ``mfc_pipe_metal`` includes the same locked limits
 file, with [frozen] starting at the ECO'd pipe's final layout and keeping
 base_layers, pins, pin_order, outline and clock_tree, and the held layers

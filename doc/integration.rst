@@ -257,6 +257,19 @@ the ECO'd design. ``VERSION`` keeps its value, since it lies in the top's
 register slave, whose layout the ECO does not touch. Software must therefore
 learn from the chip's own revision which key the subsystem builds.
 
+Metal-only ECO
+--------------
+
+The metal-only ECO (0x9100 as a VLAN tag, the floorplan and clocking
+document, section "The metal-only ECO") changes wires and vias inside the
+flow-label ECO'd pipe alone. Its LEF, pins and outline are those of the
+ECO'd pipe, and its timing views are rebuilt from its layout. The SS view
+gives a minimum period of 1,024.6 ps, over the 1 ns of ``clk``: the router's
+extraction times the path from ``u_front.u_window.input_valid`` to
+``u_front.u_outer.header_mpls`` through the ECO's AND fix at -24.6 ps, where
+the pipe's own sign-off reads +3.1 ps. The top with these pipes is listed
+with that miss.
+
 Estimates
 ---------
 

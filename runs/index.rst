@@ -306,3 +306,12 @@ SRAM figure rests on the macro's typical-only view.
      - 0
      - 0 beyond the stock rules at every level
      - pipe 4,584.6 (28,058 placed cells, 380 hold buffers), top 30,118 placed cells, 1,677 hold buffers
+   * - metal-slack, a third form of the metal-only ECO's AND fix (spare buffers on its input path; commit eb2beb3, taken back), then make signoff --record from a clean clone of commit 977d3d0 (development build)
+     - metal-ECO'd pipe (the form); all six levels (the sign-off run)
+     - the form: routed and timed by the router, -44.6 ps, worse than the AO22 alone; the run: GDS, SIGNOFF PASS mfc_pipe, mfc_top, mfc_pipe_eco, mfc_pipe_metal, SIGNOFF OPEN mfc_top_eco on its 'tool:' rows and mfc_top_metal on them and on its listed min_period miss (-24.6 ps), exit status 0; targets 14 of 14 at all three designs
+     - the form -44.6 (flow); the run: pipe +47.5, top +22.6, ECO'd pipe +42.1, metal-ECO'd pipe +3.1, flat +14.6, +13.8 and -24.6 (listed miss)
+     - the run: 0 (flat with the metal-ECO'd pipes: -98.4 at 4 endpoints, listed)
+     - the run: pipe +9.8, top +4.5, ECO'd and metal-ECO'd pipe +9.9, flat +6.5 with each (sign-off)
+     - 0
+     - 0 beyond the stock rules at every level
+     - as page-gates
